@@ -1,0 +1,507 @@
+Scafell-BB interface
+====================
+
+Scafell-BB is seen from outside through its clock and reset pins, four ADC
+streams, an AHB-Lite slave port, an interrupt and the scan pins. This document
+gives every top port, every register and memory window on the bus, and the
+outcome wherever two requests can meet on one address or resource. The
+algorithms behind the windows are defined in the plan (plan.rst), section
+"Function".
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - south, west end
+     - core clock, 117.6 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south, west end
+     - core reset, active low
+   * - ``clk_smp``
+     - in
+     - 1
+     - 
+     - west, south half
+     - sample clock, 40.92 MHz
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - async
+     - west, south half
+     - sample reset, active low
+   * - ``adc_data``
+     - in
+     - 16
+     - clk_smp
+     - west, south half
+     - four ADC streams, stream s on bits 4s+3 to 4s, offset binary
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - north
+     - bus clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - north
+     - bus reset, active low
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - 
+     - hclk
+     - north
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - 
+     - hclk
+     - north
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - north
+     - interrupt, active high, level
+   * - ``test_clk``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift clock, 25 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - selects ``test_clk`` for every clock and holds every reset inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - test_clk
+     - south
+     - scan shift enable
+   * - ``scan_in[19:0]``
+     - in
+     - 20
+     - test_clk
+     - south
+     - chain inputs, four a partition (bits 4p to 4p+3) and four for the top (16 to 19)
+   * - ``scan_out[19:0]``
+     - out
+     - 20
+     - test_clk
+     - south
+     - chain outputs, numbered as ``scan_in``
+
+The port budgets are: ``adc_data`` valid 1.0 ns min and 11.0 ns max after the
+rising edge of ``clk_smp``; AHB inputs 9 ns max, outputs and ``irq`` 10 ns
+max, of ``hclk``. All are counted from the mean clock arrival at the port
+registers, so the chip must deliver the ADC's launch clock and the bus
+master's clock with this block's insertion delays (see the integration notes
+in the plan).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock domain. A reset must be held low for at least
+100 ns (four cycles of the slowest clock, ``clk_smp``), so that every other
+domain sees it. A reset clears only the flip-flops of its own domain. The
+other domains see it through synchronizers and flush their end of every
+crossing to that domain, after finishing any access in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_core_n``
+     - The sequencer, core registers (``CTRL``, ``BAND_RANGE``, ``BAND_CODE``)
+       and every pass engine return to reset. Passes in progress are lost and
+       write nothing back. Context table, dump memory and code memories keep
+       their contents. A bus access to a core resource (table, memories,
+       core registers) that is waiting when the reset arrives ends with an
+       ERROR response, and every access to a core resource gets ERROR
+       until the core domain has been out of reset for 8 ``hclk`` cycles.
+       Registers in the ``hclk`` domain are unchanged. The first frame
+       completed after the release starts passes again on the half that the
+       frame timer reports.
+   * - ``rst_smp_n``
+     - Front ends, frame timer and ADC capture return to reset, and front-end
+       settings go back to their reset values in the partitions (the
+       staging registers on the bus keep theirs). The sample buffers keep
+       their contents but are not written until the first frame mark after
+       the release. Series in progress in the core domain start no further
+       pass. No overrun is flagged for them. The first frame after the
+       release is half 0, frame number 0, and is complete at the next mark,
+       which starts passes again.
+   * - ``hresetn``
+     - The AHB slave, the ``hclk`` registers (status, interrupt enable,
+       front-end staging, update state) return to reset, and ``irq`` falls.
+       A core access in progress for the bus completes in the core domain,
+       and its result is dropped. Sequencer, passes, front ends and their
+       applied settings keep running.
+
+Bus protocol
+------------
+
+The slave decodes ``haddr[15:0]`` while ``hsel`` and ``hready`` are high
+and ``htrans`` is NONSEQ or SEQ. Only word accesses (``hsize`` = 2) with
+``haddr[1:0]`` = 0 are accepted. Every other size or alignment, and every
+address outside the windows below, gets a two-cycle ERROR response and has
+no effect. Registers in the ``hclk`` domain answer with no wait state. Core
+resources answer after wait states (``hreadyout`` low), typically 6 to 9
+``hclk`` cycles, and at most one pass interval (140 ``clk_core`` cycles)
+plus the crossing for a code memory access while its partition runs
+passes. Writes to read-only fields are ignored with an OKAY response.
+Reserved bits read as 0.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+   * - 0x0000
+     - ``ID``
+     - hclk
+     - RO, reads 0x5CAF0100
+   * - 0x0004
+     - ``STATUS``
+     - hclk
+     - RW1C
+   * - 0x0008
+     - ``IRQ_ENABLE``
+     - hclk
+     - RW
+   * - 0x000C
+     - ``FRAME``
+     - hclk
+     - RO
+   * - 0x0010
+     - ``FE_UPDATE``
+     - hclk
+     - W (bits set requests), R (pending)
+   * - 0x0020 + 0x10 b
+     - ``FE_FREQ[b]``, b = 0 to 3
+     - hclk
+     - RW staging
+   * - 0x0024 + 0x10 b
+     - ``FE_CTRL[b]``
+     - hclk
+     - RW staging
+   * - 0x1000
+     - ``CTRL``
+     - core
+     - RW
+   * - 0x1010 + 0x10 b
+     - ``BAND_RANGE[b]``
+     - core
+     - RW
+   * - 0x1014 + 0x10 b
+     - ``BAND_CODE[b]``
+     - core
+     - RW
+   * - 0x1018 + 0x10 b
+     - ``BAND_PROGRESS[b]``
+     - core
+     - RO
+   * - 0x101C + 0x10 b
+     - ``BAND_STATS[b]``
+     - core
+     - RO
+   * - 0x2000 + 0x20 c
+     - context of channel c, c = 0 to 255
+     - core
+     - see below
+   * - 0x4000 + 0x20 c + 4 t
+     - dump of channel c, tap t = 0 to 7
+     - core
+     - RO
+   * - 0x8000 + 0x800 b + 4 w
+     - code memory of band b, word w = 0 to 511
+     - core
+     - RW
+
+hclk registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - meaning
+   * - ``STATUS``
+     - [0] ``frame``
+     - 0
+     - set when a frame completes (at each frame mark after the first)
+   * - 
+     - [7:4] ``overrun``
+     - 0
+     - bit b set when band b had channels left unstarted at a frame mark
+   * - ``IRQ_ENABLE``
+     - [0], [7:4]
+     - 0
+     - ``irq`` is high while any bit of ``STATUS & IRQ_ENABLE`` is set
+   * - ``FRAME``
+     - [15:0] ``number``
+     - 0
+     - frame number of the last completed frame
+   * - 
+     - [16] ``half``
+     - 0
+     - buffer half that holds it
+   * - 
+     - [31] ``valid``
+     - 0
+     - a frame has completed since the bus reset
+   * - ``FE_UPDATE``
+     - [3:0]
+     - 0
+     - write 1 to bit b to request an update of band b; reads return the
+       bands whose update is requested or outstanding
+   * - ``FE_FREQ[b]``
+     - [31:0]
+     - 0
+     - front-end carrier NCO frequency word
+   * - ``FE_CTRL[b]``
+     - [1:0] ``input_select``
+     - 0
+     - ADC stream taken by band b's front end
+   * - 
+     - [2] ``calibrate``
+     - 0
+     - PRBS sign calibration on
+   * - 
+     - [12:4] ``threshold``
+     - 0
+     - magnitude threshold of the 2-bit normalizer
+
+``STATUS`` events arrive from other domains through toggle crossings and are
+set within 6 ``hclk`` cycles plus 3 cycles of the source clock. A write of 1
+clears a bit. An event arriving in the same cycle as the write that clears
+its bit leaves the bit set. ``irq`` is a registered output.
+
+Core registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - meaning
+   * - ``CTRL``
+     - [0] ``enable``
+     - 0
+     - sequencer starts series at frame marks
+   * - ``BAND_RANGE[b]``
+     - [7:0] ``base``
+     - 0
+     - first channel of band b
+   * - 
+     - [24:16] ``count``
+     - 0
+     - channels in band b, 0 to 256; channel numbers wrap modulo 256
+   * - ``BAND_CODE[b]``
+     - [13:0] ``length``
+     - 0
+     - memory code length in chips, 32 to 16,383; 0 means 16,384
+   * - 
+     - [16] ``family``
+     - 0
+     - LFSR family: 0 ten-stage Gold pair, 1 nine-stage m-sequence
+   * - ``BAND_PROGRESS[b]``
+     - [7:0] ``channel``
+     - 0
+     - channel of the current or last started pass
+   * - 
+     - [8] ``active``
+     - 0
+     - a series is running on band b
+   * - 
+     - [31:16] ``frame``
+     - 0
+     - frame number of the series
+   * - ``BAND_STATS[b]``
+     - [8:0] ``passes``
+     - 0
+     - passes completed in band b's last finished series
+   * - 
+     - [23:16] ``interval``
+     - 0
+     - longest pass interval of that series, in ``clk_core`` cycles from
+       one pass's first buffer read to the next one's, saturating at 255
+
+A series finishes when its last pass has dumped, or when a frame mark cuts
+it. ``BAND_STATS`` is then loaded and holds until the next series finishes.
+
+``BAND_RANGE``, ``BAND_CODE`` and ``CTRL.enable`` are sampled when a series
+starts. Firmware changes ``BAND_CODE[b]`` only while band b runs no series.
+Ranges of different bands must not overlap; a channel in two ranges is
+processed by both, in an unspecified order.
+
+Context window
+~~~~~~~~~~~~~~
+
+Each channel has a 128-bit context in two 64-bit rows of the context table
+(row 2c holds word 0, row 2c + 1 word 1). The bus sees it as fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - table bits
+     - advanced by a pass
+   * - 0x00
+     - ``CARR_PHASE``
+     - [31:0]
+     - word 0 [31:0]
+     - yes
+   * - 0x04
+     - ``CARR_FREQ``
+     - [31:0]
+     - word 0 [63:32]
+     - no
+   * - 0x08
+     - ``CODE_STATE_LO``
+     - [27:0] generator state
+     - word 1 [27:0]
+     - yes
+   * - 0x0C
+     - ``CODE_STATE_HI``
+     - [15:0] code NCO fraction
+     - word 1 [43:28]
+     - yes
+   * - 0x10
+     - ``CODE_CFG``
+     - [16:0] code rate, [21:20] spacing, [24] source
+     - word 1 [60:44], [62:61], [63]
+     - no
+   * - 0x14 to 0x1C
+     - reserved
+     - 
+     - 
+     - 
+
+A write to ``CARR_PHASE``, ``CARR_FREQ`` or ``CODE_CFG`` writes only those
+table bits. A write to ``CODE_STATE_LO`` goes to a staging register in the bus
+slave and changes nothing in the table. A write to ``CODE_STATE_HI`` commits
+the staged generator state and the written fraction to the table as one
+write of word 1 [43:0]. A new code state therefore always goes in whole.
+
+A read at offset 0x00 fetches the channel's 128-bit context into the context
+read buffer and returns its field. A read at offsets 0x04 to 0x10 returns
+its field from the buffer with no wait state if the buffer holds that
+channel's context, and otherwise fetches first. The buffer is filled in one
+core access and reflects a single moment of the table.
+
+Dump window
+~~~~~~~~~~~
+
+The dump of channel c, tap t is a 32-bit word: [15:0] I, [31:16] Q, each a
+saturated two's complement sum (plan, "Correlation and dump"). The table
+stores taps 0 to 3 in row 2c and taps 4 to 7 in row 2c + 1 of the 128-bit
+dump memory, tap t at bits 32 (t mod 4) + 31 to 32 (t mod 4). Taps at or
+above the partition's ``TAPS`` read 0.
+
+A read of tap 0 fetches both rows of the channel, in two consecutive core
+cycles that no sequencer write splits, into the dump read buffer. A read of
+taps 1 to 7 is served from the buffer with no wait state if it holds that
+channel, and otherwise fetches first. A dump is written whole before or
+after the fetch, so the eight words of one fetch always come from one pass.
+Firmware that reads tap 0 to 7 in order thus spends about 13 ``hclk`` cycles
+a channel.
+
+Code memory window
+~~~~~~~~~~~~~~~~~~
+
+Word w of band b holds chips 32 w to 32 w + 31, chip 32 w + i at bit i.
+While band b runs passes, an access waits for the next turnaround of its
+pass engine, which reserves one code memory cycle for it, so the wait is at
+most one pass interval. While band b runs no series, the sequencer opens
+the band's clock gate for the access, which takes a few core cycles. A write
+that lands while a pass reads the same word takes effect from the next
+pass.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - bus write to ``CARR_PHASE`` or a code state commit, and the write-back
+       of the same channel
+     - The bus write always survives. While the channel is in flight (from
+       its fetch to its write-back), the sequencer flags the field group
+       (carrier phase; code state) and the write-back leaves a flagged group
+       alone. The new value takes effect from the channel's next fetch.
+   * - bus write to ``CARR_FREQ`` or ``CODE_CFG`` of a channel in flight
+     - Written to the table at once; the pass in flight keeps the value it
+       fetched. Takes effect from the next fetch.
+   * - bus read of a context and the write-back of that channel
+     - The read buffer holds the table as it was at the fetch, whole: either
+       entirely before or entirely after the write-back.
+   * - bus read of a dump and the dump write of that channel
+     - As for contexts: the eight words of one fetch belong to one pass.
+   * - context fetch and earlier write-back of the same channel
+     - The write-back always goes first.
+   * - two bus accesses
+     - AHB serializes them; the slave takes one at a time.
+   * - ``FE_UPDATE`` write while the band's update is outstanding
+     - The request is held and carried out when the outstanding one is
+       acknowledged, with the staging values of that moment. The held value
+       being copied never changes.
+   * - staging write after an update request
+     - Goes into the staging register; applied by the next update only.
+   * - code memory access and a pass on that band
+     - Served in the pass engine's turnaround; never disturbs a pass.
+   * - frame mark while passes of the previous series remain
+     - Unstarted passes are dropped and ``STATUS.overrun[b]`` is set. A pass
+       already running completes, writes back and dumps.
+   * - access in the first cycle after a reset ends
+     - ``hclk`` registers: served normally in the first cycle after
+       ``hresetn``'s synchronizer releases (third ``hclk`` edge after the
+       pin rises). Core resources: ERROR until 8 ``hclk`` cycles after the
+       core domain has left reset, then normal. Nothing repeats, is lost or
+       is corrupted.
+
+Front-end settings update
+-------------------------
+
+A write with bit b set in ``FE_UPDATE`` copies ``FE_FREQ[b]`` and
+``FE_CTRL[b]`` into band b's held register and toggles the band's request.
+The partition copies the held value into its ``clk_smp`` staging two cycles
+after it sees the toggle, returns an acknowledge toggle, and applies the
+value at the next frame mark, from the first sample of that frame. The
+update stays outstanding, and ``FE_UPDATE`` reads 1 in bit b, until the
+acknowledge returns (about 135 ns).

@@ -1,0 +1,522 @@
+Scafell-BB specification
+========================
+
+Scafell-BB is the baseband of a four-band GNSS receiver. Four identical band
+partitions (``bb_band``) each turn one ADC stream into 2-bit complex samples,
+store them in a ping-pong frame buffer and correlate each frame against many
+channels in turn. The top (``scafell_bb``) holds the pass sequencer, the
+channel contexts, the correlation dumps and an AHB-Lite slave. The channel
+and multi-pass correlator structure follows "СБИС на базе ядра NMC3 для
+программного приемника навигационных сигналов", sections IV and V. The
+block is built in IHP SG13G2. Ports, registers and the rules where requests
+meet are in the interface document (interface.rst).
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - partition
+     - ``bb_band``
+     - ``u_band0`` (L1/E1/B1C), ``u_band1`` (G1), ``u_band2`` (L2), ``u_band3`` (L5/E5a)
+     - 16,000
+   * - top
+     - ``scafell_bb``
+     - one
+     - 14,000 of its own
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - setup / hold uncertainty
+     - modes
+     - sinks
+   * - ``clk_core``
+     - 117.6 MHz
+     - 8.503 ns
+     - 0.256 / 0.050 ns
+     - func
+     - sequencer, top memories, pass engines, code memories, buffer read ports
+   * - ``clk_smp``
+     - 40.92 MHz
+     - 24.437 ns
+     - 0.734 / 0.050 ns
+     - func
+     - ADC capture, frame timer, front ends, buffer write ports
+   * - ``hclk``
+     - 50 MHz
+     - 20.000 ns
+     - 0.600 / 0.050 ns
+     - func
+     - AHB slave, registers, interrupt
+   * - ``test_clk``
+     - 25 MHz
+     - 40.000 ns
+     - 1.200 / 0.050 ns
+     - shift
+     - every register
+
+The three functional clocks are asynchronous to each other. In mode
+``func`` ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1,
+and a clock mux at the top (``bb_clock_mux``, one for each functional clock,
+beside its source pin) replaces every functional clock by ``test_clk``. A
+partition therefore sees ``test_clk`` on both of its clock ports in shift
+mode.
+
+Function
+--------
+
+Frames
+~~~~~~
+
+A frame is 2,048 complex samples at 10.23 MS/s (four ADC samples each), that
+is 8,192 ``clk_smp`` cycles or 200.2 us, and 23,543 ``clk_core`` cycles
+(8,192 x 117.6 / 40.92, rounded down). The frame timer counts ADC samples.
+The ADC sample taken by the port register at the third rising edge of
+``clk_smp`` after ``rst_smp_n`` rises (the first edge at which the sample
+domain is out of reset) is raw sample 0 of frame 0. Raw sample r of frame f
+is the one taken 8,192 f + r edges later. Frame f is written into buffer half
+f mod 2. The frame number is 16 bits and wraps.
+
+At the start of each frame the timer issues ``frame_mark`` with
+``frame_half`` (the half about to be written) to all partitions in the same
+cycle. A front end aligns its accumulate-by-4 phase, packer and write
+address to the mark, and writes nothing until the first mark after its own
+reset, so all four buffers hold the same sample positions whatever the order
+in which their reset synchronizers released. At every mark from frame 1 on,
+the timer also toggles a frame event towards the core and bus domains, with
+held data ``{number, half}`` of the frame just completed.
+
+Front end
+~~~~~~~~~
+
+Each front end runs on ``clk_smp`` and is defined on raw samples.
+
+1. Input: ``d`` = ``adc_data[4s+3:4s]`` with s = ``input_select``, offset
+   binary 0 to 15. Its value is ``v = 2 d - 15`` (odd levels, -15 to +15).
+2. Sign calibration: a 15-stage PRBS, ``x^15 + x^14 + 1``, is set to all ones
+   at the first frame mark after reset and steps once every raw sample after
+   that. Its state bits are ``p[14:0]``. Each step computes
+   ``fb = p[14] ^ p[13]`` and shifts ``p = {p[13:0], fb}``. The sample uses
+   ``p[14]`` before the step. With ``calibrate`` set, ``v`` is negated where
+   that bit is 1.
+3. Carrier NCO: a 32-bit phase ``phi`` is 0 at the first frame mark after
+   reset and grows by ``FE_FREQ`` after every raw sample, modulo 2^32. The
+   sample uses ``phi`` before the step. Its index is ``k = phi[31:28]``.
+4. Mixing: ``i = v cos_tab[k]``, ``q = -v sin_tab[k]``, with the tables below.
+5. Accumulate by 4: sample n of the frame (0 to 2,047) sums the products of
+   raw samples 4n to 4n + 3.
+6. Normalize: for each of I and Q the sum ``a`` becomes a sign bit ``s = (a <
+   0)`` and a magnitude bit ``m = (|a| >= threshold)``. Its value is ``(s ?
+   -1 : +1) x (m ? 3 : 1)``.
+7. Packing: sample n goes into word ``n / 16`` at position ``j = n mod 16``,
+   bits ``4j + 3`` to ``4j``: ``{q.s, q.m, i.s, i.m}`` from high to low.
+
+.. list-table:: 4-bit sine and cosine tables, index k = 0 to 15
+   :header-rows: 1
+
+   * - table
+     - values
+   * - ``cos_tab``
+     - 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1, 1, 4, 6, 7
+   * - ``sin_tab``
+     - 1, 4, 6, 7, 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1
+
+The tables are ``round(7 cos(2 pi (k + 0.5) / 16))`` and the same for sine.
+New settings apply from raw sample 0 of the frame after the update was
+acknowledged; the NCO phase and PRBS run on without a jump.
+
+Sample buffer
+~~~~~~~~~~~~~
+
+Two two-port 256x32 macros side by side form 256 words of 64 bits. Address
+bit 7 is the half and bits 6 to 0 the word; the low macro holds samples 0 to
+7 of a word and the high macro samples 8 to 15. Port A writes on ``clk_smp``,
+one word every 64 cycles. Port B reads one word a cycle on ``clk_core``. A
+half is read only after the frame in it is complete and is written again
+only from the next-but-one mark, so the two ports never meet on one word.
+
+Pass
+~~~~
+
+A pass correlates the context of one channel with one buffer half. Word w
+(0 to 127) of the half holds frame samples 16 w to 16 w + 15; a sample's
+two bits decode to ``(s ? -1 : +1) x (m ? 3 : 1)`` for I and Q.
+
+*Carrier wipe-off.* With carrier phase ``P`` and frequency ``F`` from the
+context, frame sample u (0 to 2,047) has phase ``P + u F`` modulo 2^32 and
+index ``k`` = its bits 31 to 28. With ``c = cos_tab[k]`` and ``s =
+sin_tab[k]``: ``I' = I c + Q s`` and ``Q' = Q c - I s``. Both lie within
++-42.
+
+*Code replica.* The code NCO has a base chip, held as the generator state,
+and a 16-bit fraction ``f`` in units of 2^-16 chip. The code rate ``R`` is 17
+bits in units of 2^-16 chip a sample, at most 69,632 (17/16 chip a sample),
+enough for a code at one chip a sample with Doppler. A pass runs the NCO
+over 132 words: four priming words (frame samples -64 to -1) and the 128
+words of the frame. In each word, sample j (0 to 15) takes the chip at
+offset ``floor((f + j R) / 2^16)`` from the base (0 to 16). After the word
+the base moves on by ``floor((f + 16 R) / 2^16)`` chips (0 to 17) and ``f``
+becomes ``(f + 16 R) mod 2^16``. A chip value b gives the replica ``1 - 2 b``.
+
+The chip at the base, and the step to the next chip, depend on the source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - family
+     - generator state
+     - chip at the base
+     - one chip step
+   * - 0 (LFSR)
+     - 0, Gold pair
+     - ``g1`` = [9:0], ``g2`` = [19:10]
+     - ``g1[9] ^ g2[9]``
+     - ``g1 = {g1[8:0], g1[2] ^ g1[9]}``,
+       ``g2 = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]}``
+   * - 0 (LFSR)
+     - 1, m-sequence
+     - ``g`` = [8:0]
+     - ``g[6]``
+     - ``g = {g[7:0], g[4] ^ g[8]}``
+   * - 1 (memory)
+     - 
+     - offset ``o`` = [13:0], start ``a`` = [27:14]
+     - code memory bit ``(a + o) mod 16384``
+     - ``o = (o + 1) mod L``
+
+The family and the memory code length ``L`` (32 to 16,384) are the band's
+settings (``BAND_CODE``). State bits that the source does not use are kept
+as they are. The Gold pair has the polynomials of the GPS C/A code (period
+1,023) and the m-sequence that of the GLONASS ranging code (period 511).
+Codes whose definition truncates or resets the registers (L2C, L5, E5a,
+E1) are loaded into the code memory.
+
+*Taps.* Let ``r(u)`` be the replica of frame sample u (u from -64). With
+spacing code 0 to 3 (spacing ``sp`` = 1, 2, 4 or 8 samples), tap t (0 to
+``TAPS`` - 1) correlates sample u with ``r(u - t sp)``. Tap 0 is the
+earliest replica; the priming words supply the 56 samples that tap 7 needs
+at spacing 8.
+
+*Correlation and dump.* For each tap, ``SI = sum of I'(u) r(u - t sp)`` and
+``SQ = sum of Q'(u) r(u - t sp)`` over the 2,048 samples. The sums fit in 18
+bits (2,048 x 42 = 86,016). Each is saturated to 16 bits (-32,768 to
+32,767) in the dump. Taps at or above ``TAPS`` dump 0.
+
+*Context advance.* The pass writes back carrier phase ``P + 2048 F`` (mod
+2^32) and the code NCO state (base and fraction) at the start of frame word
+124, four words before the frame end. That is the state from which the next
+frame's pass starts priming, so the code position is continuous from frame
+to frame whatever the spacing, and a change of spacing moves nothing.
+Frequency, rate, spacing and source are never written back.
+
+Sequencer
+~~~~~~~~~
+
+Firmware gives each band a range of channels (``BAND_RANGE``: base and
+count). When a frame event reaches the core domain with ``CTRL.enable`` set,
+the sequencer starts, in every band with a non-empty range, a series of
+passes over the half named by the event, channel base first. It keeps no
+count of halves of its own.
+
+* It asserts the band's ``region_en``, which opens the partition's regional
+  clock gate from the next cycle, and keeps it until the band has no pass
+  pending and its last write-back and dump have been accepted, and no code
+  memory access waits.
+* It fetches each context (two table reads) and delivers it into the
+  partition's shadow register, so the next context is ready while the
+  current pass runs.
+* A fetch of a channel waits until any earlier write-back of that channel
+  is written.
+* Write-backs are written through the table's bit mask: word 0 [31:0] and
+  word 1 [43:0] only. For every channel in flight (in a shadow or in a pass,
+  eight at most) it keeps two flags, carrier phase and code state, set by a
+  bus write of that group and cleared at the fetch. The write-back leaves a
+  flagged group alone.
+* Each dump is caught in the band's 256-bit landing register and written as
+  two rows of the dump memory.
+* At a frame event, passes of the previous series that have not started are
+  dropped and the band's overrun event is sent. A running pass completes,
+  since the writer reaches word k of its half only (k + 1) x 64 sample clocks
+  after the mark, well after the reader has passed it.
+* Context table and dump memory are shared by the four bands and the bus by
+  fixed priority: write-back and dump writes, then fetches, then the bus. A
+  bus dump fetch takes its two rows in consecutive cycles.
+
+Bus bridge
+~~~~~~~~~~
+
+Core resources are reached through ``bb_ahb_bridge``: the ``hclk`` side holds
+address, data and direction, toggles a request into ``clk_core`` and waits
+for an acknowledge toggle, and the core side answers with held read data.
+The dump and context read buffers (256 and 128 bits) are core-side held
+data. A code memory access also asserts that partition's ``region_en``.
+
+Pass engine pipeline
+--------------------
+
+The partition parameter ``TAPS`` (planned 8, accepted 6 to 8) sets the code
+taps, so a partition computes 16 x ``TAPS`` complex correlations a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - buffer and code memory addresses, carrier phase base for the word
+   * - 1
+     - SRAM read data registered at the macro pins, with no logic ahead
+   * - 2
+     - carrier phases of 16 samples (base plus j F from multiples prepared
+       at the load), 4-bit sine and cosine, wipe-off
+   * - 3
+     - replica of 16 samples x ``TAPS`` taps from the code history, signs
+       applied
+   * - 4, 5
+     - adder trees, 16 inputs to one, for each tap and I and Q
+   * - 6
+     - 18-bit tap accumulators; the first word loads instead of adding; a
+       last-word flag carried down the pipeline moves accumulator plus last
+       sums to the dump register
+   * - 7
+     - saturation to 16 bits into the 256-bit dump holding register
+
+The accumulator loop is one 18-bit adder and a load multiplexer, with
+saturation outside it. The code generator runs ahead of stage 3 by the
+depth of the sample path. It keeps a history of the last 16 + 56 sample
+replicas, from which the taps are taken.
+
+Turnaround and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The turnaround is the time from the last buffer read of a pass to the first
+read of the next: one load cycle for the shadow context, four priming
+cycles of the code generator, and the refill of the code path ahead of the
+first read. The plan is 8 cycles and the limit 12. The load cycle is also
+the slot in which a waiting bus access to the code memory is served.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - required
+   * - pass interval
+     - 136 cycles
+     - at most 140
+   * - passes a frame for each band
+     - 173 (23,543 / 136)
+     - at least 160
+   * - context table use with four bands busy
+     - 4 accesses a pass a band, 12%
+     - 
+   * - dump memory use with four bands busy
+     - 2 row writes a pass a band, 6%
+     - 
+
+Partition interface
+-------------------
+
+All partition ports are on the partition's inner edge, grouped by
+interface. Core-domain ports are timed on ``clk_core``; the partition
+registers every input and output of the pass interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``, ``clk_smp``
+     - in
+     - 1
+     - 
+     - clocks from the top's muxes
+   * - ``rst_core_n``, ``rst_smp_n``, ``hresetn``
+     - in
+     - 1
+     - async
+     - raw reset pins, synchronized inside
+   * - ``adc_data``
+     - in
+     - 16
+     - clk_smp
+     - the four streams from the top's capture pipeline
+   * - ``frame_mark``, ``frame_half``
+     - in
+     - 1
+     - clk_smp
+     - frame start pulse and the half to be written
+   * - ``fe_cfg_freq``, ``fe_cfg_select``, ``fe_cfg_calibrate``, ``fe_cfg_threshold``
+     - in
+     - 32, 2, 1, 9
+     - hclk, held
+     - settings held by the top while an update is outstanding
+   * - ``fe_cfg_req``
+     - in
+     - 1
+     - hclk
+     - update request toggle
+   * - ``fe_cfg_ack``
+     - out
+     - 1
+     - clk_smp
+     - acknowledge toggle
+   * - ``code_family``, ``code_length``
+     - in
+     - 1, 14
+     - clk_core, static during a series
+     - band code settings
+   * - ``region_en``
+     - in
+     - 1
+     - clk_core
+     - regional clock gate enable
+   * - ``pass_half``
+     - in
+     - 1
+     - clk_core
+     - half for the pass that starts from the shadow; stable while the
+       shadow is full
+   * - ``pass_start``, ``pass_done``
+     - out
+     - 1
+     - clk_core
+     - one-cycle pulses: shadow taken and first read issued; last read
+       issued
+   * - ``pass_busy``
+     - out
+     - 1
+     - clk_core
+     - a context in the shadow or the engine, or a write-back or dump not
+       yet accepted
+   * - ``ctx_valid``, ``ctx_beat``, ``ctx_data[63:0]``
+     - in
+     - 
+     - clk_core
+     - context word ``ctx_beat`` into the shadow, taken when ``ctx_ready``
+   * - ``ctx_ready``
+     - out
+     - 1
+     - clk_core
+     - shadow can take a beat
+   * - ``ctxw_valid``, ``ctxw_beat``, ``ctxw_data[63:0]``
+     - out
+     - 
+     - clk_core
+     - write-back beat 0 (word 0 [31:0]) then beat 1 (word 1 [43:0]), held
+       until ``ctxw_ready``
+   * - ``ctxw_ready``
+     - in
+     - 1
+     - clk_core
+     - 
+   * - ``dump_valid``, ``dump_data[255:0]``
+     - out
+     - 
+     - clk_core
+     - dump of the last pass, tap t at bits 32 t + 31 to 32 t, held until
+       ``dump_ready``
+   * - ``dump_ready``
+     - in
+     - 1
+     - clk_core
+     - 
+   * - ``code_req``, ``code_write``, ``code_addr[8:0]``, ``code_wdata[31:0]``
+     - in
+     - 
+     - clk_core
+     - firmware access, ``code_req`` held until ``code_ack``
+   * - ``code_ack``, ``code_rdata[31:0]``
+     - out
+     - 
+     - clk_core
+     - one-cycle acknowledge, read data valid with it
+   * - ``scan_mode``, ``scan_en``, ``scan_in[3:0]``
+     - in
+     - 
+     - 
+     - scan
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - test_clk
+     - chain outputs, low until stitching
+
+Write-backs and dumps leave in pass order. The shadow takes beat 0 then beat
+1. The sequencer must accept a dump within 100 cycles, so that the holding
+register is free before the next pass's last word; the partition asserts
+this.
+
+Resets and crossings
+--------------------
+
+Each domain has its own reset pin (``rst_core_n``, ``rst_smp_n``,
+``hresetn``), asserted asynchronously and released through a ``bb_reset_sync``
+in every level and domain that uses it. ``scan_mode`` holds every reset
+inactive. A reset pulse must last at least 100 ns. A reset clears only
+flip-flops of its own domain, and held data of a crossing is never reset,
+so nothing that another domain samples changes while that domain is out of
+reset. Each side of a crossing learns of the other side's reset through a
+two-stage synchronizer of that side's internal reset, and flushes: it ends
+the transfer in progress, returns its toggle to 0 and ignores the other side
+until it has left reset. Toggles are seen through three stages, one more
+than the reset, so the reset is always seen first. Both ends thus restart
+from toggle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - bus bridge request and held command
+     - hclk, clk_core
+     - toggle, held data
+   * - bus bridge acknowledge and held read data
+     - clk_core, hclk
+     - toggle, held data
+   * - frame event with ``{number, half}``
+     - clk_smp, clk_core and hclk
+     - toggle, held data
+   * - overrun event with the band mask
+     - clk_core, hclk
+     - toggle, held data
+   * - settings update request and held settings (each band)
+     - hclk, clk_smp
+     - toggle, held data
+   * - settings acknowledge (each band)
+     - clk_smp, hclk
+     - toggle
+   * - sample buffer
+     - clk_smp, clk_core
+     - two-port macro; halves never read and written at once
+   * - each domain's internal reset
+     - to the other two
+     - two-stage synchronizer
+
+Test
+----
+
+Full scan with muxed scan flops. Each partition has four chains (three on
+``clk_core``, one on ``clk_smp``) and the top has four (two on ``clk_core``,
+one on ``clk_smp``, one on ``hclk``), so no chain crosses a functional clock
+domain. No chain ends on a synchronizer's first stage. Every clock gate is a
+scan-enabled latch gate (``sg13g2_slgcp_1``) with ``scan_en`` on its test
+pin.
+
+Every SRAM, clock gate, clock mux and synchronizer is instantiated behind a
+wrapper, and every SRAM has ``A_DLY`` and ``B_DLY`` tied to 1 and its BIST
+inputs tied off.
