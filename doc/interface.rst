@@ -177,6 +177,10 @@ Reserved bits read as 0.
 Address map
 -----------
 
+Every address not listed below answers ERROR. The core register block
+holds ``CTRL`` and 0x1010 to 0x104F. The context, dump and code memory
+windows are mapped whole; their reserved offsets read 0 and ignore writes.
+
 .. list-table::
    :header-rows: 1
 
@@ -187,7 +191,7 @@ Address map
    * - 0x0000
      - ``ID``
      - hclk
-     - RO, reads 0x5CAF0100
+     - RO, [31:8] 0x5CAF01, [3:0] ``TAPS`` of the partitions
    * - 0x0004
      - ``STATUS``
      - hclk

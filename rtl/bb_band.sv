@@ -1,5 +1,5 @@
 module bb_band #(
-  parameter int TAPS = 8
+  parameter int TAPS = bb_pkg::TAPS
 ) (
   input  logic         clk_core,
   input  logic         clk_smp,

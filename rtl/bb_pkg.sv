@@ -1,5 +1,8 @@
 package bb_pkg;
 
+  // code taps a pass, 6 to 8
+  localparam int TAPS = 8;
+
   // frame geometry
   localparam int FRAME_WORDS = 128;
   localparam int WORD_SAMPLES = 16;
