@@ -54,4 +54,121 @@ module bb_band #(
   output logic [3:0]   scan_out
 );
 
+  logic rst_core_int_n;
+  logic rst_smp_int_n;
+  logic clk_region;
+
+  logic        buf_wr_en;
+  logic [7:0]  buf_wr_addr;
+  logic [63:0] buf_wr_data;
+  logic        buf_rd_en;
+  logic [7:0]  buf_rd_addr;
+  logic [63:0] buf_rd_data;
+
+  logic [31:0] staged_freq;
+  logic [1:0]  staged_select;
+  logic        staged_calibrate;
+  logic [8:0]  staged_threshold;
+
+  // resets
+  bb_reset_sync u_rst_core (
+    .clk(clk_core),
+    .rst_n_in(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(rst_core_int_n)
+  );
+
+  bb_reset_sync u_rst_smp (
+    .clk(clk_smp),
+    .rst_n_in(rst_smp_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(rst_smp_int_n)
+  );
+
+  // regional clock of the engine and the buffer read port
+  bb_clock_gate u_region_gate (
+    .clk_in(clk_core),
+    .enable(region_en),
+    .test_enable(scan_en),
+    .clk_out(clk_region)
+  );
+
+  // pass engine
+  bb_pass_engine #(.TAPS(TAPS)) u_engine (
+    .clk(clk_region),
+    .rst_n(rst_core_int_n),
+    .code_family(code_family),
+    .code_length(code_length),
+    .pass_half(pass_half),
+    .pass_start(pass_start),
+    .pass_done(pass_done),
+    .pass_busy(pass_busy),
+    .ctx_valid(ctx_valid),
+    .ctx_beat(ctx_beat),
+    .ctx_data(ctx_data),
+    .ctx_ready(ctx_ready),
+    .ctxw_valid(ctxw_valid),
+    .ctxw_beat(ctxw_beat),
+    .ctxw_data(ctxw_data),
+    .ctxw_ready(ctxw_ready),
+    .dump_valid(dump_valid),
+    .dump_data(dump_data),
+    .dump_ready(dump_ready),
+    .code_req(code_req),
+    .code_write(code_write),
+    .code_addr(code_addr),
+    .code_wdata(code_wdata),
+    .code_ack(code_ack),
+    .code_rdata(code_rdata),
+    .buf_rd_en(buf_rd_en),
+    .buf_rd_addr(buf_rd_addr),
+    .buf_rd_data(buf_rd_data)
+  );
+
+  // sample side
+  bb_settings_rx u_settings (
+    .clk(clk_smp),
+    .rst_n(rst_smp_int_n),
+    .hresetn(hresetn),
+    .cfg_freq(fe_cfg_freq),
+    .cfg_select(fe_cfg_select),
+    .cfg_calibrate(fe_cfg_calibrate),
+    .cfg_threshold(fe_cfg_threshold),
+    .cfg_req(fe_cfg_req),
+    .cfg_ack(fe_cfg_ack),
+    .staged_freq(staged_freq),
+    .staged_select(staged_select),
+    .staged_calibrate(staged_calibrate),
+    .staged_threshold(staged_threshold)
+  );
+
+  bb_front_end u_front_end (
+    .clk(clk_smp),
+    .rst_n(rst_smp_int_n),
+    .adc_data(adc_data),
+    .frame_mark(frame_mark),
+    .frame_half(frame_half),
+    .staged_freq(staged_freq),
+    .staged_select(staged_select),
+    .staged_calibrate(staged_calibrate),
+    .staged_threshold(staged_threshold),
+    .wr_en(buf_wr_en),
+    .wr_addr(buf_wr_addr),
+    .wr_data(buf_wr_data)
+  );
+
+  bb_sample_buffer u_buffer (
+    .wr_clk(clk_smp),
+    .wr_en(buf_wr_en),
+    .wr_addr(buf_wr_addr),
+    .wr_data(buf_wr_data),
+    .rd_clk(clk_region),
+    .rd_en(buf_rd_en),
+    .rd_addr(buf_rd_addr),
+    .rd_data(buf_rd_data)
+  );
+
+  // low until the chains are stitched
+  assign scan_out = '0;
+
 endmodule
