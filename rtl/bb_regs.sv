@@ -1,0 +1,228 @@
+module bb_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             smp_rst_n,
+
+  input  logic [6:2]       reg_addr,
+  input  logic             reg_write,
+  input  logic [31:0]      reg_wdata,
+  output logic [31:0]      reg_rdata,
+
+  input  logic             frame_valid,
+  input  logic [16:0]      frame_data,
+  input  logic             overrun_valid,
+  input  logic [3:0]       overrun_mask,
+  output logic             irq,
+
+  output logic [3:0][31:0] fe_cfg_freq,
+  output logic [3:0][1:0]  fe_cfg_select,
+  output logic [3:0]       fe_cfg_calibrate,
+  output logic [3:0][8:0]  fe_cfg_threshold,
+  output logic [3:0]       fe_cfg_req,
+  input  logic [3:0]       fe_cfg_ack
+);
+
+  localparam logic [6:2] ADDR_ID = 5'h00;
+  localparam logic [6:2] ADDR_STATUS = 5'h01;
+  localparam logic [6:2] ADDR_IRQ_ENABLE = 5'h02;
+  localparam logic [6:2] ADDR_FRAME = 5'h03;
+  localparam logic [6:2] ADDR_FE_UPDATE = 5'h04;
+
+  localparam logic [31:0] ID_VALUE = {24'h5CAF01, 4'h0, 4'(bb_pkg::TAPS)};
+
+  logic        status_frame;
+  logic [3:0]  status_overrun;
+  logic        enable_frame;
+  logic [3:0]  enable_overrun;
+  logic [15:0] frame_number;
+  logic        frame_half;
+  logic        frame_loaded;
+  logic        status_write;
+  logic [2:0]  band_slot;
+
+  logic [3:0][31:0] fe_freq;
+  logic [3:0][15:0] fe_ctrl;
+  logic [3:0]       update_pending;
+
+  logic smp_up;
+
+  // an event wins over a clearing write in the same cycle
+  assign status_write = reg_write && reg_addr == ADDR_STATUS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_frame <= 1'b0;
+      status_overrun <= '0;
+    end else begin
+      status_frame <= (status_frame & ~(status_write & reg_wdata[0])) | frame_valid;
+      status_overrun <= (status_overrun & ~({4{status_write}} & reg_wdata[7:4])) | (overrun_mask & {4{overrun_valid}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_frame <= 1'b0;
+      enable_overrun <= '0;
+    end else if (reg_write && reg_addr == ADDR_IRQ_ENABLE) begin
+      enable_frame <= reg_wdata[0];
+      enable_overrun <= reg_wdata[7:4];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= (status_frame & enable_frame) | (|(status_overrun & enable_overrun));
+    end
+  end
+
+  // last completed frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= '0;
+      frame_half <= 1'b0;
+      frame_loaded <= 1'b0;
+    end else if (frame_valid) begin
+      frame_number <= frame_data[15:0];
+      frame_half <= frame_data[16];
+      frame_loaded <= 1'b1;
+    end
+  end
+
+  // sample domain reset seen from hclk
+  bb_sync #(.STAGES(2)) u_smp_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(smp_rst_n),
+    .q(smp_up)
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_band
+    logic        freq_write;
+    logic        ctrl_write;
+    logic        update_write;
+    logic [31:0] freq;
+    logic [1:0]  select;
+    logic        calibrate;
+    logic [8:0]  threshold;
+    logic        req_toggle;
+    logic        ack_sync;
+    logic        ack_seen;
+    logic        ack_returned;
+    logic        outstanding;
+    logic        queued;
+    logic        launch;
+    logic [31:0] held_freq;
+    logic [1:0]  held_select;
+    logic        held_calibrate;
+    logic [8:0]  held_threshold;
+
+    assign freq_write = reg_write && reg_addr == 5'(8 + 4 * b);
+    assign ctrl_write = reg_write && reg_addr == 5'(9 + 4 * b);
+    assign update_write = reg_write && reg_addr == ADDR_FE_UPDATE && reg_wdata[b];
+
+    // staging
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        freq <= '0;
+      end else if (freq_write) begin
+        freq <= reg_wdata;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select <= '0;
+        calibrate <= 1'b0;
+        threshold <= '0;
+      end else if (ctrl_write) begin
+        select <= reg_wdata[1:0];
+        calibrate <= reg_wdata[2];
+        threshold <= reg_wdata[12:4];
+      end
+    end
+
+    // update request and acknowledge
+    bb_sync #(.STAGES(3)) u_ack_sync (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(fe_cfg_ack[b]),
+      .q(ack_sync)
+    );
+
+    // a request written while one is outstanding is queued, and launched with the staging of the moment the acknowledge returns
+    assign ack_returned = outstanding && (ack_sync != ack_seen);
+    assign launch = smp_up && ((update_write && !outstanding) || (ack_returned && (queued || update_write)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        req_toggle <= 1'b0;
+        ack_seen <= 1'b0;
+        outstanding <= 1'b0;
+        queued <= 1'b0;
+      end else if (!smp_up) begin
+        // flush, and ignore requests until the sample domain is back
+        req_toggle <= 1'b0;
+        ack_seen <= 1'b0;
+        outstanding <= 1'b0;
+        queued <= 1'b0;
+      end else begin
+        ack_seen <= ack_sync;
+        if (launch) begin
+          req_toggle <= ~req_toggle;
+          outstanding <= 1'b1;
+        end else if (ack_returned) begin
+          outstanding <= 1'b0;
+        end
+        if (ack_returned) begin
+          queued <= 1'b0;
+        end else if (update_write && outstanding) begin
+          queued <= 1'b1;
+        end
+      end
+    end
+
+    // held for the partition, never reset
+    always_ff @(posedge clk) begin
+      if (launch) begin
+        held_freq <= freq;
+        held_select <= select;
+        held_calibrate <= calibrate;
+        held_threshold <= threshold;
+      end
+    end
+
+    assign fe_cfg_freq[b] = held_freq;
+    assign fe_cfg_select[b] = held_select;
+    assign fe_cfg_calibrate[b] = held_calibrate;
+    assign fe_cfg_threshold[b] = held_threshold;
+    assign fe_cfg_req[b] = req_toggle;
+
+    assign fe_freq[b] = freq;
+    assign fe_ctrl[b] = {3'd0, threshold, 1'b0, calibrate, select};
+    assign update_pending[b] = outstanding | queued;
+  end
+
+  // read back
+  assign band_slot = reg_addr[6:4] - 3'd2;
+
+  always_comb begin
+    reg_rdata = 32'd0;
+    case (reg_addr)
+      ADDR_ID: reg_rdata = ID_VALUE;
+      ADDR_STATUS: reg_rdata = {24'd0, status_overrun, 3'd0, status_frame};
+      ADDR_IRQ_ENABLE: reg_rdata = {24'd0, enable_overrun, 3'd0, enable_frame};
+      ADDR_FRAME: reg_rdata = {frame_loaded, 14'd0, frame_half, frame_number};
+      ADDR_FE_UPDATE: reg_rdata = {28'd0, update_pending};
+      default: begin
+        if (band_slot <= 3'd3 && reg_addr[3:2] == 2'd0) begin
+          reg_rdata = fe_freq[band_slot[1:0]];
+        end else if (band_slot <= 3'd3 && reg_addr[3:2] == 2'd1) begin
+          reg_rdata = {16'd0, fe_ctrl[band_slot[1:0]]};
+        end
+      end
+    endcase
+  end
+
+endmodule
