@@ -157,7 +157,9 @@ crossing to that domain, after finishing any access in progress.
      - The AHB slave, the ``hclk`` registers (status, interrupt enable,
        front-end staging, update state) return to reset, and ``irq`` falls.
        A core access in progress for the bus completes in the core domain,
-       and its result is dropped. Sequencer, passes, front ends and their
+       and its result is dropped. Core resources answer ERROR for the first
+       10 ``hclk`` cycles after the release, while the bus side learns the
+       state of the core domain. Sequencer, passes, front ends and their
        applied settings keep running.
 
 Bus protocol
@@ -172,7 +174,9 @@ resources answer after wait states (``hreadyout`` low), typically 6 to 9
 ``hclk`` cycles, and at most one pass interval (140 ``clk_core`` cycles)
 plus the crossing for a code memory access while its partition runs
 passes. Writes to read-only fields are ignored with an OKAY response.
-Reserved bits read as 0.
+Reserved bits read as 0. While core resources answer ERROR (core reset and
+the windows after it), that includes ``CODE_STATE_LO`` writes and reads
+served from the read buffers.
 
 Address map
 -----------
@@ -306,7 +310,8 @@ hclk registers
      - magnitude threshold of the 2-bit normalizer
 
 ``STATUS`` events arrive from other domains through toggle crossings and are
-set within 6 ``hclk`` cycles plus 3 cycles of the source clock. A write of 1
+set within 6 ``hclk`` cycles plus 3 cycles of the source clock. An
+``FE_UPDATE`` write while the sample domain is in reset is ignored. A write of 1
 clears a bit. An event arriving in the same cycle as the write that clears
 its bit leaves the bit set. ``irq`` is a registered output.
 
@@ -331,7 +336,8 @@ Core registers
    * - 
      - [24:16] ``count``
      - 0
-     - channels in band b, 0 to 256; channel numbers wrap modulo 256
+     - channels in band b, 0 to 256 (a larger value counts as 256); channel
+       numbers wrap modulo 256
    * - ``BAND_CODE[b]``
      - [13:0] ``length``
      - 0
@@ -362,8 +368,12 @@ Core registers
      - longest pass interval of that series, in ``clk_core`` cycles from
        one pass's first buffer read to the next one's, saturating at 255
 
-A series finishes when its last pass has dumped, or when a frame mark cuts
-it. ``BAND_STATS`` is then loaded and holds until the next series finishes.
+A series finishes when its last dump is taken by the sequencer, or when a
+frame event cuts it. ``BAND_STATS`` is then loaded and holds until the next
+series finishes. Passes of a cut series that end after the cut are not
+counted, and a series of one pass reports an interval of 0.
+``code_family`` and ``code_length`` are taken from ``BAND_CODE`` when a
+series starts.
 
 ``BAND_RANGE``, ``BAND_CODE`` and ``CTRL.enable`` are sampled when a series
 starts. Firmware changes ``BAND_CODE[b]`` only while band b runs no series.
@@ -422,7 +432,9 @@ the staged generator state and the written fraction to the table as one
 write of word 1 [43:0]. A new code state therefore always goes in whole.
 
 A read at offset 0x00 fetches the channel's 128-bit context into the context
-read buffer and returns its field. A read at offsets 0x04 to 0x10 returns
+read buffer and returns its field. Any context write except to
+``CODE_STATE_LO`` empties the buffer, so a read after a write fetches again.
+A fetch waits while a write-back of that channel is half written. A read at offsets 0x04 to 0x10 returns
 its field from the buffer with no wait state if the buffer holds that
 channel's context, and otherwise fetches first. The buffer is filled in one
 core access and reflects a single moment of the table.
@@ -490,8 +502,11 @@ Where requests meet
    * - code memory access and a pass on that band
      - Served in the pass engine's turnaround; never disturbs a pass.
    * - frame mark while passes of the previous series remain
-     - Unstarted passes are dropped and ``STATUS.overrun[b]`` is set. A pass
-       already running completes, writes back and dumps.
+     - Channels whose context has not been fetched are dropped and
+       ``STATUS.overrun[b]`` is set. A context already fetched (in the
+       shadow) and a running pass complete on their own half, write back
+       and dump. A frame event with ``CTRL.enable`` clear still ends the
+       old series this way and starts none.
    * - access in the first cycle after a reset ends
      - ``hclk`` registers: served normally in the first cycle after
        ``hresetn``'s synchronizer releases (third ``hclk`` edge after the

@@ -132,7 +132,10 @@ Each front end runs on ``clk_smp`` and is defined on raw samples.
 
 The tables are ``round(7 cos(2 pi (k + 0.5) / 16))`` and the same for sine.
 New settings apply from raw sample 0 of the frame after the update was
-acknowledged; the NCO phase and PRBS run on without a jump.
+acknowledged; the NCO phase and PRBS run on without a jump. A frame writes
+words 0 to 127 at most. A mark that arrives inside a word drops that word's
+partial sums, and if no mark follows a frame, writing stops until the next
+one, so a half that may be under read is never written.
 
 Sample buffer
 ~~~~~~~~~~~~~
@@ -244,8 +247,9 @@ count of halves of its own.
   flagged group alone.
 * Each dump is caught in the band's 256-bit landing register and written as
   two rows of the dump memory.
-* At a frame event, passes of the previous series that have not started are
-  dropped and the band's overrun event is sent. A running pass completes,
+* A pass counts as started once its context fetch is granted. At a frame
+  event, channels of the previous series not yet fetched are dropped and
+  the band's overrun event is sent. A running pass completes,
   since the writer reaches word k of its half only (k + 1) x 64 sample clocks
   after the mark, well after the reader has passed it.
 * Context table and dump memory are shared by the four bands and the bus by
