@@ -1,0 +1,18 @@
+#!/bin/bash
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+# design and bench
+signoff run signoff/scafell_bb.toml --only lock,design,bench
+
+# constraints of both levels, on the placed layout where there is one
+for level in bb_band scafell_bb; do
+  layout=build/$level/placed.def
+  [ -f "$layout" ] || layout=build/$level/synth.v
+  if [ ! -f "$layout" ]; then
+    echo "no netlist or layout of $level for the early check" >&2
+    exit 1
+  fi
+  signoff run signoff/$level.toml --early "$layout"
+done
