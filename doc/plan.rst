@@ -198,7 +198,8 @@ The chip at the base, and the step to the next chip, depend on the source:
      - ``o = (o + 1) mod L``
 
 The family and the memory code length ``L`` (32 to 16,384) are the band's
-settings (``BAND_CODE``). State bits that the source does not use are kept
+settings (``BAND_CODE``). Firmware must load a memory offset below ``L`` and
+a code rate of at most 69,632; the result is undefined otherwise. State bits that the source does not use are kept
 as they are. The Gold pair has the polynomials of the GPS C/A code (period
 1,023) and the m-sequence that of the GLONASS ranging code (period 511).
 Codes whose definition truncates or resets the registers (L2C, L5, E5a,
@@ -463,6 +464,37 @@ Write-backs and dumps leave in pass order. The shadow takes beat 0 then beat
 1. The sequencer must accept a dump within 100 cycles, so that the holding
 register is free before the next pass's last word; the partition asserts
 this.
+
+Reference model
+---------------
+
+The reference model (``model/bb_model_pkg.sv``, package ``bb_model_pkg``) is
+a bit-accurate, untimed description of the front end and the pass, written
+from this document alone. The testbench uses it as its scoreboard. It uses
+no DPI and no file access and runs in Verilator and in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - models
+   * - ``bb_fe_model``
+     - one band's front end on raw samples: ``step`` takes one sample with
+       ``frame_mark`` and ``frame_half`` and returns each completed word with
+       its buffer address; ``set_settings`` applies at the next mark;
+       ``reset`` is the state after ``rst_smp_n``
+   * - ``run_pass``
+     - one pass from the 128-bit context, the 128 words of a half,
+       ``BAND_CODE``, the band's code memory and ``TAPS``; returns the dump
+       and the carrier phase and code state that the pass writes back
+   * - ``lfsr_chip``, ``lfsr_step``, ``lfsr_state_for_prn``
+     - the code generator one chip at a time, and the GPS C/A start state
+       of PRN 1 to 32
+
+The model carries no timing. Mark generation, the settings crossing, the
+sample buffer, the pass engine pipeline, the sequencer's order and flags,
+write-back masking, the dump memory layout, overrun and the bus are left to
+the testbench, which checks them against the model's values.
 
 Resets and crossings
 --------------------
