@@ -341,7 +341,7 @@ Core registers
    * - ``BAND_CODE[b]``
      - [13:0] ``length``
      - 0
-     - memory code length in chips, 32 to 16,383; 0 means 16,384
+     - memory code length in chips, 68 to 16,383; 0 means 16,384
    * - 
      - [16] ``family``
      - 0

@@ -197,7 +197,7 @@ The chip at the base, and the step to the next chip, depend on the source:
      - code memory bit ``(a + o) mod 16384``
      - ``o = (o + 1) mod L``
 
-The family and the memory code length ``L`` (32 to 16,384) are the band's
+The family and the memory code length ``L`` (68 to 16,384) are the band's
 settings (``BAND_CODE``). Firmware must load a memory offset below ``L`` and
 a code rate of at most 69,632; the result is undefined otherwise. State bits that the source does not use are kept
 as they are. The Gold pair has the polynomials of the GPS C/A code (period
