@@ -278,37 +278,45 @@ taps, so a partition computes 16 x ``TAPS`` complex correlations a cycle.
    * - stage
      - work
    * - 0
-     - buffer and code memory addresses, carrier phase base for the word
+     - buffer and code memory addresses
    * - 1
-     - SRAM read data registered at the macro pins, with no logic ahead
+     - SRAM read data registered at the macro pins, with no logic ahead;
+       beside it, the carrier phases of 16 samples (base plus j F from
+       multiples prepared at the load)
    * - 2
-     - carrier phases of 16 samples (base plus j F from multiples prepared
-       at the load), 4-bit sine and cosine, wipe-off
+     - 4-bit sine and cosine, wipe-off; the top two index bits turn the
+       sample by quarter turns, so only four table rows are used
    * - 3
      - replica of 16 samples x ``TAPS`` taps from the code history, signs
-       applied
-   * - 4, 5
-     - adder trees, 16 inputs to one, for each tap and I and Q
-   * - 6
-     - 18-bit tap accumulators; the first word loads instead of adding; a
-       last-word flag carried down the pipeline moves accumulator plus last
-       sums to the dump register
-   * - 7
-     - saturation to 16 bits into the 256-bit dump holding register
+       applied, first two adder levels
+   * - 4
+     - rest of the adder trees, 16 inputs to one, for each tap and I and Q
+   * - 5
+     - 18-bit accumulators; the first word loads instead of adding; a
+       last-word flag carried down the pipeline ends the pass
+   * - dump
+     - one tap a cycle: sum, saturation to 16 bits and the 256-bit
+       holding register; ``dump_valid`` rises 16 cycles after the last read
 
-The accumulator loop is one 18-bit adder and a load multiplexer, with
-saturation outside it. The code generator runs ahead of stage 3 by the
-depth of the sample path. It keeps a history of the last 16 + 56 sample
-replicas, from which the taps are taken.
+Each tap keeps two accumulators: the sum of all wiped-off samples and the
+sum of those whose replica chip is 1. The correlation is the first minus
+twice the second, formed at the dump. Each loop is one 18-bit adder and a
+load multiplexer, with saturation outside it. The code generator runs ahead
+of stage 3 by the depth of the sample path. It keeps a history of the last
+16 + 56 sample replicas, from which the taps are taken, and for memory codes
+a 144-chip window filled one 32-chip word a cycle.
 
 Turnaround and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The turnaround is the time from the last buffer read of a pass to the first
-read of the next: one load cycle for the shadow context, four priming
-cycles of the code generator, and the refill of the code path ahead of the
-first read. The plan is 8 cycles and the limit 12. The load cycle is also
-the slot in which a waiting bus access to the code memory is served.
+read of the next. The next context loads from the shadow in the cycle of
+the last read, the code NCO and generator are set up and primed over the
+following cycles, and the first read is issued 9 cycles after the last one,
+which gives the interval of 136 cycles (8 idle read cycles). The limit is 12
+idle cycles. The load cycle is also the slot in which a waiting bus access
+to the code memory is served; LFSR passes leave the code memory free, so
+there the access is served at once.
 
 .. list-table::
    :header-rows: 1
