@@ -1,7 +1,7 @@
 package bb_pkg;
 
   // code taps a pass, 6 to 8
-  localparam int TAPS = 8;
+  localparam int TAPS = 6;
 
   // frame geometry
   localparam int FRAME_WORDS = 128;
