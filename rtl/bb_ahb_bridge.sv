@@ -173,10 +173,11 @@ module bb_ahb_bridge (
 
   assign bus_addr = {command_addr, 2'b00};
 
-  // read buffers, one per kind of fetch
-  always_ff @(posedge clk_core) begin
-    if (deliver && !bus_write) begin
-      case (bus_addr[15:13])
+  // read buffers on hclk, one per kind of fetch
+  // the sequencer holds bus_rdata from its acknowledge until the next request, so it is stable here
+  always_ff @(posedge hclk) begin
+    if (bridge_done && !held_write) begin
+      case (held_addr[15:13])
         3'b001: context_buffer <= bus_rdata[127:0];
         3'b010: dump_buffer <= bus_rdata;
         default: word_buffer <= bus_rdata[31:0];
@@ -184,7 +185,6 @@ module bb_ahb_bridge (
     end
   end
 
-  // hclk reads the core buffers directly, because they only change before an acknowledge toggles
   always_comb begin
     case (bridge_addr[4:2])
       3'd0: context_field = context_buffer[bb_pkg::CTX_PHASE_LSB +: 32];
