@@ -56,9 +56,9 @@ register and the port flops.
 
 The engine reads the buffer every cycle, so its correlator settles between
 the two buffer halves at the west. The front end writes one word every 64
-sample clocks and is left where the placer puts it, around the code memory
-at about x = 900 um. The shadow, dump and settings registers lie within
-200 um of the east edge.
+sample clocks and is left where the placer puts it, just north of the code
+memory at about x = 815 um. The shadow, dump and settings registers lie
+within 250 um of the east edge.
 
 Pins
 ~~~~
@@ -309,30 +309,28 @@ Results
      - ``bb_band``
      - ``scafell_bb``
    * - cells after synthesis
-     - 27,596
-     - 17,764
+     - 24,445
+     - 17,639
    * - logic cells without buffers and ties
-     - 26,395
-     - 16,343
+     - 23,325
+     - 16,183
    * - registers
-     - 3,746
+     - 3,470
      - 4,123
    * - placed utilization of the free rows
-     - 59.2%
-     - 42.9%
+     - 54.2%
+     - 42.8%
    * - worst ``clk_core`` setup slack, global placement
-     - +1.205 ns
-     - +0.659 ns
+     - +1.207 ns
+     - +0.484 ns
    * - worst setup slack of all path groups
-     - +1.205 ns
-     - -2.825 ns
+     - +1.207 ns
+     - -2.804 ns
 
-The partition has 1.7 times the planned cells and fills 59.2% of its free
-rows, just inside the 60% limit, so it has almost no room left for growth.
-Its worst path runs from the code memory ``u_engine.u_code_mem`` to
-``u_engine.mem_data``. The top's worst ``clk_core`` path runs from the dump
-outputs of ``u_band3`` to ``u_seq.landing_data``, across the channel from the
-northeast corner. Its worst path of all runs from ``u_bridge.dump_buffer`` to
-``hrdata``, where the ``clk_core`` to ``hclk`` crossing limit of 8.503 ns
-meets the 10 ns output delay of ``hrdata`` and leaves a required time of
--1.497 ns.
+The partition, at six taps, has 1.5 times the planned cells and fills 54.2%
+of its free rows. Its worst path runs from the code memory
+``u_engine.u_code_mem`` to ``u_engine.mem_data``. The top's worst
+``clk_core`` path runs from ``u_seq.bus_state`` to ``u_seq.dump_mem_wdata``.
+Its worst path of all runs from ``u_bridge.dump_buffer`` to ``hrdata``, where
+the ``clk_core`` to ``hclk`` crossing limit of 8.503 ns meets the 10 ns output
+delay of ``hrdata`` and leaves a required time of -1.497 ns.

@@ -1,0 +1,172 @@
+include tools/flow.mk
+
+BUILD ?= build
+LEVELS ?= bb_band scafell_bb
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+sram_lef = $(foreach name,$(1),$(SRAM_DIR)/lef/$(name).lef)
+sram_slow = $(foreach name,$(1),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+sram_fast = $(foreach name,$(1),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+sram_typ = $(foreach name,$(1),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+
+BAND_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+TOP_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+BAND_RTL ?= $(call design_files,designs/bb_band.json)
+TOP_RTL ?= $(call design_files,design.json)
+SDC_HELPERS := /opt/signoff
+BAND_SDC ?= sdc/bb_band.sdc
+TOP_SDC ?= sdc/scafell_bb.sdc
+BAND_SDC_ALL := $(BAND_SDC) $(wildcard $(BAND_SDC:.sdc=_functional.sdc))
+TOP_SDC_ALL := $(TOP_SDC) $(wildcard $(TOP_SDC:.sdc=_functional.sdc))
+
+BAND := $(abspath $(BUILD)/bb_band)
+TOP := $(abspath $(BUILD)/scafell_bb)
+BAND_RESULTS := $(BAND)/results/ihp-sg13g2/bb_band/base
+TOP_RESULTS := $(TOP)/results/ihp-sg13g2/scafell_bb/base
+BAND_ABSTRACT := $(BAND)/abstract
+
+.PHONY: all ci synth-bb_band floorplan-bb_band place-bb_band abstract-bb_band equiv-bb_band \
+  synth-scafell_bb floorplan-scafell_bb place-scafell_bb check-floorplan check-floorplan-bb_band check-floorplan-scafell_bb
+
+all: place-bb_band abstract-bb_band place-scafell_bb check-floorplan
+
+ci: place-bb_band abstract-bb_band synth-scafell_bb check-floorplan-bb_band equiv-bb_band
+	scripts/ci_signoff.sh
+
+# synthesis
+
+synth-bb_band: $(BAND)/synth/bb_band.v
+
+# each level is synthesized from a copy of its RTL, which the equivalence
+# check reads too, so that both see the same text while the RTL is edited
+BAND_RTL_COPY = $(addprefix $(BAND)/synth/rtl/,$(notdir $(BAND_RTL)))
+TOP_RTL_COPY = $(addprefix $(TOP)/synth/rtl/,$(notdir $(TOP_RTL)))
+
+$(BAND)/synth/bb_band.v: $(BAND_RTL) $(BAND_SDC_ALL) tools/synth.tcl
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(BAND_RTL) $(@D)/rtl/
+	SYNTH_TOP=bb_band SYNTH_OUT_DIR=$(@D) SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_STD_LIB=$(CELL_SLOW) SYNTH_MACRO_LIBS="$(call sram_slow,$(BAND_SRAMS))" \
+	SYNTH_SDC=$(abspath $(BAND_SDC)) SYNTH_SDC_DIR=$(SDC_HELPERS) SYNTH_RTL="$(BAND_RTL_COPY)" \
+	$(call synthesize,bb_band,$(@D))
+	cp $@ $(BAND)/synth.v
+	cat $(@D)/cell_count.txt
+
+synth-scafell_bb: abstract-bb_band $(TOP)/synth/scafell_bb.v
+
+$(TOP)/synth/scafell_bb.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(BAND_ABSTRACT)/bb_band_slow.lib
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(TOP_RTL) $(@D)/rtl/
+	SYNTH_TOP=scafell_bb SYNTH_OUT_DIR=$(@D) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_BLACKBOX=bb_band \
+	SYNTH_STD_LIB=$(CELL_SLOW) SYNTH_MACRO_LIBS="$(call sram_slow,$(TOP_SRAMS)) $(BAND_ABSTRACT)/bb_band_slow.lib" \
+	SYNTH_CLOCK_GATING=1 SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=$(SDC_HELPERS) SYNTH_RTL="$(TOP_RTL_COPY)" \
+	$(call synthesize,scafell_bb,$(@D))
+	cp $@ $(TOP)/synth.v
+	cat $(@D)/cell_count.txt
+
+# floorplan and placement of the partition
+
+# the flow would synthesize again on every call, so the netlist is handed over
+# here and the step before it is marked as old; the SDC is read where it lies,
+# because it sources its neighbours
+# the flow's stages do not follow config.mk, so a changed setting hands the
+# netlist over again and the layout starts afresh
+BAND_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bb_band/config.mk WORK_HOME=$(BAND) \
+  SYNTH_NETLIST_FILES=$(BAND)/synth/bb_band.v SDC_FILE=$(abspath $(BAND_SDC)) \
+  -o $(BAND_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+$(BAND_RESULTS)/1_2_yosys.v: $(BAND)/synth/bb_band.v flow/bb_band/config.mk
+	mkdir -p $(@D)
+	cp $(firstword $^) $@
+
+$(BAND_RESULTS)/1_2_yosys.sdc: $(BAND_SDC_ALL)
+	mkdir -p $(@D)
+	echo "source $(abspath $(firstword $^))" > $@
+
+floorplan-bb_band: $(BAND_RESULTS)/1_2_yosys.v $(BAND_RESULTS)/1_2_yosys.sdc
+	$(BAND_FLOW) floorplan
+
+place-bb_band: floorplan-bb_band
+	$(BAND_FLOW) place
+	grep -A1 -m1 "^worst slack" $(BAND)/reports/ihp-sg13g2/bb_band/base/3_placed_timing.rpt || \
+	  head -3 $(BAND)/reports/ihp-sg13g2/bb_band/base/3_placed_timing.rpt
+
+# views of the placed partition for the top, one session for each corner
+
+BAND_VIEWS := $(BAND_ABSTRACT)/bb_band.lef $(foreach corner,slow typ fast,$(BAND_ABSTRACT)/bb_band_$(corner).lib)
+
+abstract-bb_band: place-bb_band
+	$(MAKE) --no-print-directory $(BAND_VIEWS)
+
+band_view = ABSTRACT_DB=$(BAND_RESULTS)/3_place.odb ABSTRACT_SDC=$(abspath $(BAND_SDC)) ABSTRACT_OUT=$(BAND_ABSTRACT) \
+  ABSTRACT_DESIGN=bb_band ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(call run_router,flow/scripts/abstract.tcl,$(BAND_ABSTRACT)/$(1).log)
+
+$(BAND_VIEWS) &: $(BAND_RESULTS)/3_place.odb flow/scripts/abstract.tcl
+	mkdir -p $(BAND_ABSTRACT)
+	$(call band_view,slow,$(CELL_SLOW) $(call sram_slow,$(BAND_SRAMS)))
+	$(call band_view,typ,$(CELL_TYP) $(call sram_typ,$(BAND_SRAMS)))
+	$(call band_view,fast,$(CELL_FAST) $(call sram_fast,$(BAND_SRAMS)))
+
+# equivalence of the placed partition, scan_en held low
+
+EQUIV := $(BAND)/equiv
+BAND_EQUIV_LIBS := $(CELL_SLOW) $(call sram_slow,$(BAND_SRAMS))
+
+equiv-bb_band: place-bb_band
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	WRITE_DB=$(BAND_RESULTS)/3_place.odb WRITE_NETLIST=$(EQUIV)/in/placed.v \
+	$(call run_router,flow/scripts/write_netlist.tcl,$(EQUIV)/netlist.log)
+	$(strip_ports) $(EQUIV)/in/placed.v $(EQUIV)/in/net.v scan_out
+	$(call reference,bb_band,$(EQUIV)/in/ref.v,$(BAND_EQUIV_LIBS),$(BAND_RTL_COPY),scan_out) > $(EQUIV)/ref.log 2>&1
+	cp -r $(BAND)/synth/stages $(EQUIV)/in/stages
+	$(call prove_equal,$(EQUIV),bb_band,$(BAND_EQUIV_LIBS),clk_core clk_smp,scan_en: 0)
+
+# floorplan and placement of the top
+
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/scafell_bb/config.mk WORK_HOME=$(TOP) \
+  SYNTH_NETLIST_FILES=$(TOP)/synth/scafell_bb.v SDC_FILE=$(abspath $(TOP_SDC)) BAND_ABSTRACT=$(BAND_ABSTRACT) \
+  -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/scafell_bb.v flow/scafell_bb/config.mk
+	mkdir -p $(@D)
+	cp $(firstword $^) $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC_ALL)
+	mkdir -p $(@D)
+	echo "source $(abspath $(firstword $^))" > $@
+
+floorplan-scafell_bb: synth-scafell_bb $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) floorplan
+
+place-scafell_bb: floorplan-scafell_bb
+	$(TOP_FLOW) place
+	grep -A1 -m1 "^worst slack" $(TOP)/reports/ihp-sg13g2/scafell_bb/base/3_placed_timing.rpt || \
+	  head -3 $(TOP)/reports/ihp-sg13g2/scafell_bb/base/3_placed_timing.rpt
+
+# placement checks on both levels
+
+CHECK_LEFS_bb_band := $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(BAND_SRAMS))
+CHECK_LEFS_scafell_bb := $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(BAND_ABSTRACT)/bb_band.lef
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+define check_level
+check-floorplan-$(1): place-$(1)
+	CHECK_DESIGN=$(1) CHECK_DEF=$(abspath $(BUILD))/$(1)/placed.def CHECK_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	CHECK_LEFS="$(CHECK_LEFS_$(1))" $(ROUTER) flow/scripts/check_floorplan.tcl > $(abspath $(BUILD))/$(1)/check_floorplan.log 2>&1 ; \
+	status=$$$$? ; grep "^ok\|^FAIL\|^note\|^check_floorplan\|ERROR" $(abspath $(BUILD))/$(1)/check_floorplan.log ; exit $$$$status
+endef
+$(foreach level,bb_band scafell_bb,$(eval $(call check_level,$(level))))

@@ -1,0 +1,56 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = bb_band
+export DESIGN_NICKNAME = bb_band
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/bb_band/synth/bb_band.v
+export SDC_FILE ?= $(PROJECT_ROOT)/sdc/bb_band.sdc
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM)/gds/$(name).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach name,$(SRAM_NAMES),$(SRAM)/lib/$(name)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach name,$(SRAM_NAMES),$(SRAM)/lib/$(name)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+export DIE_AREA = 0 0 1360 870
+export CORE_AREA = 7.68 7.56 1352.16 861.84
+export MAKE_TRACKS = $(SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SCRIPTS)/pins_bb_band.tcl
+
+# macros
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_bb_band.tcl
+
+# power grid
+export PDN_TCL = $(SCRIPTS)/pdn_bb_band.tcl
+
+# placement
+# the cells fill 54% of the free rows at six taps and 59% at eight, and
+# timing-driven placement adds about 5%, so the target lies above both
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/report_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/write_placed.tcl
+
+# run
+export NUM_CORES = 4
+export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1
+# hold into the SRAM pins needs margin at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
