@@ -170,3 +170,13 @@ check-floorplan-$(1): place-$(1)
 	status=$$$$? ; grep "^ok\|^FAIL\|^note\|^check_floorplan\|ERROR" $(abspath $(BUILD))/$(1)/check_floorplan.log ; exit $$$$status
 endef
 $(foreach level,bb_band scafell_bb,$(eval $(call check_level,$(level))))
+
+# layout pictures for the documents, drawn by the OpenROAD viewer without a display
+
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_PIXELS=$(3) PICTURE_OUT=$(CURDIR)/$(4) \
+  openroad -no_init -exit flow/scripts/picture.tcl > $(abspath $(BUILD))/picture.log 2>&1
+
+.PHONY: pictures
+pictures: place-scafell_bb
+	$(call picture,$(TOP)/placed.def,$(CHECK_LEFS_scafell_bb),700,doc/images/scafell_bb_placed.png)
+	$(call picture,$(BAND)/placed.def,$(CHECK_LEFS_bb_band),450,doc/images/bb_band_placed.png)
