@@ -34,7 +34,7 @@ one. Test names are the testbench runs listed in the test plan
      - The write-back writes only the advanced fields through the bit mask,
        and skips a field group that the bus wrote while the channel was in
        flight.
-     - ``context_race``
+     - ``writeback``
    * - DR-3
      - serious
      - One bridge crossing a dump word made firmware too slow to read 2,048
@@ -49,7 +49,7 @@ one. Test names are the testbench runs listed in the test plan
        priming slip the code by 7 x spacing samples a frame.
      - The saved state is the one from which the next frame's priming
        starts.
-     - ``code_continuity``
+     - ``code``
    * - DR-5
      - serious
      - Toggles reset from one side only replayed or lost an event when one
@@ -64,7 +64,7 @@ one. Test names are the testbench runs listed in the test plan
        spread, so a partition could run one sample clock out of step.
      - Each front end aligns to the common ``frame_mark`` and writes
        nothing until the first mark after its reset.
-     - ``smp_release`` (swept release phase, one stream into four bands)
+     - ``reset_smp`` (swept release phase, one stream into four bands)
    * - DR-7
      - moderate
      - Settings copied at a mark while firmware wrote them gave a mix of old
@@ -93,7 +93,7 @@ one. Test names are the testbench runs listed in the test plan
        the spacing.
      - The state is always saved four words before the frame end and every
        pass primes four words, whatever the spacing.
-     - ``code_continuity`` (spacing 8 to 1)
+     - ``code`` (spacing 8 to 1)
    * - DR-11
      - serious
      - The code rate shared a bus word with advanced state, so a
@@ -102,14 +102,14 @@ one. Test names are the testbench runs listed in the test plan
      - ``CODE_CFG`` has its own address, written through a mask. A code
        state is committed by the ``CODE_STATE_HI`` write as one 44-bit
        table write with one flag.
-     - ``context_race``, ``code_continuity``
+     - ``writeback``, ``code``
    * - DR-12
      - serious
      - With positive Doppler a one-chip-a-sample code needs 17 chips in a
        word, and a 16-chip generator slipped one chip every 33 ms.
      - The code rate goes up to 17/16 chip a sample, and the generator
        delivers up to 17 chips a word from both sources.
-     - ``code_continuity`` (a word of 17 chips on a 10,230-chip memory
+     - ``code`` (a word of 17 chips on a 10,230-chip memory
        code)
    * - DR-13
      - serious
@@ -124,7 +124,7 @@ one. Test names are the testbench runs listed in the test plan
        the bus for a whole frame, or for ever under overload.
      - Every turnaround reserves one code memory cycle for a waiting bus
        access, so the wait is at most one pass interval.
-     - ``code_memory`` (access during a pass, wait bounded), ``overload``
+     - ``access`` (code memory access during passes, wait bounded), ``overload``
    * - DR-15
      - serious
      - Clearing both ends of a crossing from either reset changed live

@@ -504,6 +504,56 @@ sample buffer, the pass engine pipeline, the sequencer's order and flags,
 write-back masking, the dump memory layout, overrun and the bus are left to
 the testbench, which checks them against the model's values.
 
+Verification
+------------
+
+The top-level testbench (``tb/scafell_bb_tb.sv``) drives only the top's
+ports and checks every dump and written-back context against the reference
+model, exactly. Each run has a watchdog and ends with ``BENCH PASS``. The
+partitions are tested where they stand. Internal rules that the ports
+cannot show (the fall of ``region_en``, write-backs never overtaken by a
+fetch, dumps taken within 100 cycles) are assertions in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - 64 channels in each band, all four bands back to back, every dump of
+       every channel read each frame; prints ``passes_per_frame``,
+       ``turnaround_cycles``, ``bus_occupancy_pct`` and the full-load and
+       idle power windows
+   * - ``overload``
+     - 200 channels in band 0: at least 160 passes, overrun status and
+       interrupt, the channels that ran form a prefix with correct results
+   * - ``series_ends``
+     - counts 1 and 64 (one range wrapping past channel 255): every dump is
+       in the dump memory at a fixed time after the frame event
+   * - ``writeback``
+     - ``CARR_PHASE`` and ``CARR_FREQ`` written at swept offsets across each
+       channel's fetch and write-back; the result matches one order of the
+       writes and the next pass uses the stored value
+   * - ``code``
+     - LFSR and memory codes at spacings 1, 2, 4 and 8 over four frames, a
+       change of spacing from 8 to 1, and 17 chips a word on a
+       10,230-chip memory code
+   * - ``reset_core``
+     - core reset alone during a series on half 1 with the toggles at 1
+   * - ``reset_smp``
+     - sample reset alone mid-series, then releases at three phases of
+       ``clk_smp`` with one stream into all bands, whose dumps must agree
+   * - ``reset_bus``
+     - bus reset alone during a core write, first access at the third
+       ``hclk`` edge
+   * - ``settings``
+     - front-end settings rewritten every 2 to 4 us across frame marks;
+       each frame matches exactly one written setting
+   * - ``access``
+     - code memory reads and writes during passes with the wait bound,
+       ERROR for wrong sizes, misaligned and unmapped addresses, writes to
+       read-only places
+
 Resets and crossings
 --------------------
 
