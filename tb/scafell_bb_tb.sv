@@ -58,6 +58,12 @@ module scafell_bb_tb;
     forever #(bus_period / 2.0) hclk = ~hclk;
   end
 
+  // test clock runs free, and scan_mode keeps it away from every register
+  initial begin
+    #2.9;
+    forever #20.0 test_clk = ~test_clk;
+  end
+
   scafell_bb dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
