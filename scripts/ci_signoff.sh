@@ -3,8 +3,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# design and bench
-signoff run signoff/scafell_bb.toml --only lock,design,bench
+# design, bench and mutants
+signoff run signoff/scafell_bb.toml --only lock,design,bench,mutants -j 6
 
 # constraints of both levels, on the placed layout where there is one
 for level in bb_band scafell_bb; do
