@@ -79,3 +79,13 @@ the figure.
      - 
      - 
      - 002-first-placement.rst
+   * - 003
+     - scafell_bb
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 003-bench-and-checks.rst
