@@ -57,6 +57,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's context table and dump memory, which the testbench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # the sample buffer crossing (clk_smp writes, clk_core reads) lies inside the two-port macros and needs no entry
 
 [[crossing]]
