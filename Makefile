@@ -35,6 +35,7 @@ TOP_RESULTS := $(TOP)/results/ihp-sg13g2/scafell_bb/base
 BAND_ABSTRACT := $(BAND)/abstract
 
 .PHONY: all ci synth-bb_band floorplan-bb_band place-bb_band abstract-bb_band equiv-bb_band \
+  cts-bb_band route-bb_band views-bb_band route-scafell_bb \
   synth-scafell_bb floorplan-scafell_bb place-scafell_bb check-floorplan check-floorplan-bb_band check-floorplan-scafell_bb
 
 all: place-bb_band abstract-bb_band place-scafell_bb check-floorplan
@@ -80,13 +81,18 @@ $(TOP)/synth/scafell_bb.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(BAND_ABST
 # the flow would synthesize again on every call, so the netlist is handed over
 # here and the step before it is marked as old; the SDC is read where it lies,
 # because it sources its neighbours
-# the flow's stages do not follow config.mk, so a changed setting hands the
-# netlist over again and the layout starts afresh
+# the flow's stages do not follow config.mk or the hook scripts, so a changed
+# setting or hook hands the netlist over again and the layout starts afresh
+LAYOUT_SCRIPTS := $(filter-out $(addprefix flow/scripts/,abstract.tcl views.tcl check_floorplan.tcl picture.tcl write_netlist.tcl), \
+  $(wildcard flow/scripts/*.tcl))
+BAND_HOOKS := $(filter-out %_scafell_bb.tcl,$(LAYOUT_SCRIPTS))
+TOP_HOOKS := $(filter-out %_bb_band.tcl,$(LAYOUT_SCRIPTS))
+
 BAND_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bb_band/config.mk WORK_HOME=$(BAND) \
   SYNTH_NETLIST_FILES=$(BAND)/synth/bb_band.v SDC_FILE=$(abspath $(BAND_SDC)) \
   -o $(BAND_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-$(BAND_RESULTS)/1_2_yosys.v: $(BAND)/synth/bb_band.v flow/bb_band/config.mk
+$(BAND_RESULTS)/1_2_yosys.v: $(BAND)/synth/bb_band.v flow/bb_band/config.mk $(BAND_HOOKS)
 	mkdir -p $(@D)
 	cp $(firstword $^) $@
 
@@ -119,6 +125,42 @@ $(BAND_VIEWS) &: $(BAND_RESULTS)/3_place.odb flow/scripts/abstract.tcl
 	$(call band_view,typ,$(CELL_TYP) $(call sram_typ,$(BAND_SRAMS)))
 	$(call band_view,fast,$(CELL_FAST) $(call sram_fast,$(BAND_SRAMS)))
 
+# clock trees, routing and stream of the partition
+
+BAND_REPORTS := $(BAND)/reports/ihp-sg13g2/bb_band/base
+
+cts-bb_band: place-bb_band
+	$(BAND_FLOW) cts
+	head -3 $(BAND_REPORTS)/4_cts_timing.rpt
+
+route-bb_band: cts-bb_band
+	$(BAND_FLOW) route
+	$(BAND_FLOW) finish
+	$(MAKE) --no-print-directory $(BAND)/final.def $(BAND)/final.odb $(BAND)/final.gds
+	head -3 $(BAND_REPORTS)/6_final_timing.rpt
+
+$(BAND)/final.%: $(BAND_RESULTS)/6_final.%
+	cp $< $@
+
+# views of the routed partition, one session for each corner
+
+BAND_ROUTED_VIEWS := $(BAND)/views
+BAND_ROUTED_VIEW_FILES := $(BAND_ROUTED_VIEWS)/bb_band.lef \
+  $(foreach corner,slow typ fast,$(BAND_ROUTED_VIEWS)/bb_band_$(corner).lib)
+
+views-bb_band: route-bb_band
+	$(MAKE) --no-print-directory $(BAND_ROUTED_VIEW_FILES)
+
+band_routed_view = VIEW_DB=$(BAND_RESULTS)/6_final.odb VIEW_SPEF=$(BAND_RESULTS)/6_final.spef \
+  VIEW_SDC=$(abspath sdc/bb_band_func.sdc) VIEW_OUT=$(BAND_ROUTED_VIEWS) VIEW_DESIGN=bb_band VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+  $(call run_router,flow/scripts/views.tcl,$(BAND_ROUTED_VIEWS)/$(1).log)
+
+$(BAND_ROUTED_VIEW_FILES) &: $(BAND_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/bb_band_func.sdc $(BAND_SDC_ALL)
+	mkdir -p $(BAND_ROUTED_VIEWS)
+	$(call band_routed_view,slow,$(CELL_SLOW) $(call sram_slow,$(BAND_SRAMS)))
+	$(call band_routed_view,typ,$(CELL_TYP) $(call sram_typ,$(BAND_SRAMS)))
+	$(call band_routed_view,fast,$(CELL_FAST) $(call sram_fast,$(BAND_SRAMS)))
+
 # equivalence of the placed partition, scan_en held low
 
 EQUIV := $(BAND)/equiv
@@ -140,7 +182,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/scafell_bb/config.mk WORK_HOME=$
   SYNTH_NETLIST_FILES=$(TOP)/synth/scafell_bb.v SDC_FILE=$(abspath $(TOP_SDC)) BAND_ABSTRACT=$(BAND_ABSTRACT) \
   -o $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/scafell_bb.v flow/scafell_bb/config.mk
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/synth/scafell_bb.v flow/scafell_bb/config.mk $(TOP_HOOKS)
 	mkdir -p $(@D)
 	cp $(firstword $^) $@
 
@@ -155,6 +197,35 @@ place-scafell_bb: floorplan-scafell_bb
 	$(TOP_FLOW) place
 	grep -A1 -m1 "^worst slack" $(TOP)/reports/ihp-sg13g2/scafell_bb/base/3_placed_timing.rpt || \
 	  head -3 $(TOP)/reports/ihp-sg13g2/scafell_bb/base/3_placed_timing.rpt
+
+# the top on the routed partition, from the floorplan to the stream, as a
+# flow variant of its own beside the placed one
+
+TOP_ROUTED_RESULTS := $(TOP)/results/ihp-sg13g2/scafell_bb/routed
+TOP_REPORTS := $(TOP)/reports/ihp-sg13g2/scafell_bb/routed
+
+TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/scafell_bb/config.mk WORK_HOME=$(TOP) FLOW_VARIANT=routed \
+  SYNTH_NETLIST_FILES=$(TOP)/synth/scafell_bb.v SDC_FILE=$(abspath $(TOP_SDC)) \
+  BAND_ABSTRACT=$(BAND_ROUTED_VIEWS) BAND_GDS=$(BAND)/final.gds \
+  -o $(TOP_ROUTED_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+$(TOP_ROUTED_RESULTS)/1_2_yosys.v: $(TOP)/synth/scafell_bb.v flow/scafell_bb/config.mk $(TOP_HOOKS) \
+  $(BAND_ROUTED_VIEWS)/bb_band.lef
+	mkdir -p $(@D)
+	cp $(firstword $^) $@
+
+$(TOP_ROUTED_RESULTS)/1_2_yosys.sdc: $(TOP_SDC_ALL)
+	mkdir -p $(@D)
+	echo "source $(abspath $(firstword $^))" > $@
+
+route-scafell_bb: views-bb_band synth-scafell_bb
+	$(MAKE) --no-print-directory $(TOP_ROUTED_RESULTS)/1_2_yosys.v $(TOP_ROUTED_RESULTS)/1_2_yosys.sdc
+	$(TOP_ROUTE_FLOW) finish
+	$(MAKE) --no-print-directory $(TOP)/final.def $(TOP)/final.odb $(TOP)/final.gds
+	head -3 $(TOP_REPORTS)/6_final_timing.rpt
+
+$(TOP)/final.%: $(TOP_ROUTED_RESULTS)/6_final.%
+	cp $< $@
 
 # placement checks on both levels
 

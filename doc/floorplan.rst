@@ -134,8 +134,8 @@ Top
 Outline
 ~~~~~~~
 
-The die is 3,700 x 1,850 um (2:1). The core is inset as in the partition.
-Each partition copy is placed with its east edge towards the column.
+The die is 4,280 x 1,850 um. The core is inset as in the partition. Each
+partition copy is placed with its east edge towards the column.
 
 .. list-table:: Top macros
    :header-rows: 1
@@ -153,37 +153,47 @@ Each partition copy is placed with its east edge towards the column.
      - MX
      - northwest
    * - ``u_band2``
-     - 2,300, 35
+     - 2,880, 35
      - MY
      - southeast
    * - ``u_band3``
-     - 2,300, 945
+     - 2,880, 945
      - R180
      - northeast
    * - ``u_ctx_table``
-     - 1,458.18, 1,040
+     - 1,747.76, 1,040
      - R0
      - column, above the sequencer
    * - ``u_dump_lo``
-     - 1,458.18, 620
+     - 1,747.76, 620
      - MX
      - column, below the sequencer
    * - ``u_dump_hi``
-     - 1,458.18, 380
+     - 1,747.76, 300
      - MX
      - column, below ``u_dump_lo``
 
-The central column runs from x = 1,440 to 2,260 um and holds all top logic.
+The central column runs from x = 1,440 to 2,840 um and holds all top logic.
 The partitions leave 40 um channels to the column, to each other (y = 905 to
 945 um) and to the die edge. Hard placement blockages cover everything
-outside x = 1,420 to 2,280 um, so no cell lands in the channels. The three
-memories (784.48 x 191.34 um each) are centred in the column, with 17.76 um
-on each side. The context table faces down and the dump pair faces up, so
-the sequencer sits in the 189 um between ``u_dump_lo`` and ``u_ctx_table``
-(y = 831 to 1,020 um, inside the halos). The AHB slave, bridge and registers
-use the column north of y = 1,251 um. The frame timer, ADC capture, clock
-muxes, reset synchronizers and scan logic use the column south of
-y = 360 um.
+outside x = 1,420 to 2,860 um, so no cell lands in the channels. The three
+memories (784.48 x 191.34 um each) are centred in the column, with 307.76 um
+of logic and wiring on each side. The context table faces down and the dump
+pair faces up, so the sequencer sits in the 189 um between ``u_dump_lo`` and
+``u_ctx_table`` (y = 831 to 1,020 um, inside the halos) and in the side
+strips. ``u_dump_hi`` stands 128.66 um below ``u_dump_lo``, which leaves
+88.66 um of rows between the two halos for the drivers and registers at its
+pins. The AHB slave, bridge and registers use the column north of
+y = 1,251 um. The frame timer, ADC capture, clock muxes, reset synchronizers
+and scan logic use the column south of y = 280 um.
+
+The column is 1,400 um wide because the partition pins, which run along
+790 um of each inner edge, and the logic south of the dump pair need more
+than 1,800 wires past the memory stack. With an 820 um column only the
+58 um strips beside the memories carried them, and global routing could not
+finish (``runs/005-top-column-width.rst``). From each partition edge to the
+memories there are now 347.76 um, about 720 tracks on each of Metal2 and
+Metal4.
 
 Pins
 ~~~~
@@ -205,11 +215,11 @@ Pins
      - Metal3
    * - ``hclk``, ``hresetn``, AHB ports, ``irq``
      - north
-     - x = 1,460 to 2,240
+     - x = 1,460 to 2,820
      - Metal2
    * - ``test_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - x = 1,460 to 2,240
+     - x = 1,460 to 2,820
      - Metal2
 
 The core and sample clock pins are far from the column, so their wires run
@@ -228,7 +238,13 @@ to its TopMetal1 supply pins.
 Until the partition is routed the top reads an abstract of the placed
 partition, a LEF and one Liberty view for each corner. Each view is written
 in a session that has only that corner loaded, with the port driving cells
-removed, so that the fast view keeps its own clock-to-output.
+removed, so that the fast view keeps its own clock-to-output. The routed top
+reads views written from the routed partition with its extracted parasitics
+(``build/bb_band/views``). These are written from the functional
+constraints with ``scan_en`` released, so that each scan port is timed on
+the clock of its own chain. The flow constraints put ``test_clk`` on both
+clock ports, and views written from them tied ``scan_in[3]`` to ``clk_core``
+and gave ``clk_core`` a minimum period of 10.36 ns.
 
 Clocking
 --------
@@ -241,10 +257,87 @@ the engine, with ``scan_en`` on its SCE pin. Synthesis may add more latch
 gates of the same cell where they save area and power, and found none worth
 adding at the top.
 
+Clock trees
+~~~~~~~~~~~
+
 The clock trees are built after placement. Liberty limits the fanout to 8,
-which also binds the trees, so leaf clusters hold at most 8 sinks. Each
-partition builds its own trees, and the top balances its trees to the
-partition's clock latency from the abstract.
+which also binds the trees, so leaf clusters hold at most 8 sinks. The tree
+builder is given a sink cluster size of 8, a distance of 160 um between
+buffers (at least 40 rows) and a skew bound of 150 ps. Without the bound it
+spends skew on data paths, which the port budgets do not allow for.
+
+In the partition ``u_region_gate`` is placed beside the ``clk_core`` pin
+after global placement, so that the gated tree starts at the port and every
+engine register hangs on one balanced tree behind the gate. Only the two
+stages of ``u_rst_core`` are clocked ahead of the gate. ``clk_smp`` has its
+own tree.
+
+.. list-table:: Partition clock trees, slow corner
+   :header-rows: 1
+
+   * - clock
+     - buffers
+     - latency (ns)
+     - skew of the tree (ps)
+   * - ``clk_core``, gated and free
+     - 607
+     - 1.45 to 1.57
+     - 120
+   * - ``clk_smp``
+     - 122
+     - 1.09 to 1.16
+     - 69
+
+At the top, ``clk_core`` runs on a trunk that is placed by script before the
+tree builder runs. The mux ``u_mux_core`` stands at the southwest corner of
+the column, where the pin wire from x = 65 um arrives along the south
+channel. Two ``sg13g2_buf_8`` carry the clock up the west edge of the column
+to a ``sg13g2_buf_16`` at the branch point, midway between the four
+partition clock pins (x = 2,140 um, y = 925 um). From there four matched
+branches run to the partitions. The branch point drives one
+``sg13g2_buf_8`` at each column edge, level with it, and each of these
+drives two branches along the edge, with one ``sg13g2_buf_8`` halfway to
+the partition pin and one beside the pin, 21 um inside the column. The
+branches are mirror images of each other, so their delays match without
+tuning. The trunk cells are ``dont_touch``, so
+that repair neither sizes nor removes them.
+
+A fifth ``sg13g2_buf_8`` beside the branch point drives ``clk_core_top``,
+on which the tree builder makes the tree of the top's own ``clk_core``
+registers and memories. ``clk_smp`` (from the west pin through
+``u_mux_smp``) and ``hclk`` (from the north pin through ``u_mux_hclk``, at
+the north end of the column) get trees of their own from their mux outputs.
+The tree builder is told exactly these three nets, so it leaves the trunk as
+it is.
+
+.. list-table:: Top clock latencies after routing, slow corner, late derate
+   :header-rows: 1
+
+   * - clock
+     - to the partition pins (ns)
+     - to the top registers (ns)
+   * - ``clk_core``
+     - 1.66 to 1.69
+     - 2.64 to 2.84
+   * - ``clk_smp``
+     - 1.52 to 1.56
+     - 2.67 to 2.71
+   * - ``hclk``
+     - none
+     - 1.02 to 1.05
+
+The partition views add 1.43 to 1.66 ns of ``clk_core`` latency inside each
+partition, so the top's ``clk_core`` registers see the clock 0.25 to 0.7 ns
+before the partition registers. The four branches reach their partition
+pins within 30 ps of each other.
+
+In test mode every tree carries ``test_clk``, and the ``hclk`` tree alone
+would see it about 1.2 ns before the others, which would need some 4,000
+hold cells on the paths between them. The test clock therefore reaches
+``u_mux_hclk`` through four ``sg13g2_buf_2`` spaced 450 um apart along the
+west strip. In test mode the ``hclk``, ``clk_core`` and ``clk_smp``
+registers then see the clock at 2.47, 2.47 and 2.44 ns on average. The
+chain does not affect the functional ``hclk``.
 
 Scan
 ~~~~
@@ -254,6 +347,112 @@ After the floorplan, every flip-flop is swapped for its scan twin of the
 ``scan_en``. The SCE pin of every latch gate is tied to ``scan_en`` too.
 Until the chains are stitched, each SCD pin holds its own flop's output, so
 shift mode keeps every register.
+
+The chains are stitched after global placement, once the registers have
+places. Each scan flop is sorted by the functional clock port that its
+clock traces back to, through buffers, the latch gate and the clock mux
+(input ``A0``). Synchronizer stages (``bb_sync`` and ``bb_reset_sync``
+instances) lead the first chain of their clock, each synchronizer in stage
+order, so that a first stage feeds only its own second stage and no chain
+ends on one. The remaining flops follow in stripes of eight rows, run
+alternately from east to west and back, and each clock's order is cut into
+chains of equal length. Each scan input gets a ``sg13g2_buf_2`` beside its
+pin, and the buffer that ties each scan output low in the netlist is moved
+to the end of its chain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - ports
+     - clock
+     - flops each
+     - leading synchronizer stages
+   * - ``bb_band``
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``clk_core``
+     - 1,052
+     - 2
+   * - ``bb_band``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk_smp``
+     - 314
+     - 7
+   * - ``scafell_bb``
+     - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``clk_core``
+     - 1,490 and 1,491
+     - 14
+   * - ``scafell_bb``
+     - ``scan_in[18]``, ``scan_out[18]``
+     - ``clk_smp``
+     - 125
+     - 6
+   * - ``scafell_bb``
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 1,017
+     - 31
+
+``scan_en`` is buffered by placement repair like any high-fanout net, to at
+most 8 loads per buffer.
+
+Routing
+-------
+
+Both levels route signals from Metal2 upwards, the partition to Metal5 and
+the top to TopMetal1. The tracks are the cell grid pitches of 0.48 um and
+0.42 um. Global routing takes off 65% of the Metal2 capacity, 50% of Metal3
+and 15% above. These adjustments are set just before global routing, so that
+placement does not read them.
+
+The partition LEF carries no antenna values, so nets that cross a partition
+edge are protected by ``sg13g2_antennanp`` diodes placed before global
+routing. The partition puts one beside the first gate behind each input and
+beside the driver of each output (567 diodes). The top puts one beside every
+gate that a partition output drives (1,465 diodes). Further antenna faults
+are repaired after global and after detailed routing.
+
+Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) are placed after
+detailed routing. Decap cells are not used, because they break the Metal1
+rule M1.b. The stream is written by KLayout from the final DEF, with the
+SRAM layouts and, at the top, the routed partition merged in.
+
+.. list-table:: Routing results
+   :header-rows: 1
+
+   * - figure
+     - ``bb_band``
+     - ``scafell_bb``
+   * - global route overflow at the end
+     - 0
+     - 1,745 tracks on 1,526 edges
+   * - detailed route violations
+     - 0
+     - 0
+   * - antenna violations
+     - 0
+     - 0
+   * - worst setup slack, extracted, slow corner
+     - +1.094 ns
+     - +1.008 ns
+   * - worst hold slack, extracted, both corners
+     - +0.074 ns
+     - +0.181 ns
+   * - cells without fill, and their area
+     - 29,480, 457,648 um2
+     - 29,246, 487,419 um2
+
+The top's remaining global overflow is spread over 0.1% of the die, at most
+111% of what detailed routing can fill, and detailed routing clears it.
+
+The repair margins differ between the levels. The partition repairs hold
+with 0.1 ns, which the SRAM inputs need at the fast corner. The top repairs
+hold with 0.25 ns and slew with 35%, because sign-off reads 12% more wire
+capacitance at the slow corner and 12% less at the fast one than the flow's
+extraction, and takes its own reference register for each port delay. With
+the smaller margins the top missed hold by up to 0.14 ns on the scan inputs
+of the partitions and the slew limit by up to 7%.
 
 Budgets
 -------
@@ -310,27 +509,27 @@ Results
      - ``scafell_bb``
    * - cells after synthesis
      - 24,445
-     - 17,639
+     - 17,853
    * - logic cells without buffers and ties
      - 23,325
-     - 16,183
+     - 16,434
    * - registers
      - 3,470
      - 4,123
    * - placed utilization of the free rows
      - 54.2%
-     - 42.8%
+     - 20.4%
    * - worst ``clk_core`` setup slack, global placement
      - +1.207 ns
-     - +0.484 ns
+     - +0.307 ns
    * - worst setup slack of all path groups
      - +1.207 ns
-     - -2.804 ns
+     - +0.307 ns
 
 The partition, at six taps, has 1.5 times the planned cells and fills 54.2%
 of its free rows. Its worst path runs from the code memory
 ``u_engine.u_code_mem`` to ``u_engine.mem_data``. The top's worst
-``clk_core`` path runs from ``u_seq.bus_state`` to ``u_seq.dump_mem_wdata``.
-Its worst path of all runs from ``u_bridge.dump_buffer`` to ``hrdata``, where
-the ``clk_core`` to ``hclk`` crossing limit of 8.503 ns meets the 10 ns output
-delay of ``hrdata`` and leaves a required time of -1.497 ns.
+path runs into ``u_seq.ctx_mem_wdata``. Its utilization is low because the
+column width is set by the wiring past the memory stack, not by the cells.
+The figures of the top are those of the placed flow variant, which reads
+the placed partition views.

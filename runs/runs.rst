@@ -89,3 +89,53 @@ the figure.
      - 
      - 
      - 003-bench-and-checks.rst
+   * - 004, 2026-12-20
+     - bb_band
+     - routed, GDS; sign-off FAIL (bench, record, port buffer)
+     - +1.171
+     - 0.000
+     - +0.001 (sign-off)
+     - 0
+     - 0
+     - 29,374 (455,888 um2)
+     - 004-partition-route.rst
+   * - 004, 2026-12-20
+     - bb_band
+     - routed, GDS; sign-off FAIL (bench, record)
+     - +1.094
+     - 0.000
+     - +0.041 (sign-off)
+     - 0
+     - 0
+     - 29,480 (457,648 um2)
+     - 004-partition-route.rst
+   * - 005, 2026-12-20
+     - scafell_bb
+     - global route failed, 3,700 um die
+     - +0.847 (tree)
+     - 0.000
+     - +0.100 (tree)
+     - 108,019
+     - 
+     - 
+     - 005-top-column-width.rst
+   * - 005, 2026-12-20
+     - scafell_bb
+     - routed, GDS, 4,280 um die
+     - +0.263
+     - 0.000
+     - -0.139
+     - 161
+     - 0
+     - 
+     - 005-top-column-width.rst
+   * - 006, 2026-12-20
+     - scafell_bb
+     - routed, GDS; partial sign-off FAIL (slew, shift hold)
+     - +1.008
+     - 0.000
+     - +0.181
+     - 1,745
+     - 0
+     - 29,246 (487,419 um2)
+     - 006-top-hold-and-memory-load.rst

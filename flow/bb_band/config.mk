@@ -45,8 +45,27 @@ export PDN_TCL = $(SCRIPTS)/pdn_bb_band.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/report_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_bb_band.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/write_placed.tcl
+
+# scan chains by clock, on scan_in and scan_out from bit 0
+export SCAN_CHAINS = clk_core clk_core clk_core clk_smp
+export SCAN_FIRST_PORT = 0
+
+# clock tree
+# the fanout limit of 8 binds the leaves, and the skew bound keeps the
+# tree builder from spending skew on timing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 160 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_bb_band.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_done.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_report_done.tcl
 
 # run
 export NUM_CORES = 4

@@ -13,9 +13,10 @@ BAND_ABSTRACT ?= $(PROJECT_ROOT)/build/bb_band/abstract
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/scafell_bb/synth/scafell_bb.v
 export SDC_FILE ?= $(PROJECT_ROOT)/sdc/scafell_bb.sdc
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM)/lef/$(name).lef) $(BAND_ABSTRACT)/bb_band.lef
-export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM)/gds/$(name).gds)
+BAND_GDS ?= $(PROJECT_ROOT)/build/bb_band/final.gds
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM)/gds/$(name).gds) $(BAND_GDS)
 
-# corners, the partition by its placed views
+# corners, the partition by its views
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach name,$(SRAM_NAMES),$(SRAM)/lib/$(name)_slow_1p08V_125C.lib) $(BAND_ABSTRACT)/bb_band_slow.lib
@@ -24,8 +25,8 @@ export FAST_LIB_FILES = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-export DIE_AREA = 0 0 3700 1850
-export CORE_AREA = 7.68 7.56 3692.16 1842.12
+export DIE_AREA = 0 0 4280 1850
+export CORE_AREA = 7.68 7.56 4272.00 1842.12
 export MAKE_TRACKS = $(SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -44,12 +45,39 @@ export PDN_TCL = $(SCRIPTS)/pdn_scafell_bb.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/report_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_scafell_bb.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/write_placed.tcl
+
+# scan chains by clock, on scan_in and scan_out from bit 16
+export SCAN_CHAINS = clk_core clk_core clk_smp hclk
+export SCAN_FIRST_PORT = 16
+
+# clock tree
+# clk_core runs on a hand-placed trunk to the centre and four matched
+# branches to the partitions, so the tree builder makes only the trees of
+# the top's own clk_core registers, clk_smp and hclk
+export PRE_CTS_TCL = $(SCRIPTS)/clock_trunk_scafell_bb.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 160 -max_skew 0.15 -clk_nets {clk_core_top clk_smp_mux hclk_mux}
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_scafell_bb.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_done.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_report_done.tcl
 
 # run
 export NUM_CORES = 4
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
-# hold into the SRAM pins needs margin at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+# sign-off times the slow corner with 12% more wire capacitance and the fast
+# one with 12% less than the flow's extraction, and takes each port's
+# reference register anew, so port paths into the partitions lost up to
+# 0.14 ns of hold
+export HOLD_SLACK_MARGIN = 0.25
+# long nets that repair left 15% under the 1.5 ns slew limit at global
+# routing came out up to 7% over it at sign-off, and still 3% over with 35%
+export SLEW_MARGIN = 35

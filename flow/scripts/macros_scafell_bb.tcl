@@ -16,8 +16,8 @@ proc macros_of {block master_pattern} {
 set band_places {
   0 {40 35 R0}
   1 {40 945 MX}
-  2 {2300 35 MY}
-  3 {2300 945 R180}
+  2 {2880 35 MY}
+  3 {2880 945 R180}
 }
 set bands [macros_of $block bb_band]
 if {[llength $bands] != 4} {
@@ -32,8 +32,11 @@ foreach inst $bands {
 }
 
 # context table above the sequencer with pins down, dump pair below it with pins up
+# the dump pair stands 129 um apart, so that 89 um of rows outside both halos
+# hold the drivers of the lower memory's pins; with 9 um of rows its read data
+# wires ran sideways out of the gap and broke the 60 fF output load limit
 set column_left 1440
-set column_right 2260
+set column_right 2840
 set memories [macros_of $block RM_IHPSG13_1P_512x64*]
 if {[llength $memories] != 3} {
   utl::error FLW 32 "expected three 512x64 memories, found [llength $memories]"
@@ -47,7 +50,7 @@ foreach inst $memories {
   } elseif {[regexp {dump_lo} $name]} {
     place_macro -macro_name $name -location [list $x 620] -orientation MX
   } elseif {[regexp {dump_hi} $name]} {
-    place_macro -macro_name $name -location [list $x 380] -orientation MX
+    place_macro -macro_name $name -location [list $x 300] -orientation MX
   } else {
     utl::error FLW 33 "no place for memory $name"
   }

@@ -1,0 +1,2 @@
+set ::stage_report 5_1_grt_timing
+source [file dirname [info script]]/report_stage.tcl
