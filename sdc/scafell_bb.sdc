@@ -17,3 +17,8 @@ set_input_delay {*}$test_clock -min 0.0 $scan_inputs
 set_input_delay {*}$test_clock -max 16.0 $scan_inputs
 set_output_delay {*}$test_clock -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$test_clock -max 16.0 [get_ports scan_out*]
+
+# the tester also drives the data inputs on test_clk in shift mode, so repair sees their hold there
+set tester_inputs [get_ports {adc_data* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay {*}$test_clock -min 0.0 -add_delay $tester_inputs
+set_input_delay {*}$test_clock -max 16.0 -add_delay $tester_inputs

@@ -3,7 +3,7 @@ design = "design.json"
 
 # where the partition's views are read from; an early run may point this at views of a placed partition
 [vars]
-band_views = "build/bb_band/abstract"
+band_views = "build/bb_band/views"
 
 # netlist, layout and stream as the flow leaves them
 [files]
