@@ -93,7 +93,8 @@
       "+test=reset_smp",
       "+test=reset_bus",
       "+test=settings",
-      "+test=access"
+      "+test=access",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/plan.rst",

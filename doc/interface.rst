@@ -156,8 +156,8 @@ crossing to that domain, after finishing any access in progress.
    * - ``hresetn``
      - The AHB slave, the ``hclk`` registers (status, interrupt enable,
        front-end staging, update state) return to reset, and ``irq`` falls.
-       A core access in progress for the bus completes in the core domain,
-       and its result is dropped. Core resources answer ERROR for the first
+       A core access in progress for the bus completes in the core domain
+       (a write lands with its data), and its result is dropped. Core resources answer ERROR for the first
        10 ``hclk`` cycles after the release, while the bus side learns the
        state of the core domain. Sequencer, passes, front ends and their
        applied settings keep running.
@@ -173,7 +173,9 @@ no effect. Registers in the ``hclk`` domain answer with no wait state. Core
 resources answer after wait states (``hreadyout`` low), typically 6 to 9
 ``hclk`` cycles, and at most one pass interval (140 ``clk_core`` cycles)
 plus the crossing for a code memory access while its partition runs
-passes. Writes to read-only fields are ignored with an OKAY response.
+memory-code passes. While it runs only LFSR passes, a code memory access is
+served at once. The first core access after ``hresetn`` can also wait for an
+access that the reset cut off, so it may take up to two pass intervals. Writes to read-only fields are ignored with an OKAY response.
 Reserved bits read as 0. While core resources answer ERROR (core reset and
 the windows after it), that includes ``CODE_STATE_LO`` writes and reads
 served from the read buffers.

@@ -525,11 +525,14 @@ fetch, dumps taken within 100 cycles) are assertions in the RTL.
        ``turnaround_cycles``, ``bus_occupancy_pct`` and the full-load and
        idle power windows
    * - ``overload``
-     - 200 channels in band 0: at least 160 passes, overrun status and
-       interrupt, the channels that ran form a prefix with correct results
+     - 200 channels in band 0, then in each other band in turn: at least
+       160 passes, overrun status and interrupt, the channels that ran form
+       a prefix with correct results; code memory accesses during an LFSR
+       series served within 20 ``hclk`` cycles
    * - ``series_ends``
      - counts 1 and 64 (one range wrapping past channel 255): every dump is
-       in the dump memory at a fixed time after the frame event
+       in the dump memory at a fixed time after the frame event; memory
+       codes of 1,023 chips that wrap during each pass
    * - ``writeback``
      - ``CARR_PHASE`` and ``CARR_FREQ`` written at swept offsets across each
        channel's fetch and write-back; the result matches one order of the
@@ -544,15 +547,19 @@ fetch, dumps taken within 100 cycles) are assertions in the RTL.
      - sample reset alone mid-series, then releases at three phases of
        ``clk_smp`` with one stream into all bands, whose dumps must agree
    * - ``reset_bus``
-     - bus reset alone during a core write, first access at the third
-       ``hclk`` edge
+     - bus reset alone during a waiting code memory write, which still lands
+       with its data; ``FRAME`` reads 0 after the reset; first access at the
+       third ``hclk`` edge
    * - ``settings``
      - front-end settings rewritten every 2 to 4 us across frame marks;
        each frame matches exactly one written setting
    * - ``access``
      - code memory reads and writes during passes with the wait bound,
        ERROR for wrong sizes, misaligned and unmapped addresses, writes to
-       read-only places
+       read-only places, the read buffers' channel tags
+   * - ``scan_clock``
+     - scan mode with the functional clocks stopped: the bus runs on
+       ``test_clk``, registers read back, and resets are held inactive
 
 Resets and crossings
 --------------------

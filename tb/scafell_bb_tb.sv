@@ -20,6 +20,10 @@ module scafell_bb_tb;
   logic        rst_smp_n = 1'b0;
   logic        hresetn = 1'b0;
   logic [15:0] adc_data = '0;
+  logic        scan_mode = 1'b0;
+  bit          clocks_stopped = 0;
+  bit          bus_on_test_clk = 0;
+  logic        bus_clock;
 
   logic        hsel;
   logic [15:0] haddr;
@@ -45,23 +49,28 @@ module scafell_bb_tb;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     #1.3;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    while (!clocks_stopped || clk_core)
+      #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
     #4.1;
-    forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+    while (!clocks_stopped || clk_smp)
+      #(smp_period / 2.0) clk_smp = ~clk_smp;
   end
 
   initial begin
     #7.7;
-    forever #(bus_period / 2.0) hclk = ~hclk;
+    while (!clocks_stopped || hclk)
+      #(bus_period / 2.0) hclk = ~hclk;
   end
 
-  // test clock runs free, and scan_mode keeps it away from every register
+  // Test clock runs only in the scan run. Left running beside scan_mode = 0 it would
+  // wake every clock mux and slow the other runs by more than half.
   initial begin
     #2.9;
-    forever #20.0 test_clk = ~test_clk;
+    if ($test$plusargs("test=scan_clock"))
+      forever #20.0 test_clk = ~test_clk;
   end
 
   scafell_bb dut (
@@ -84,7 +93,7 @@ module scafell_bb_tb;
     .hresp      (hresp),
     .irq        (irq),
     .test_clk   (test_clk),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_en    (1'b0),
     .scan_in    (20'd0),
     .scan_out   (scan_out)
@@ -93,9 +102,11 @@ module scafell_bb_tb;
   // single slave, so the bus ready is the slave's own
   assign hready = (hreadyout === 1'b0) ? 1'b0 : 1'b1;
 
+  assign bus_clock = bus_on_test_clk ? test_clk : hclk;
+
   bb_tb_ahb_master bus (
-    .hclk      (hclk),
-    .hresetn   (hresetn),
+    .hclk      (bus_clock),
+    .hresetn   (bus_on_test_clk || hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),
@@ -734,7 +745,8 @@ module scafell_bb_tb;
   function automatic fe_settings_t settings_for(input int band, input int variant);
     fe_settings_t settings;
 
-    settings.freq = 32'h0A00_0000 + 32'h0137_0000 * band + 32'h0002_1000 * variant;
+    // odd and even variants differ in bit 16, which moves the NCO 1/8 turn over a frame
+    settings.freq = 32'h0A00_0000 + 32'h0137_0000 * band + 32'h0001_1000 * variant;
     settings.select = 2'(band);
     settings.calibrate = (band + variant) % 2;
     settings.threshold = 9'(24 + 13 * band + 7 * variant);
@@ -1039,6 +1051,13 @@ module scafell_bb_tb;
     contexts_for_band(1, 64, 64, 4, 1);
     contexts_for_band(2, 128, 64, 3, 0);
     contexts_for_band(3, 192, 64, 2, 2);
+
+    // Sample 1 of these channels lies 0x800 above an index boundary, which only an
+    // exact word base phase keeps on the right side.
+    for (int band = 0; band < BANDS; band++) begin
+      ctx_m[64 * band + 5][31:0] = 32'h0000_1000;
+      ctx_m[64 * band + 5][63:32] = 32'h0FFF_F800;
+    end
     write_contexts(0, 256);
     enable_series(first);
     occupancy = 0;
@@ -1114,6 +1133,11 @@ module scafell_bb_tb;
     logic [31:0] status;
     logic [31:0] stats;
     int          passes;
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    int          longest_wait;
+    int          cut;
 
     start_up();
     stage_settings(1);
@@ -1130,6 +1154,30 @@ module scafell_bb_tb;
     // the next mark must cut this series and start none
     wait_until(mark_time[first + 1] + 20000.0);
     bus_write(addr_band_range(0), {7'd0, 9'd0, 8'd0, 8'd0});
+
+    // LFSR passes leave the code memory free, so no access waits for a turnaround
+    longest_wait = 0;
+    for (int index = 0; index < 8; index++) begin
+      int word;
+
+      word = 37 * index + 11;
+      wait_until(mark_time[first + 1] + 30000.0 + 7300.0 * index);
+      code_m[0][word] = mix32(32'hF00D_0000 + word);
+      bus_access(addr_code(0, word), 1'b1, code_m[0][word], rdata, error, waits);
+      if (error)
+        fail($sformatf("code memory 0 word %0d write answered ERROR", word));
+      if (waits > longest_wait)
+        longest_wait = waits;
+      bus_access(addr_code(0, word), 1'b0, '0, rdata, error, waits);
+      if (error || rdata !== code_m[0][word])
+        fail($sformatf("code memory 0 word %0d reads %08h after its write", word, rdata));
+      if (waits > longest_wait)
+        longest_wait = waits;
+    end
+    $display("code memory access during LFSR passes: longest wait %0d hclk cycles", longest_wait);
+    if (longest_wait > 20)
+      fail($sformatf("code memory access waited %0d hclk cycles during LFSR passes", longest_wait));
+
     wait_until(mark_time[first + 1] + 195000.0);
     bus_read(ADDR_STATUS, status);
     if (status[7:4] !== 4'd0)
@@ -1172,26 +1220,63 @@ module scafell_bb_tb;
       fail($sformatf("overload: %0d passes in a frame", passes));
     count_m[0] = 0;
     check_prefix(0, 0, 200, passes, passes + 1, 1'b0, "overload");
+
+    // Bands 1 to 3 are overloaded in turn, each for one frame. The next band's range
+    // goes in with the cut of the previous one.
+    while (near_mark(3000.0, 2000.0))
+      @(posedge hclk);
+    clear_status();
+    bus_write(addr_band_range(1), {7'd0, 9'd200, 8'd0, 8'd0});
+    cut = gframe + 2;
+    for (int band = 1; band < BANDS; band++) begin
+      wait_frame(cut - 1);
+      wait_until(mark_time[cut - 1] + 20000.0);
+      bus_write(addr_band_range(band), {7'd0, 9'd0, 8'd0, 8'd0});
+      if (band + 1 < BANDS)
+        bus_write(addr_band_range(band + 1), {7'd0, 9'd200, 8'd0, 8'd0});
+
+      wait_frame(cut);
+      wait_until(mark_time[cut] + 3000.0);
+      bus_read(ADDR_STATUS, status);
+      if (status !== 32'((1 << (band + 4)) | 1))
+        fail($sformatf("STATUS %08h after the cut of band %0d", status, band));
+      clear_status();
+      bus_read(addr_band_stats(band), stats);
+      $display("overload: band %0d BAND_STATS %08h", band, stats);
+      if (stats[8:0] < 160 || stats[8:0] >= 200 || stats[23:16] > PASS_LIMIT || stats[31:24] != 0
+          || stats[15:9] != 0)
+        fail($sformatf("overload: band %0d BAND_STATS %08h", band, stats));
+      cut++;
+    end
   endtask
 
   // series of one and of 64 channels, read at a fixed time
 
   task automatic test_series_ends();
     int first;
+    int wrap_channel [BANDS];
 
     start_up();
     stage_settings(2);
     fe_update(4'hF, 1'b1);
-    set_band(0, 72, 1, 1'b0, 2046);
-    set_band(1, 8, 64, 1'b1, 1024);
-    set_band(2, 80, 1, 1'b0, 2046);
-    set_band(3, 200, 64, 1'b0, 2046);
-    fill_code_memory(1, 32);
-    fill_code_memory(3, 64);
+    set_band(0, 72, 1, 1'b0, 1023);
+    set_band(1, 8, 64, 1'b1, 1023);
+    set_band(2, 80, 1, 1'b0, 1023);
+    set_band(3, 200, 64, 1'b0, 1023);
+    for (int band = 0; band < BANDS; band++)
+      fill_code_memory(band, 64);
     contexts_for_band(0, 72, 1, 0, 0);
     contexts_for_band(1, 8, 64, 3, 1);
     contexts_for_band(2, 80, 1, 0, 0);
     contexts_for_band(3, 200, 64, 2, 0);
+    wrap_channel = '{72, 8, 80, 200};
+
+    // The first channel of each band runs a memory code from chip 0x180 at about one
+    // chip a sample. It starts 20 chips before the code end and wraps twice a frame.
+    foreach (wrap_channel[band]) begin
+      ctx_m[wrap_channel[band]] = channel_context(wrap_channel[band], band, 1'b1, band, 2);
+      ctx_m[wrap_channel[band]][91:64] = {14'h0180, 14'd1003};
+    end
     write_contexts(200, 129);
     write_contexts(80, 1);
     enable_series(first);
@@ -1564,12 +1649,17 @@ module scafell_bb_tb;
     fe_update(4'hF, 1'b1);
     for (int band = 0; band < BANDS; band++) begin
       set_band(band, 16 * band, 16, band == 1, 2046);
-      contexts_for_band(band, 16 * band, 16, 0, band == 1);
+      contexts_for_band(band, 16 * band, 16, (band == 3) ? 1 : 0, band == 1);
     end
+    fill_code_memory(3, 64);
     ctx_m[200] = channel_context(200, 0, 1'b0, 0, 0);
     write_contexts(0, 64);
     write_contexts(200, 1);
     bus_write(ADDR_IRQ_ENABLE, 32'h0000_0001);
+
+    // the reset must follow a frame in half 1, so that FRAME.half has a 1 to lose
+    while (gframe < 0 || frame_number[gframe] % 2 == 0 || near_mark(3000.0, 2000.0))
+      @(posedge hclk);
     enable_series(first);
 
     wait_frame(first + 1);
@@ -1577,14 +1667,16 @@ module scafell_bb_tb;
     wait_until(mark_time[first + 1] + 6000.0);
     if (irq !== 1'b1)
       fail("irq low with a frame completed and enabled");
-    if (bridge_accesses % 2 == 1)
+    if (bridge_accesses % 2 == 0)
       bus_read(ADDR_CTRL, rdata);
 
-    // a core write in flight completes in the core
-    ctx_m[200][63:32] = 32'h1357_9BDF;
+    // Band 3 runs memory passes, so a code memory read returns just after a turnaround
+    // and the write behind it waits most of a pass, well past the bus reset.
+    bus_check(addr_code(3, 10), code_m[3][10], "code memory before the bus reset");
+    code_m[3][70] = 32'h1357_9BDF;
     fork
       begin
-        bus_access(addr_context(200, 'h04), 1'b1, 32'h1357_9BDF, rdata, error, waits);
+        bus_access(addr_code(3, 70), 1'b1, code_m[3][70], rdata, error, waits);
       end
       begin
         wait (bus.data_active);
@@ -1604,16 +1696,27 @@ module scafell_bb_tb;
 
     // hclk registers answer in the first cycle after the synchronizer releases
     @(posedge hclk);
+    bus_check(ADDR_FRAME, 32'h0, "FRAME after the bus reset");
+
+    // the next core write may launch while the one cut off still waits in the core
+    code_m[3][72] = 32'h2468_ACE0;
+    retries = 0;
+    do begin
+      bus_access(addr_code(3, 72), 1'b1, code_m[3][72], rdata, error, waits);
+      retries++;
+    end while (error && retries < 16);
+    if (error)
+      fail("code memory write after the bus reset answered ERROR");
+
     bus_check(ADDR_STATUS, 32'h0, "STATUS after the bus reset");
     bus_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the bus reset");
-    bus_check(ADDR_FRAME, 32'h0, "FRAME after the bus reset");
     bus_check(ADDR_FE_UPDATE, 32'h0, "FE_UPDATE after the bus reset");
     for (int band = 0; band < BANDS; band++) begin
       bus_check(addr_fe_freq(band), 32'h0, "FE_FREQ after the bus reset");
       bus_check(addr_fe_ctrl(band), 32'h0, "FE_CTRL after the bus reset");
     end
 
-    // a later write of the same field must win
+    // context write after the bus reset
     retries = 0;
     do begin
       bus_access(addr_context(200, 'h04), 1'b1, 32'h2468_ACE0, rdata, error, waits);
@@ -1623,7 +1726,7 @@ module scafell_bb_tb;
       fail("core write after the bus reset answered ERROR");
     ctx_m[200][63:32] = 32'h2468_ACE0;
     channels.push_back(200);
-    check_contexts(channels, "context written across the bus reset");
+    check_contexts(channels, "context written after the bus reset");
 
     // the sequencer ran on through the bus reset
     wait_until(mark_time[first + 1] + series_time(16));
@@ -1634,6 +1737,8 @@ module scafell_bb_tb;
       range_channels(band, channels);
       check_band_dumps(band, channels, "series across the bus reset");
     end
+    bus_check(addr_code(3, 70), code_m[3][70], "code memory write cut off by the bus reset");
+    bus_check(addr_code(3, 72), code_m[3][72], "code memory write after the bus reset");
     bus_check(ADDR_FRAME, 32'h0, "FRAME before the next frame");
     bus_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
     irq_watch = 1;
@@ -1789,6 +1894,12 @@ module scafell_bb_tb;
       check_band_dumps(band, channels, "dump with code memory traffic");
     end
 
+    // a field is served from the context buffer only when it holds that channel
+    bus_check(addr_context(64, 'h00), context_field(ctx_m[64], 'h00), "context read at offset 0");
+    bus_check(addr_dump(65, 0), dump_m[65][31:0], "dump read between context reads");
+    bus_check(addr_context(65, 'h04), context_field(ctx_m[65], 'h04), "context read after another channel");
+    bus_check(addr_context(65, 'h08), context_field(ctx_m[65], 'h08), "context read after another channel");
+
     // band 2 channels move to the words written during the passes
     for (int channel = 0; channel < 8; channel++) begin
       ctx_m[channel][127] = 1'b1;
@@ -1837,6 +1948,50 @@ module scafell_bb_tb;
     check_frame(first + 2, 4);
   endtask
 
+  // bus registers on test_clk in scan mode
+
+  task automatic test_scan_clock();
+    logic [31:0] id;
+
+    // Without a reset the slave may start waiting for a core answer that never comes,
+    // so the block is reset in mode func first.
+    start_up();
+
+    // functional clocks stop low, so the muxes see no edge when scan_mode rises
+    clocks_stopped = 1;
+    #50;
+    @(negedge test_clk);
+    scan_mode = 1'b1;
+    bus_on_test_clk = 1;
+    repeat (4)
+      @(posedge test_clk);
+
+    bus_read(ADDR_ID, id);
+    if (id[31:8] !== 24'h5CAF01 || id[7:4] !== 4'd0 || id[3:0] < 6 || id[3:0] > 8)
+      fail($sformatf("ID reads %08h in scan mode", id));
+    bus_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    bus_check(ADDR_IRQ_ENABLE, 32'h0000_00F1, "IRQ_ENABLE in scan mode");
+    bus_write(ADDR_IRQ_ENABLE, 32'h0000_0020);
+    bus_check(ADDR_IRQ_ENABLE, 32'h0000_0020, "IRQ_ENABLE in scan mode");
+    for (int band = 0; band < BANDS; band++) begin
+      bus_write(addr_fe_freq(band), mix32(32'h5CA0 + band));
+      bus_write(addr_fe_ctrl(band), 32'hFFFF_FFFF);
+    end
+    for (int band = 0; band < BANDS; band++) begin
+      bus_check(addr_fe_freq(band), mix32(32'h5CA0 + band), "FE_FREQ in scan mode");
+      bus_check(addr_fe_ctrl(band), 32'h0000_1FF7, "FE_CTRL in scan mode");
+    end
+
+    // scan_mode holds every reset inactive
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (8)
+      @(posedge test_clk);
+    bus_check(ADDR_IRQ_ENABLE, 32'h0000_0020, "IRQ_ENABLE with the reset pins low in scan mode");
+    bus_check(addr_fe_freq(2), mix32(32'h5CA2), "FE_FREQ with the reset pins low in scan mode");
+  endtask
+
   // watchdog
   initial begin
     realtime limit;
@@ -1862,6 +2017,7 @@ module scafell_bb_tb;
       "reset_bus": test_reset_bus();
       "settings": test_settings();
       "access": test_access();
+      "scan_clock": test_scan_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (bus.protocol_errors != 0)
