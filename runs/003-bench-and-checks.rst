@@ -61,3 +61,37 @@ The placement check (``flow/scripts/check_floorplan.tcl``) was run on a
 copy of the partition with a flipped buffer macro and a wrong top routing
 layer in the settings, and failed with two findings and exit code 1. It
 also failed on the real partition at eight taps, at 70.5% utilization.
+
+After sharper tests
+-------------------
+
+The testbench was extended for each survivor that the specification lets
+a port-level test see: every band is overloaded in turn, one channel per
+band sits on the carrier index boundaries, memory codes wrap within each
+pass, a context field is read after a dump of another channel, frequency
+words exercise every bit, ``FRAME`` is read right after a bus reset, and a
+new run works the bus on ``test_clk`` in scan mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 22 of 30
+     - 28 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+Four survive. The context table's write enable stuck at 1 changes nothing
+while the bit mask is 0 on reads. The bridge's command registers loading
+on every cycle but the start one hold the same held data. The term
+``!ring_empty`` in the fall of ``region_en`` is covered by ``pass_busy``.
+The engine's memory-pass flag stuck at 1 at the code memory port delays an
+access that arrives in the load cycle by one core cycle, which no
+cycle-exact rule of the specification makes visible at the ports.
