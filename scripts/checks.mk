@@ -1,0 +1,67 @@
+CHECKS = $(abspath $(BUILD))/checks
+SIGNOFF_OUT = $(abspath $(BUILD))/signoff
+BAND_FINAL = $(CHECKS)/in/bb_band
+TOP_FINAL = $(CHECKS)/in/scafell_bb
+ALL_SRAMS = $(BAND_SRAMS) $(TOP_SRAMS)
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: checks checks-input check-area check-clocks check-flat check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
+
+checks: check-scan-bb_band check-scan-scafell_bb check-xprop check-clocks check-flat check-area check-idle-power
+
+# the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
+# file that is missing at that moment is reported as not measured
+FINAL_FILES = layout/final.v parasitics/slow_1p08V_125C.spef parasitics/typ_1p20V_25C.spef parasitics/fast_1p32V_m40C.spef
+
+checks-input:
+	rm -rf $(CHECKS)/in
+	for level in bb_band scafell_bb; do \
+	  for file in $(FINAL_FILES); do \
+	    mkdir -p $(CHECKS)/in/$$level/$$(dirname $$file); \
+	    if [ -f $(SIGNOFF_OUT)/$$level/$$file ]; then cp $(SIGNOFF_OUT)/$$level/$$file $(CHECKS)/in/$$level/$$file; fi; \
+	  done; \
+	done
+
+check-area:
+	mkdir -p $(CHECKS)/area
+	python3 scripts/check_area.py --band-def $(BAND)/final.def --top-def $(TOP)/final.def \
+	  --lef $(CELL_LEF) $(call sram_lef,$(ALL_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band.lef --out $(CHECKS)/area/figures.txt
+
+check-clocks: checks-input
+	python3 scripts/check_clocks.py --router "$(ROUTER)" --libs $(CELL_SLOW) $(call sram_slow,$(ALL_SRAMS)) \
+	  --band-netlist $(BAND_FINAL)/layout/final.v --band-spef $(BAND_FINAL)/parasitics/slow_1p08V_125C.spef \
+	  --band-sdc $(abspath sdc/bb_band_func.sdc) --top-netlist $(TOP_FINAL)/layout/final.v \
+	  --top-spef $(TOP_FINAL)/parasitics/slow_1p08V_125C.spef --top-sdc $(abspath sdc/scafell_bb_func.sdc) \
+	  --out $(CHECKS)/clocks
+
+check-flat: checks-input
+	python3 scripts/check_flat.py --router "$(ROUTER)" \
+	  --slow-libs $(CELL_SLOW) $(call sram_slow,$(ALL_SRAMS)) --fast-libs $(CELL_FAST) $(call sram_fast,$(ALL_SRAMS)) \
+	  --band-netlist $(BAND_FINAL)/layout/final.v --band-parasitics $(BAND_FINAL)/parasitics \
+	  --top-netlist $(TOP_FINAL)/layout/final.v --top-parasitics $(TOP_FINAL)/parasitics \
+	  --sdc $(abspath sdc/scafell_bb_func.sdc) $(abspath sdc/scafell_bb_shift.sdc) --out $(CHECKS)/flat
+
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = $(foreach name,$(ALL_SRAMS),$(SRAM_DIR)/verilog/$(name).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_NETLISTS_bb_band = $(BAND_FINAL)/layout/final.v
+SCAN_NETLISTS_scafell_bb = $(BAND_FINAL)/layout/final.v $(TOP_FINAL)/layout/final.v
+
+check-scan-bb_band check-scan-scafell_bb: check-scan-%: checks-input
+	python3 scripts/check_scan.py --level $* --netlists $(SCAN_NETLISTS_$*) --models $(CELL_MODELS) $(SRAM_MODELS) \
+	  --simulate "$(SIMULATE_NETLIST)" --out $(CHECKS)/scan_$*
+
+check-xprop: checks-input
+	python3 scripts/check_xprop.py --bench tests/cases/xprop_tb.sv --rtl $(TOP_RTL) --models $(CELL_MODELS) $(SRAM_MODELS) \
+	  --netlists $(SCAN_NETLISTS_scafell_bb) --simulate "$(SIMULATE)" --simulate-netlist "$(SIMULATE_NETLIST)" \
+	  --out $(CHECKS)/xprop
+
+check-idle-power: checks-input
+	python3 scripts/check_idle_power.py --bench $(BENCH_FILES) tests/cases/activity_tb.sv \
+	  --rtl $(TOP_RTL) --models $(CELL_MODELS) $(SRAM_MODELS) --simulate "$(SIMULATE_ACTIVITY)" --router "$(ROUTER)" \
+	  --libs $(CELL_TYP) $(call sram_typ,$(ALL_SRAMS)) \
+	  --band-netlist $(BAND_FINAL)/layout/final.v --band-spef $(BAND_FINAL)/parasitics/typ_1p20V_25C.spef \
+	  --top-netlist $(TOP_FINAL)/layout/final.v --top-spef $(TOP_FINAL)/parasitics/typ_1p20V_25C.spef \
+	  --sdc $(abspath sdc/scafell_bb_func.sdc) --out $(CHECKS)/power
