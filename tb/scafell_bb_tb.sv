@@ -16,9 +16,9 @@ module scafell_bb_tb;
   logic        clk_smp = 1'b0;
   logic        hclk = 1'b0;
   logic        test_clk = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_smp_n = 1'b0;
-  logic        hresetn = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_smp_n = 1'b1;
+  logic        hresetn = 1'b1;
   logic [15:0] adc_data = '0;
   logic        scan_mode = 1'b0;
   bit          clocks_stopped = 0;
@@ -41,6 +41,14 @@ module scafell_bb_tb;
   string test_name;
   int    failures = 0;
   int    taps = 8;
+
+  // resets assert with an edge, so that their asynchronous clears act from any start state
+  initial begin
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn = 1'b0;
+  end
 
   // clocks
   initial begin
