@@ -3,8 +3,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# design, bench and mutants
-signoff run signoff/scafell_bb.toml --only lock,design,bench,mutants -j 6
+# design, bench, coverage and mutants
+signoff run signoff/scafell_bb.toml --only lock,design,bench,coverage,mutants -j 6
 
 # constraints of both levels, on the placed layout where there is one
 # CI places the partition only, so the top reads the placed partition's views
