@@ -118,8 +118,9 @@ reason = "bus bridge acknowledge toggle into hclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.context_buffer*", "u_bridge.dump_buffer*", "u_bridge.word_buffer*"]
-reason = "bus bridge read data, held on the core side from the acknowledge toggle until the next request"
+from = ["u_seq.bus_rdata*"]
+to = ["u_bridge.context_buffer*", "u_bridge.dump_buffer*", "u_bridge.word_buffer*"]
+reason = "sequencer read data, held from its acknowledge until the next request, loaded into the bridge's hclk read buffers when the synchronized acknowledge toggle arrives"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -173,3 +174,9 @@ reason = "scan flops are swapped in and the chains stitched during layout, and t
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# NONSEQ and SEQ both start a transfer and IDLE and BUSY neither, so the slave decodes htrans[1] alone
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite transfer types: bit 1 alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
