@@ -48,6 +48,18 @@ module scafell_bb_tb;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
     hresetn = 1'b0;
+
+    // pulse the core reset once more, so that its synchronized copy falls even where the
+    // synchronizer started at 0; the engines behind the closed regional gates see no clock
+    // edge during reset and are cleared only by that fall
+    #110;
+    @(posedge clk_core);
+    #(0.5 * core_period);
+    rst_core_n = 1'b1;
+    repeat (2)
+      @(posedge clk_core);
+    #(0.25 * core_period);
+    rst_core_n = 1'b0;
   end
 
   // clocks
@@ -684,7 +696,7 @@ module scafell_bb_tb;
   task automatic start_up();
     logic [31:0] id;
 
-    #150;
+    #250;
     release_at(2, 0.35);
     release_at(0, 0.45);
     release_at(1, 0.4);
