@@ -1,4 +1,6 @@
 include tools/flow.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 BUILD ?= build
 LEVELS ?= bb_band scafell_bb
@@ -251,3 +253,47 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE
 pictures: place-scafell_bb
 	$(call picture,$(TOP)/placed.def,$(CHECK_LEFS_scafell_bb),700,doc/images/scafell_bb_placed.png)
 	$(call picture,$(BAND)/placed.def,$(CHECK_LEFS_bb_band),450,doc/images/bb_band_placed.png)
+
+.PHONY: pictures-routed
+pictures-routed:
+	$(call picture,$(BAND)/final.def,$(CHECK_LEFS_bb_band),450,doc/images/bb_band_routed.png)
+	$(call picture,$(TOP)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,700,doc/images/scafell_bb_routed.png)
+
+# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes
+
+HANDOFF := $(abspath $(BUILD))/handoff
+TOP_ROUTED_VIEWS := $(TOP)/views
+TOP_VIEW_FILES := $(TOP_ROUTED_VIEWS)/scafell_bb.lef \
+  $(foreach corner,slow typ fast,$(TOP_ROUTED_VIEWS)/scafell_bb_$(corner).lib)
+
+top_routed_view = VIEW_DB=$(TOP_ROUTED_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_ROUTED_RESULTS)/6_final.spef \
+  VIEW_SDC=$(abspath sdc/scafell_bb_func.sdc) VIEW_OUT=$(TOP_ROUTED_VIEWS) VIEW_DESIGN=scafell_bb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+  $(call run_router,flow/scripts/views.tcl,$(TOP_ROUTED_VIEWS)/$(1).log)
+
+$(TOP_VIEW_FILES) &: $(TOP_ROUTED_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/scafell_bb_func.sdc $(TOP_SDC_ALL)
+	mkdir -p $(TOP_ROUTED_VIEWS)
+	$(call top_routed_view,slow,$(CELL_SLOW) $(call sram_slow,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_slow.lib)
+	$(call top_routed_view,typ,$(CELL_TYP) $(call sram_typ,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_typ.lib)
+	$(call top_routed_view,fast,$(CELL_FAST) $(call sram_fast,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_fast.lib)
+
+.PHONY: views
+views: views-bb_band route-scafell_bb
+	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/bb_band $(HANDOFF)/scafell_bb
+	cp $(BAND)/final.gds $(BAND_RESULTS)/6_final.v $(BAND_RESULTS)/6_final.spef $(BAND_ROUTED_VIEW_FILES) \
+	  sdc/bb_band_func.sdc sdc/bb_band_shift.sdc sdc/bb_band_functional.sdc $(HANDOFF)/bb_band/
+	cp $(TOP)/final.gds $(TOP_ROUTED_RESULTS)/6_final.v $(TOP_ROUTED_RESULTS)/6_final.spef $(TOP_VIEW_FILES) \
+	  sdc/scafell_bb_func.sdc sdc/scafell_bb_shift.sdc sdc/scafell_bb_functional.sdc $(HANDOFF)/scafell_bb/
+	ls $(HANDOFF)/*
+
+# every level from a clean build to GDS, then sign-off of both levels and the project's own checks;
+# each step runs even when an earlier one fails, and the target fails if any did
+
+.PHONY: signoff
+signoff: views
+	status=0 ; \
+	signoff run signoff/bb_band.toml || status=1 ; \
+	signoff run signoff/scafell_bb.toml || status=1 ; \
+	$(MAKE) --no-print-directory -k checks || status=1 ; \
+	exit $$status

@@ -15,11 +15,12 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 1,360 x 870 um, which is the footprint that the top
+The partition is 1,384 x 1,022 um, which is the footprint that the top
 reserves for each copy. The core is inset by 16 sites and two rows, so it
-spans 7.68 to 1,352.16 um in x and 7.56 to 861.84 um in y (1,344.48 x
-854.28 um, 226 rows). No supply ring is drawn, because the supplies leave the
-partition as TopMetal1 pins and the top joins them from TopMetal2.
+spans 7.68 to 1,376.16 um in x and 7.56 to 1,013.04 um in y (1,368.48 x
+1,005.48 um, 266 rows). The size is derived under Budgets. No supply ring is
+drawn, because the supplies leave the partition as TopMetal1 pins and the
+top joins them from TopMetal2.
 
 .. list-table:: Partition macros
    :header-rows: 1
@@ -37,7 +38,7 @@ partition as TopMetal1 pins and the top joins them from TopMetal2.
    * - high buffer half
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 702.83 x 136.97
-     - 10, 723.03
+     - 10, 875.03
      - R0
    * - code memory
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
@@ -51,7 +52,7 @@ pins face the core. The macros are found by their cell name, and the two
 buffer halves are told apart by the ``_lo`` and ``_hi`` in their instance
 names. Every macro has a 20 um halo, and the rows inside it are cut. The
 channel between the low buffer half and the code memory is 40 um wide, which
-is two halos. The 182 um strip east of the code memory holds the dump
+is two halos. The 206 um strip east of the code memory holds the dump
 register and the port flops.
 
 The engine reads the buffer every cycle, so its correlator settles between
@@ -65,9 +66,9 @@ Pins
 
 Every port is on the east edge, which faces the top's central column in all
 four orientations. The pins are on Metal3 at a pitch of 1.26 um (three
-tracks), in groups 12.6 um apart, from y = 25.2 um northwards in the order
-below. The dump group ends nearest the middle of the top, where the sequencer
-and the dump memories are.
+tracks), in groups 12.6 um apart, in the order below from south to north.
+The run ends 56 um below the north edge, so the dump group ends nearest the
+middle of the top, where the sequencer and the dump memories are.
 
 .. list-table:: Partition pin groups, south to north
    :header-rows: 1
@@ -97,8 +98,8 @@ and the dump memories are.
      - ``dump_valid``, ``dump_ready``, ``dump_data``
      - 258
 
-The 567 pins take 714 um and the six gaps 76 um, so the last pin is at
-y = 815 um, 55 um below the north edge.
+The 567 pins take 714 um and the six gaps 76 um, so the pins run from
+y = 177.66 um to y = 966.42 um.
 
 Power grid
 ~~~~~~~~~~
@@ -134,7 +135,8 @@ Top
 Outline
 ~~~~~~~
 
-The die is 4,280 x 1,850 um. The core is inset as in the partition. Each
+The die is 4,328 x 2,164 um, a 2:1 rectangle. The core is inset as in the
+partition and spans 7.68 to 4,320 um in x and 7.56 to 2,154.6 um in y. Each
 partition copy is placed with its east edge towards the column.
 
 .. list-table:: Top macros
@@ -145,54 +147,56 @@ partition copy is placed with its east edge towards the column.
      - orientation
      - place
    * - ``u_band0``
-     - 40, 35
+     - 40, 40
      - R0
      - southwest
    * - ``u_band1``
-     - 40, 945
+     - 40, 1,102
      - MX
      - northwest
    * - ``u_band2``
-     - 2,880, 35
+     - 2,904, 40
      - MY
      - southeast
    * - ``u_band3``
-     - 2,880, 945
+     - 2,904, 1,102
      - R180
      - northeast
    * - ``u_ctx_table``
-     - 1,747.76, 1,040
+     - 1,772.10, 1,197
      - R0
      - column, above the sequencer
    * - ``u_dump_lo``
-     - 1,747.76, 620
+     - 1,772.10, 777
      - MX
      - column, below the sequencer
    * - ``u_dump_hi``
-     - 1,747.76, 300
+     - 1,772.10, 457
      - MX
      - column, below ``u_dump_lo``
 
-The central column runs from x = 1,440 to 2,840 um and holds all top logic.
-The partitions leave 40 um channels to the column, to each other (y = 905 to
-945 um) and to the die edge. Hard placement blockages cover everything
-outside x = 1,420 to 2,860 um, so no cell lands in the channels. The three
-memories (784.48 x 191.34 um each) are centred in the column, with 307.76 um
-of logic and wiring on each side. The context table faces down and the dump
-pair faces up, so the sequencer sits in the 189 um between ``u_dump_lo`` and
-``u_ctx_table`` (y = 831 to 1,020 um, inside the halos) and in the side
-strips. ``u_dump_hi`` stands 128.66 um below ``u_dump_lo``, which leaves
-88.66 um of rows between the two halos for the drivers and registers at its
-pins. The AHB slave, bridge and registers use the column north of
-y = 1,251 um. The frame timer, ADC capture, clock muxes, reset synchronizers
-and scan logic use the column south of y = 280 um.
+The central column runs from x = 1,464 to 2,864 um and holds all top logic.
+The partitions leave 40 um channels to the column, to each other (y = 1,062
+to 1,102 um) and to the die edge. Hard placement blockages cover everything
+outside x = 1,444 to 2,884 um, so no cell lands in the channels. The
+partition places follow from the size of the partition master, and the
+memories are placed by their height above or below the middle channel. The
+three memories (784.48 x 191.34 um each) are centred in the column, with
+about 308 um of logic and wiring on each side. The context table faces down
+and the dump pair faces up, so the sequencer sits in the 189 um between
+``u_dump_lo`` and ``u_ctx_table`` (y = 988 to 1,177 um, inside the halos)
+and in the side strips. ``u_dump_hi`` stands 128.66 um below ``u_dump_lo``,
+which leaves 88.66 um of rows between the two halos for the drivers and
+registers at its pins. The AHB slave, bridge and registers use the column
+north of y = 1,408 um. The frame timer, ADC capture, clock muxes, reset
+synchronizers and scan logic use the column south of y = 437 um.
 
 The column is 1,400 um wide because the partition pins, which run along
 790 um of each inner edge, and the logic south of the dump pair need more
 than 1,800 wires past the memory stack. With an 820 um column only the
 58 um strips beside the memories carried them, and global routing could not
 finish (``runs/005-top-column-width.rst``). From each partition edge to the
-memories there are now 347.76 um, about 720 tracks on each of Metal2 and
+memories there are now 348 um, about 720 tracks on each of Metal2 and
 Metal4.
 
 Pins
@@ -215,11 +219,11 @@ Pins
      - Metal3
    * - ``hclk``, ``hresetn``, AHB ports, ``irq``
      - north
-     - x = 1,460 to 2,820
+     - x = 1,484 to 2,844
      - Metal2
    * - ``test_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - x = 1,460 to 2,820
+     - x = 1,484 to 2,844
      - Metal2
 
 The core and sample clock pins are far from the column, so their wires run
@@ -272,7 +276,7 @@ engine register hangs on one balanced tree behind the gate. Only the two
 stages of ``u_rst_core`` are clocked ahead of the gate. ``clk_smp`` has its
 own tree.
 
-.. list-table:: Partition clock trees, slow corner
+.. list-table:: Partition clock trees, slow corner, no derate
    :header-rows: 1
 
    * - clock
@@ -280,20 +284,20 @@ own tree.
      - latency (ns)
      - skew of the tree (ps)
    * - ``clk_core``, gated and free
-     - 607
-     - 1.45 to 1.57
-     - 120
+     - 622
+     - 1.42 to 1.56
+     - 137
    * - ``clk_smp``
-     - 122
-     - 1.09 to 1.16
-     - 69
+     - 108
+     - 0.93 to 1.01
+     - 78
 
 At the top, ``clk_core`` runs on a trunk that is placed by script before the
 tree builder runs. The mux ``u_mux_core`` stands at the southwest corner of
 the column, where the pin wire from x = 65 um arrives along the south
 channel. Two ``sg13g2_buf_8`` carry the clock up the west edge of the column
 to a ``sg13g2_buf_16`` at the branch point, midway between the four
-partition clock pins (x = 2,140 um, y = 925 um). From there four matched
+partition clock pins (x = 2,164 um, y = 1,081 um). From there four matched
 branches run to the partitions. The branch point drives one
 ``sg13g2_buf_8`` at each column edge, level with it, and each of these
 drives two branches along the edge, with one ``sg13g2_buf_8`` halfway to
@@ -310,34 +314,33 @@ the north end of the column) get trees of their own from their mux outputs.
 The tree builder is told exactly these three nets, so it leaves the trunk as
 it is.
 
-.. list-table:: Top clock latencies after routing, slow corner, late derate
+.. list-table:: Top clock latencies after routing, slow corner, no derate
    :header-rows: 1
 
    * - clock
      - to the partition pins (ns)
-     - to the top registers (ns)
+     - latest top register (ns)
    * - ``clk_core``
-     - 1.66 to 1.69
-     - 2.64 to 2.84
+     - 1.48 to 1.52
+     - 2.60
    * - ``clk_smp``
-     - 1.52 to 1.56
-     - 2.67 to 2.71
+     - 1.60 to 1.63
+     - 2.74
    * - ``hclk``
      - none
-     - 1.02 to 1.05
+     - 1.10
 
-The partition views add 1.43 to 1.66 ns of ``clk_core`` latency inside each
-partition, so the top's ``clk_core`` registers see the clock 0.25 to 0.7 ns
-before the partition registers. The four branches reach their partition
-pins within 30 ps of each other.
+The four branches reach their partition pins within 50 ps of each other at
+the slow corner and 20 ps at the fast one. The trunk must keep them within
+150 ps.
 
 In test mode every tree carries ``test_clk``, and the ``hclk`` tree alone
 would see it about 1.2 ns before the others, which would need some 4,000
 hold cells on the paths between them. The test clock therefore reaches
-``u_mux_hclk`` through four ``sg13g2_buf_2`` spaced 450 um apart along the
-west strip. In test mode the ``hclk``, ``clk_core`` and ``clk_smp``
-registers then see the clock at 2.47, 2.47 and 2.44 ns on average. The
-chain does not affect the functional ``hclk``.
+``u_mux_hclk`` through four ``sg13g2_buf_2`` spread evenly along the west
+strip (527 um apart). In test mode the registers on port paths then see the
+clock within 0.48 ns of their mean arrival at the slow corner. The chain
+does not affect the functional ``hclk``.
 
 Scan
 ~~~~
@@ -426,7 +429,7 @@ SRAM layouts and, at the top, the routed partition merged in.
      - ``scafell_bb``
    * - global route overflow at the end
      - 0
-     - 1,745 tracks on 1,526 edges
+     - 58
    * - detailed route violations
      - 0
      - 0
@@ -434,25 +437,40 @@ SRAM layouts and, at the top, the routed partition merged in.
      - 0
      - 0
    * - worst setup slack, extracted, slow corner
-     - +1.094 ns
-     - +1.008 ns
+     - +1.104 ns
+     - +0.958 ns
    * - worst hold slack, extracted, both corners
-     - +0.074 ns
-     - +0.181 ns
+     - +0.042 ns
+     - +0.236 ns
    * - cells without fill, and their area
-     - 29,480, 457,648 um2
-     - 29,246, 487,419 um2
+     - 29,398, 456,782 um2
+     - 30,048, 497,714 um2
+   * - utilization of the core (cells and macros)
+     - 52.98%
+     - 71.35%
 
-The top's remaining global overflow is spread over 0.1% of the die, at most
-111% of what detailed routing can fill, and detailed routing clears it.
+The top's remaining global overflow lies at the west edge of the column
+beside the middle channel (x = 1,500 um, y = 1,010 to 1,040 um), at most
+99% of what detailed routing can fill, and detailed routing clears it.
 
 The repair margins differ between the levels. The partition repairs hold
 with 0.1 ns, which the SRAM inputs need at the fast corner. The top repairs
-hold with 0.25 ns and slew with 35%, because sign-off reads 12% more wire
-capacitance at the slow corner and 12% less at the fast one than the flow's
-extraction, and takes its own reference register for each port delay. With
-the smaller margins the top missed hold by up to 0.14 ns on the scan inputs
-of the partitions and the slew limit by up to 7%.
+hold with 0.25 ns and slew with 35% up to global routing, because sign-off
+reads 12% more wire capacitance at the slow corner and 12% less at the fast
+one than the flow's extraction. With smaller margins the top missed hold by
+up to 0.14 ns on the scan inputs of the partitions and the slew limit by up
+to 7%.
+
+Long nets still grow in detailed routing, after the last of these repairs,
+so the top repairs once more on the extracted wires of the routed layout.
+The design repair keeps 15% of the slew and load limits in hand, and a hold
+repair pads to 0.1 ns with the tester's inputs held to an edge 0.2 ns
+earlier than the flow constraints give. Sign-off picks the reference
+register of the port delays at each corner on its own, and at the fast
+corner its ``test_clk`` reference arrives about 0.19 ns before the one that
+the flow picks for both corners together. Only new and resized cells are
+legalized, the wires of every net on a changed cell are removed, and those
+nets are routed again, globally and then in detail.
 
 Budgets
 -------
@@ -460,27 +478,45 @@ Budgets
 Area
 ~~~~
 
-The free rows of the partition are what is left of the core after the
-macros and their halos.
+The partition utilization is the area of the standard cells and macros over
+the core, and it must be 53% after routing. The partition routed on the
+earlier 1,360 x 870 um outline had 457,648 um2 of cells (fill excluded) and
+272,254 um2 of macros, together 729,902 um2, which needs a core of
+1,377,174 um2.
 
-.. list-table:: Partition area
+The top places the four copies around a central column of 1,400 um, with
+40 um channels between partitions and column and 40 um edges, so a partition
+of width W and height H gives a die of (2W + 1,560) x (2H + 120) um. A 2:1
+die therefore needs W = 2H - 660. The core is inset by 16 sites (7.68 um) at
+the west and two rows (7.56 um) at the south, and ends on the last whole
+site and row at least as far inside the east and north edges. The height
+whose core comes nearest to the needed area is H = 1,022 um.
+
+.. list-table:: Outline derivation
    :header-rows: 1
 
    * - item
-     - area (um2)
-   * - core
-     - 1,148,568
-   * - macros
-     - 272,253
-   * - free rows after halos
-     - 814,254
-   * - cells at 53% of the free rows
-     - 431,555
+     - value
+   * - cells and macros after routing
+     - 729,902 um2
+   * - core needed at 53%
+     - 1,377,174 um2
+   * - partition outline
+     - 1,384 x 1,022 um
+   * - partition core
+     - 1,368.48 x 1,005.48 um (1,375,979 um2, 266 rows)
+   * - utilization expected
+     - 53.05%
+   * - die
+     - 4,328 x 2,164 um
 
-The planned 16,000 cells fit in 53% of the free rows, which leaves room for
-the scan flops (about 15 um2 more for each flop) and 15 to 20% of growth in
-clock tree synthesis and repair. Placement must not exceed 60% of the free
-rows at either level.
+The routed partition on this outline has 457,140 um2 of cells, which gives
+53.01%. Because the die stays 2:1, each further row of height (3.78 um)
+also brings 7.56 um of width and moves the utilization by about 0.5 points.
+
+The free rows of the partition are what is left of the core after the
+macros and their halos (1,044,414 um2). The placed cells fill 42.2% of
+them. Placement must not exceed 60% of the free rows at either level.
 
 Timing
 ~~~~~~
@@ -509,24 +545,24 @@ Results
      - ``scafell_bb``
    * - cells after synthesis
      - 24,445
-     - 17,853
+     - 17,676
    * - logic cells without buffers and ties
      - 23,325
-     - 16,434
+     - 16,253
    * - registers
      - 3,470
      - 4,123
    * - placed utilization of the free rows
-     - 54.2%
-     - 20.4%
+     - 42.2%
+     - 16.7%
    * - worst ``clk_core`` setup slack, global placement
      - +1.207 ns
-     - +0.307 ns
+     - +1.058 ns
    * - worst setup slack of all path groups
      - +1.207 ns
-     - +0.307 ns
+     - +1.058 ns
 
-The partition, at six taps, has 1.5 times the planned cells and fills 54.2%
+The partition, at six taps, has 1.5 times the planned cells and fills 42.2%
 of its free rows. Its worst path runs from the code memory
 ``u_engine.u_code_mem`` to ``u_engine.mem_data``. The top's worst
 path runs into ``u_seq.ctx_mem_wdata``. Its utilization is low because the

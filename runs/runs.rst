@@ -139,3 +139,23 @@ the figure.
      - 0
      - 29,246 (487,419 um2)
      - 006-top-hold-and-memory-load.rst
+   * - 007, 2026-12-20
+     - bb_band
+     - routed, GDS, 1,384 x 1,022 um at 52.98%; sign-off FAIL (gatesim)
+     - +1.105 (sign-off)
+     - 0.000
+     - +0.005 (sign-off)
+     - 0
+     - 0
+     - 29,398 (456,782 um2)
+     - 007-outline-and-route-repair.rst
+   * - 007, 2026-12-20
+     - scafell_bb
+     - routed, GDS, 4,328 x 2,164 um; sign-off FAIL (structure, crossings, gatesim, lvs), drc unfinished
+     - +0.798 (sign-off)
+     - 0.000
+     - +0.003 (sign-off)
+     - 58
+     - 0
+     - 30,048 (497,714 um2)
+     - 007-outline-and-route-repair.rst

@@ -23,8 +23,8 @@ export FAST_LIB_FILES = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-export DIE_AREA = 0 0 1360 870
-export CORE_AREA = 7.68 7.56 1352.16 861.84
+export DIE_AREA = 0 0 1384 1022
+export CORE_AREA = 7.68 7.56 1376.16 1013.04
 export MAKE_TRACKS = $(SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -40,8 +40,8 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_bb_band.tcl
 export PDN_TCL = $(SCRIPTS)/pdn_bb_band.tcl
 
 # placement
-# the cells fill 54% of the free rows at six taps and 59% at eight, and
-# timing-driven placement adds about 5%, so the target lies above both
+# the cells fill 42% of the free rows and timing-driven placement adds about
+# 4%, so the target lies well above that
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -25,8 +25,8 @@ export FAST_LIB_FILES = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-export DIE_AREA = 0 0 4280 1850
-export CORE_AREA = 7.68 7.56 4272.00 1842.12
+export DIE_AREA = 0 0 4328 2164
+export CORE_AREA = 7.68 7.56 4320.00 2154.60
 export MAKE_TRACKS = $(SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -66,6 +66,7 @@ export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_scafell_bb.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_repair_scafell_bb.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_report_done.tcl
 

@@ -45,10 +45,10 @@ switch $design {
     set max_layer TopMetal1
     set supply_layer TopMetal2
     set macro_rules {
-      {bb_band {0$} R0 {40 35}}
-      {bb_band {1$} MX {40 945}}
-      {bb_band {2$} MY {2880 35}}
-      {bb_band {3$} R180 {2880 945}}
+      {bb_band {0$} R0 {40 40}}
+      {bb_band {1$} MX {40 1102}}
+      {bb_band {2$} MY {2904 40}}
+      {bb_band {3$} R180 {2904 1102}}
       {RM_IHPSG13_1P_512x64* {ctx} R0 column}
       {RM_IHPSG13_1P_512x64* {dump_lo} MX column}
       {RM_IHPSG13_1P_512x64* {dump_hi} MX column}
@@ -135,7 +135,7 @@ foreach rule $macro_rules {
       set ok [expr {[um [expr {[$die yMax] - [$box yMax]}]] < 25}]
     }
     column {
-      set ok [expr {[um [$box xMin]] >= 1440 && [um [$box xMax]] <= 2840}]
+      set ok [expr {[um [$box xMin]] >= 1464 && [um [$box xMax]] <= 2864}]
     }
     default {
       lassign $place x y

@@ -14,13 +14,15 @@ proc place_at {inst x y} {
 }
 
 # a buffer at x y (um) after the net input; returns its new output net
+# the net takes the name and the cell gets a suffix, because a netlist
+# that names a cell and a net alike cannot be read back
 proc add_buffer {name master x y input} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_buffer]
   place_at $inst $x $y
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block $name]
   [$inst findITerm X] connect $output
-  lappend ::trunk_cells $name
+  lappend ::trunk_cells ${name}_buffer
   lappend ::trunk_nets $name
   return $output
 }
@@ -70,7 +72,8 @@ set east_strip [expr {[tcl::mathfunc::max {*}$pin_x] - 21.0 - $buffer_width}]
 place_at [$block findInst u_mux_core.u_cell] $west_strip 11.34
 place_at [$block findInst u_mux_smp.u_cell] $west_strip 64.26
 set hclk_pin [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
-place_at [$block findInst u_mux_hclk.u_cell] [expr {[$hclk_pin xMin] / double($dbu)}] 1834.56
+set north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+place_at [$block findInst u_mux_hclk.u_cell] [expr {[$hclk_pin xMin] / double($dbu)}] [expr {$north - 15.44}]
 
 # the tree builder takes the muxed clocks by these names
 [[[$block findInst u_mux_smp.u_cell] findITerm X] getNet] rename clk_smp_mux
@@ -105,14 +108,15 @@ foreach iterm $band_pins {
 
 # in test mode every tree carries test_clk, and the hclk tree is about
 # 1.2 ns shorter than the others, so the test clock reaches u_mux_hclk
-# through four buffers along the west strip; they bring the hclk registers
-# within 0.2 ns of the others and spare some 4,000 hold cells
+# through four buffers spread evenly along the west strip; they bring the
+# hclk registers within 0.2 ns of the others and spare some 4,000 hold cells
 set hclk_mux [$block findInst u_mux_hclk.u_cell]
 set test_input [$hclk_mux findITerm A1]
 set net [$test_input getNet]
 set stages 4
+set spacing [expr {($north - 55.44) / $stages}]
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set y [expr {40.0 + $stage * 450.0}]
+  set y [expr {40.0 + $stage * $spacing}]
   set net [add_buffer test_clk_north_$stage sg13g2_buf_2 $west_strip $y $net]
 }
 move_loads [list $test_input] $net

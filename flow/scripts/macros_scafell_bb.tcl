@@ -13,12 +13,22 @@ proc macros_of {block master_pattern} {
 
 # partitions, by the copy number at the end of the instance name
 # their ports face the column in every orientation
-set band_places {
-  0 {40 35 R0}
-  1 {40 945 MX}
-  2 {2880 35 MY}
-  3 {2880 945 R180}
-}
+set edge 40
+set channel 40
+set column_width 1400
+set band_master [[ord::get_db] findMaster bb_band]
+set band_width [expr {[$band_master getWidth] / double($dbu)}]
+set band_height [expr {[$band_master getHeight] / double($dbu)}]
+set column_left [expr {$edge + $band_width + $channel}]
+set column_right [expr {$column_left + $column_width}]
+set east_x [expr {$column_right + $channel}]
+set north_y [expr {$edge + $band_height + $channel}]
+set middle_y [expr {$north_y - $channel / 2.0}]
+set band_places [list \
+  0 [list $edge $edge R0] \
+  1 [list $edge $north_y MX] \
+  2 [list $east_x $edge MY] \
+  3 [list $east_x $north_y R180]]
 set bands [macros_of $block bb_band]
 if {[llength $bands] != 4} {
   utl::error FLW 30 "expected four partitions, found [llength $bands]"
@@ -35,8 +45,7 @@ foreach inst $bands {
 # the dump pair stands 129 um apart, so that 89 um of rows outside both halos
 # hold the drivers of the lower memory's pins; with 9 um of rows its read data
 # wires ran sideways out of the gap and broke the 60 fF output load limit
-set column_left 1440
-set column_right 2840
+# memories by their height above or below the middle channel
 set memories [macros_of $block RM_IHPSG13_1P_512x64*]
 if {[llength $memories] != 3} {
   utl::error FLW 32 "expected three 512x64 memories, found [llength $memories]"
@@ -46,11 +55,11 @@ foreach inst $memories {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set x [expr {$column_left + ($column_right - $column_left - $width) / 2.0}]
   if {[regexp {ctx} $name]} {
-    place_macro -macro_name $name -location [list $x 1040] -orientation R0
+    place_macro -macro_name $name -location [list $x [expr {$middle_y + 115}]] -orientation R0
   } elseif {[regexp {dump_lo} $name]} {
-    place_macro -macro_name $name -location [list $x 620] -orientation MX
+    place_macro -macro_name $name -location [list $x [expr {$middle_y - 305}]] -orientation MX
   } elseif {[regexp {dump_hi} $name]} {
-    place_macro -macro_name $name -location [list $x 300] -orientation MX
+    place_macro -macro_name $name -location [list $x [expr {$middle_y - 625}]] -orientation MX
   } else {
     utl::error FLW 33 "no place for memory $name"
   }

@@ -18,25 +18,38 @@ set die [$block getDieArea]
 set east [expr {[$die xMax] / double($dbu)}]
 set top [expr {[$die yMax] / double($dbu)}]
 
-set pitch 1.26
-set group_gap 12.6
-set y 25.2
-
+set ordered {}
 foreach group $groups {
+  set names {}
   foreach pattern $group {
-    set ports [get_ports $pattern]
-    set names {}
-    foreach port $ports {
-      lappend names [get_name $port]
+    set matched {}
+    foreach port [get_ports $pattern] {
+      lappend matched [get_name $port]
     }
-    foreach name [lsort -dictionary $names] {
-      place_pin -pin_name $name -layer Metal3 -location [list $east $y] -force_to_die_boundary
-      set y [expr {$y + $pitch}]
-    }
+    lappend names {*}[lsort -dictionary $matched]
   }
-  set y [expr {$y + $group_gap}]
+  lappend ordered $names
 }
 
-if {$y > $top - 20} {
-  utl::error FLW 20 "east edge pins run to $y um, past the die"
+# the run ends 56 um below the north edge, so that the pins keep their
+# place towards the middle of the top whatever the partition height
+set pitch 1.26
+set group_gap 12.6
+set north_clearance 56.04
+set count 0
+foreach names $ordered {
+  incr count [llength $names]
+}
+set span [expr {($count - 1) * $pitch + ([llength $ordered] - 1) * $group_gap}]
+set y [expr {round(($top - $north_clearance - $span) / $pitch) * $pitch}]
+if {$y < 20} {
+  utl::error FLW 20 "east edge pins need $span um, more than the edge holds"
+}
+
+foreach names $ordered {
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal3 -location [list $east $y] -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+  set y [expr {$y + $group_gap}]
 }

@@ -38,7 +38,7 @@ place_row [port_names {clk_smp rst_smp_n adc_data*}] west Metal3 60 160
 
 # bus, north edge over the column
 place_row [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata* hrdata* hreadyout hresp irq}] \
-  north Metal2 1460 2820
+  north Metal2 1484 2844
 
 # test clock and scan, south edge under the column
-place_row [port_names {test_clk scan_mode scan_en scan_in* scan_out*}] south Metal2 1460 2820
+place_row [port_names {test_clk scan_mode scan_en scan_in* scan_out*}] south Metal2 1484 2844

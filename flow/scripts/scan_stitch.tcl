@@ -127,8 +127,21 @@ foreach domain $domains {
   }
 }
 
+# a sg13g2_buf_2 inside the core beside a port pin, from net input to net output
+proc port_buffer {block name bterm input output} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  lappend ::scan_port_buffers $name
+}
+
 # stitch
-set ::scan_in_buffers {}
+set ::scan_port_buffers {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set index [expr {$first_port + $chain}]
   set flops [dict get $members $chain]
@@ -143,16 +156,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $port_net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
-  set pin [[lindex [$scan_in getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
-    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $port_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
-  [$buffer findITerm X] connect $previous
-  lappend ::scan_in_buffers "scan_in_buffer_$index"
+  port_buffer $block "scan_in_buffer_$index" $scan_in $port_net $previous
   foreach inst $flops {
     set scd [$inst findITerm SCD]
     $scd disconnect
@@ -169,12 +174,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set tie_net [$input getNet]
     $input disconnect
     $input connect $previous
+    lappend ::scan_port_buffers [[$driver getInst] getName]
   } else {
+    # where the tie drives the port directly, the chain end would reach the
+    # port with its functional loads on the same net, so it gets a buffer
     set tie_net $out_net
     if {$out_net ne "NULL"} {
       $scan_out disconnect
     }
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+    $scan_out connect $port_net
+    port_buffer $block "scan_out_buffer_$index" $scan_out $previous $port_net
   }
 
   # drop the tie cell once nothing else reads it
@@ -189,8 +199,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [lindex $flops end]
   utl::info FLW 55 "scan chain $index: [llength $flops] flops, from [[lindex $flops 0] getName] to [$last getName]"
 }
-# repair would take the scan input buffers for spare ones
-set_dont_touch [get_cells $::scan_in_buffers]
+# repair would take the scan port buffers for spare ones
+set_dont_touch [get_cells $::scan_port_buffers]
 
 dict for {domain count} $sync_counts {
   utl::info FLW 56 "$domain: $count synchronizer stages lead its first chain"

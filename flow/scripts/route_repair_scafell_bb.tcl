@@ -1,0 +1,92 @@
+# long nets grow in detailed routing after the last repair at global
+# routing, so slew, load and hold are repaired once more on the extracted
+# wires, and only the nets that the repair touched are routed again
+
+set block [ord::get_db_block]
+
+# extracted parasitics of the routed wires
+set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+
+# sign-off picks the reference register of the port delays at each corner on
+# its own, and at the fast corner its test_clk reference arrives about
+# 0.19 ns before the one that the flow picks for both corners together, so
+# the tester's inputs are repaired against an edge 0.2 ns earlier
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+set tester_inputs [get_ports {scan_en scan_in* adc_data* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay {*}[at_mean_arrival test_clk] -min -0.2 -add_delay $tester_inputs
+read_spef $spef
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+set hold_before [sta::worst_slack_cmd min]
+
+# cells before repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# sign-off reads about 12% more wire capacitance at the slow corner than
+# this extraction, hence the margins
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin 0.1
+
+# only new and resized cells move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net on a changed or moved cell go
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 80 "route repair: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -or_seed 1 -verbose 1
+
+# limits on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+utl::info FLW 81 "route repair: slew faults $slew_before to [sta::max_slew_violation_count], load faults $cap_before to [sta::max_capacitance_violation_count]"
+utl::info FLW 82 "route repair: worst hold slack [format %.3f [sta::time_sta_ui $hold_before]] to [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
