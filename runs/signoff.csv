@@ -1,0 +1,21 @@
+name,figure,value
+bb_band,bench_bus_occupancy_pct,46
+bb_band,bench_full_end_ns,656574
+bb_band,bench_full_start_ns,604578
+bb_band,bench_idle_end_ns,1.00118e+06
+bb_band,bench_idle_start_ns,976178
+bb_band,bench_passes_per_frame,173
+bb_band,bench_turnaround_cycles,8
+bb_band,cell_area_um2,456782
+bb_band,core_area_um2,1.37598e+06
+bb_band,die_area_um2,1.41445e+06
+bb_band,excepted_endpoints,198
+bb_band,exceptions,14
+bb_band,hold_slack_ns,0.004562
+bb_band,max_delays_ns,21.175
+bb_band,period_ns,8.503
+bb_band,power_mw,36.8973
+bb_band,setup_slack_ns,1.10459
+bb_band,synth_cells,24442
+bb_band,timed_endpoints,15172
+bb_band,wire_length_um,1.2288e+06
