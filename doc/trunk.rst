@@ -18,7 +18,7 @@ Measured arrivals
 The figures are those of ``make check-clocks`` at the slow corner, from the
 late rising arrival with the SDC's derates. Sinks are register clock pins
 and SRAM clock pins, across all partitions and the top. They were taken on
-the routed layouts of run 006 (partition of run 004).
+the routed layouts of run 007 (2:1 die, commit ``bf1844c``).
 
 .. list-table::
    :header-rows: 1
@@ -29,44 +29,51 @@ the routed layouts of run 006 (partition of run 004).
      - state
    * - ``clk_core`` insertion, pin to sink
      - 5.1 ns
-     - 3.421 ns
+     - 3.475 ns
      - met
    * - ``clk_smp`` insertion
      - 4.6 ns
-     - 2.845 ns
+     - 3.012 ns
      - met
    * - ``hclk`` insertion
      - 2.7 ns
-     - 1.099 ns
+     - 1.222 ns
      - met
    * - ``clk_core`` skew, all partitions and the top
      - 0.6 ns
-     - 0.647 ns
-     - missed: earliest sink ``u_seq.bus_rdata[197]`` at 2.774 ns
+     - 0.803 ns over 15,620 sinks
+     - missed
    * - ``clk_smp`` skew
      - 0.6 ns
-     - 0.163 ns
+     - 0.118 ns
      - met
    * - ``hclk`` skew
      - 0.6 ns
-     - 0.025 ns
+     - 0.036 ns
      - met
    * - ``clk_core`` arrival at the four partition ports
      - matched within 150 ps
-     - 1.802 to 1.838 ns (36 ps)
+     - 1.767 to 1.822 ns (55 ps)
      - met
    * - arrival at the four regional gates
      - 
-     - 2.134 to 2.170 ns
+     - 2.084 to 2.140 ns
      - 
    * - partition's own ``clk_core`` insertion and skew
      - 
-     - 1.643 ns, 0.147 ns (3,159 sinks)
+     - 1.717 ns, 0.153 ns (3,159 sinks)
      - 
    * - partition's own ``clk_smp`` insertion and skew
      - 
-     - 1.243 ns, 0.103 ns
+     - 1.119 ns, 0.089 ns (316 sinks)
      - 
+
+The ``clk_core`` skew is missed because the top's own sinks are clocked
+early: the earliest is ``u_seq.dump_rdata[95]``, while the latest sinks sit
+behind the regional gates at 3.475 ns. The top's tree must be balanced to
+the partitions' sinks (about 1.7 ns behind their ports), as the review
+asked (DR-9); the top's tree builder does not see the partitions' own
+latency. On the earlier layout of run 006 the skew was 0.647 ns.
 
 Idle power
 ----------
@@ -75,4 +82,5 @@ With the sequencer idle and all four regional gates closed, front ends
 running, the standard cells draw 19.97 mW against 184.17 mW at full load
 (10.8%, target at most 18%), at the typical corner with typical parasitics,
 over the testbench's idle (25 us) and full-load (52 us) windows of the
-``workload`` run (``make check-idle-power``, run 006 layouts).
+``workload`` run (``make check-idle-power``, run 006 layouts; not repeated
+on run 007).
