@@ -159,3 +159,13 @@ the figure.
      - 0
      - 30,048 (497,714 um2)
      - 007-outline-and-route-repair.rst
+   * - 008, 2026-12-20
+     - both
+     - gate-level runs from random starts, after the testbench change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 008-gatesim-start-state.rst
