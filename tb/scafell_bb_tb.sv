@@ -328,7 +328,7 @@ module scafell_bb_tb;
       #(moment - $realtime);
   endtask
 
-  // bus helpers
+  // bus tasks
 
   int bridge_accesses = 0;
 
