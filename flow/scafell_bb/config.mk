@@ -57,6 +57,10 @@ export SCAN_FIRST_PORT = 16
 # branches to the partitions, so the tree builder makes only the trees of
 # the top's own clk_core registers, clk_smp and hclk
 export PRE_CTS_TCL = $(SCRIPTS)/clock_trunk_scafell_bb.tcl
+# buffers that delay the tap of the top's own clk_core tree; with none, the
+# top's sinks came 0.53 ns before the partitions' on average at the slow
+# corner (flat clock figures of the routed layouts)
+export CORE_TOP_DELAY_STAGES ?= 5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 160 -max_skew 0.15 -clk_nets {clk_core_top clk_smp_mux hclk_mux}
 export SKIP_CTS_REPAIR_TIMING = 1

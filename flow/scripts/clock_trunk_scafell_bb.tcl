@@ -122,8 +122,17 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 move_loads [list $test_input] $net
 
 # the top's own registers and memories hang on a tap at the centre, whose
-# tree the tree builder makes
-set top [add_buffer clk_core_top sg13g2_buf_8 [expr {$centre_x + 6}] $centre_y $centre]
+# tree the tree builder makes; the partitions' sinks lie about 1.5 ns behind
+# their clock ports, against some 0.9 ns from the tap to the top's sinks, so
+# a chain of buffers beside the centre delays the tap by the difference and
+# brings the top's sinks level with the partitions' (the stage count is in
+# the configuration, with the figures that set it)
+set net $centre
+for {set stage 0} {$stage < $::env(CORE_TOP_DELAY_STAGES)} {incr stage} {
+  set net [add_buffer clk_core_top_delay_$stage sg13g2_buf_2 [expr {$centre_x + 6}] \
+    [expr {$centre_y + 20.0 + 10.0 * $stage}] $net]
+}
+set top [add_buffer clk_core_top sg13g2_buf_8 [expr {$centre_x + 6}] $centre_y $net]
 move_loads $top_loads $top
 set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets clk_core_top]
 
