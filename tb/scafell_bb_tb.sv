@@ -1438,6 +1438,10 @@ module scafell_bb_tb;
           variant = 3;
         else if (band == 3 && memory)
           variant = 2;
+
+        // m-sequence at about one chip a sample and at 17 chips a word
+        if (band == 1 && (index == 2 || index == 3))
+          variant = index;
         ctx_m[channel] = channel_context(channel, band, memory, spacing, variant);
       end
     for (int band = 0; band < BANDS; band++)
