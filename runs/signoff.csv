@@ -1,9 +1,9 @@
 name,figure,value
 bb_band,bench_bus_occupancy_pct,46
-bb_band,bench_full_end_ns,656574
-bb_band,bench_full_start_ns,604578
-bb_band,bench_idle_end_ns,1.00118e+06
-bb_band,bench_idle_start_ns,976178
+bb_band,bench_full_end_ns,656672
+bb_band,bench_full_start_ns,604678
+bb_band,bench_idle_end_ns,1.00128e+06
+bb_band,bench_idle_start_ns,976278
 bb_band,bench_passes_per_frame,173
 bb_band,bench_turnaround_cycles,8
 bb_band,cell_area_um2,456782
@@ -14,7 +14,7 @@ bb_band,exceptions,14
 bb_band,hold_slack_ns,0.004562
 bb_band,max_delays_ns,21.175
 bb_band,period_ns,8.503
-bb_band,power_mw,36.8973
+bb_band,power_mw,36.8919
 bb_band,setup_slack_ns,1.10459
 bb_band,synth_cells,24442
 bb_band,timed_endpoints,15172

@@ -1,6 +1,9 @@
 include = "signoff/scafell_bb.limits.toml"
 design = "design.json"
 
+# the die is 9.4 mm2, and the decks' time follows its area
+patience = 3
+
 # where the partition's views are read from; an early run may point this at views of a placed partition
 [vars]
 band_views = "build/bb_band/views"
