@@ -19,6 +19,11 @@ source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 set tester_inputs [get_ports {scan_en scan_in* adc_data* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_input_delay {*}[at_mean_arrival test_clk] -min -0.2 -add_delay $tester_inputs
+
+# at the chip's ports the tester's reference is the mean arrival over the
+# partitions' sinks too, which flat timing put 0.17 ns after the top's own at
+# the fast corner, so the outputs are repaired against an edge 0.2 ns later
+set_output_delay {*}[at_mean_arrival test_clk] -min -0.2 -add_delay [all_outputs]
 read_spef $spef
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
