@@ -11,6 +11,7 @@ gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::picture_resolution $::env(PICTURE_OUT)
