@@ -539,8 +539,9 @@ fetch, dumps taken within 100 cycles) are assertions in the RTL.
        writes and the next pass uses the stored value
    * - ``code``
      - LFSR and memory codes at spacings 1, 2, 4 and 8 over four frames, a
-       change of spacing from 8 to 1, and 17 chips a word on a
-       10,230-chip memory code
+       change of spacing from 8 to 1, 17 chips a word on a 10,230-chip
+       memory code, and the nine-stage sequence at one chip a sample and at
+       17 chips a word
    * - ``reset_core``
      - core reset alone during a series on half 1 with the toggles at 1
    * - ``reset_smp``
