@@ -169,3 +169,23 @@ the figure.
      - 
      - 
      - 008-gatesim-start-state.rst
+   * - 009, 2026-12-20
+     - bb_band
+     - routed, GDS; sign-off PASS
+     - +1.105 (sign-off)
+     - 0.000
+     - +0.005 (sign-off)
+     - 0
+     - 0
+     - 29,398 (456,782 um2)
+     - 009-clock-balance-and-whole-runs.rst
+   * - 009, 2026-12-20
+     - scafell_bb
+     - routed, GDS, top clock tap delayed; sign-off PASS
+     - +0.966 (sign-off)
+     - 0.000
+     - +0.156 (sign-off)
+     - 38
+     - 0
+     - 29,889 (494,040 um2)
+     - 009-clock-balance-and-whole-runs.rst

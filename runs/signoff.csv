@@ -19,3 +19,23 @@ bb_band,setup_slack_ns,1.10459
 bb_band,synth_cells,24442
 bb_band,timed_endpoints,15172
 bb_band,wire_length_um,1.2288e+06
+scafell_bb,bench_bus_occupancy_pct,46
+scafell_bb,bench_full_end_ns,656672
+scafell_bb,bench_full_start_ns,604678
+scafell_bb,bench_idle_end_ns,1.00128e+06
+scafell_bb,bench_idle_start_ns,976278
+scafell_bb,bench_passes_per_frame,173
+scafell_bb,bench_turnaround_cycles,8
+scafell_bb,cell_area_um2,494043
+scafell_bb,core_area_um2,9.25872e+06
+scafell_bb,die_area_um2,9.36579e+06
+scafell_bb,excepted_endpoints,1490
+scafell_bb,exceptions,22
+scafell_bb,hold_slack_ns,0.15609
+scafell_bb,max_delays_ns,52.94
+scafell_bb,period_ns,8.503
+scafell_bb,power_mw,174.539
+scafell_bb,setup_slack_ns,0.965583
+scafell_bb,synth_cells,17669
+scafell_bb,timed_endpoints,20076
+scafell_bb,wire_length_um,3.77955e+06
