@@ -12,13 +12,21 @@ west channel, and ``hclk`` has a local tree at the north end of the column.
 The trunk buffers are placed by ``flow/scripts/clock_trunk_scafell_bb.tcl``,
 and the tree builder adds the rest.
 
+The top's own ``clk_core`` registers and memories hang on a tap beside the
+branch point. The tree builder sees the partitions' clock pins as plain
+sinks and not their internal latency (about 1.5 ns from the port to the
+registers behind the regional gate), so five ``sg13g2_buf_2`` delay the
+tap and bring the top's sinks level with the partitions'
+(``CORE_TOP_DELAY_STAGES`` in the top's flow settings). Without them the
+top's sinks came 0.53 ns early and the domain's skew was 0.709 ns.
+
 Measured arrivals
 -----------------
 
 The figures are those of ``make check-clocks`` at the slow corner, from the
-late rising arrival with the SDC's derates. Sinks are register clock pins
-and SRAM clock pins, across all partitions and the top. They were taken on
-the routed layouts of run 007 (2:1 die, commit ``bf1844c``).
+late rising arrival with the SDC's derates, on sign-off's parasitics of the
+routed layouts of run 009. Sinks are register clock pins and SRAM clock
+pins, across all partitions and the top.
 
 .. list-table::
    :header-rows: 1
@@ -29,35 +37,35 @@ the routed layouts of run 007 (2:1 die, commit ``bf1844c``).
      - state
    * - ``clk_core`` insertion, pin to sink
      - 5.1 ns
-     - 3.475 ns
+     - 3.430 ns
      - met
    * - ``clk_smp`` insertion
      - 4.6 ns
-     - 3.012 ns
+     - 2.823 ns
      - met
    * - ``hclk`` insertion
      - 2.7 ns
-     - 1.222 ns
+     - 1.213 ns
      - met
    * - ``clk_core`` skew, all partitions and the top
      - 0.6 ns
-     - 0.803 ns over 15,620 sinks
-     - missed
+     - 0.183 ns over 15,620 sinks
+     - met
    * - ``clk_smp`` skew
      - 0.6 ns
-     - 0.118 ns
+     - 0.123 ns over 1,389 sinks
      - met
    * - ``hclk`` skew
      - 0.6 ns
-     - 0.036 ns
+     - 0.038 ns over 1,017 sinks
      - met
    * - ``clk_core`` arrival at the four partition ports
      - matched within 150 ps
-     - 1.767 to 1.822 ns (55 ps)
+     - 1.754 to 1.771 ns (17 ps)
      - met
    * - arrival at the four regional gates
      - 
-     - 2.084 to 2.140 ns
+     - 2.071 to 2.089 ns
      - 
    * - partition's own ``clk_core`` insertion and skew
      - 
@@ -68,19 +76,16 @@ the routed layouts of run 007 (2:1 die, commit ``bf1844c``).
      - 1.119 ns, 0.089 ns (316 sinks)
      - 
 
-The ``clk_core`` skew is missed because the top's own sinks are clocked
-early: the earliest is ``u_seq.dump_rdata[95]``, while the latest sinks sit
-behind the regional gates at 3.475 ns. The top's tree must be balanced to
-the partitions' sinks (about 1.7 ns behind their ports), as the review
-asked (DR-9); the top's tree builder does not see the partitions' own
-latency. On the earlier layout of run 006 the skew was 0.647 ns.
+Before the tap was delayed (run 007) the ``clk_core`` skew was 0.803 ns,
+with the earliest sink at the top (``u_seq.dump_rdata[95]``) and the
+latest behind the regional gates.
 
 Idle power
 ----------
 
 With the sequencer idle and all four regional gates closed, front ends
-running, the standard cells draw 19.97 mW against 184.17 mW at full load
-(10.8%, target at most 18%), at the typical corner with typical parasitics,
-over the testbench's idle (25 us) and full-load (52 us) windows of the
-``workload`` run (``make check-idle-power``, run 006 layouts; not repeated
-on run 007).
+running, the standard cells draw 19.89 mW against 181.69 mW at full load (10.9%, target at
+most 18%), at the typical corner with typical parasitics, over the
+testbench's idle (25 us) and full-load (52 us) windows of the ``workload``
+run (``make check-idle-power``, run 009 layouts). Of the idle figure,
+5.27 mW is clock power.
