@@ -26,3 +26,8 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# partition outline frozen at RTL freeze: 1,384 x 1,022 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1414500

@@ -51,3 +51,12 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_passes_per_frame"
 min = 160
+
+[[goal]]
+figure = "bench_turnaround_cycles"
+max = 12
+
+# die outline frozen at RTL freeze: 4,328 x 2,164 um, 2:1 landscape
+[[goal]]
+figure = "die_area_um2"
+max = 9365800
