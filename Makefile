@@ -290,10 +290,12 @@ views: views-bb_band route-scafell_bb
 # every level from a clean build to GDS, then sign-off of both levels and the project's own checks;
 # each step runs even when an earlier one fails, and the target fails if any did
 
+SIGNOFF_CORES ?= 8
+
 .PHONY: signoff
 signoff: views
 	status=0 ; \
-	signoff run signoff/bb_band.toml || status=1 ; \
-	signoff run signoff/scafell_bb.toml || status=1 ; \
+	signoff run signoff/bb_band.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
+	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
 	$(MAKE) --no-print-directory -k checks || status=1 ; \
 	exit $$status
