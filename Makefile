@@ -85,7 +85,7 @@ $(TOP)/synth/scafell_bb.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(BAND_ABST
 # because it sources its neighbours
 # the flow's stages do not follow config.mk or the hook scripts, so a changed
 # setting or hook hands the netlist over again and the layout starts afresh
-LAYOUT_SCRIPTS := $(filter-out $(addprefix flow/scripts/,abstract.tcl views.tcl check_floorplan.tcl picture.tcl write_netlist.tcl), \
+LAYOUT_SCRIPTS := $(filter-out $(addprefix flow/scripts/,abstract.tcl views.tcl check_floorplan.tcl picture.tcl picture_release.tcl write_netlist.tcl), \
   $(wildcard flow/scripts/*.tcl))
 BAND_HOOKS := $(filter-out %_scafell_bb.tcl,$(LAYOUT_SCRIPTS))
 TOP_HOOKS := $(filter-out %_bb_band.tcl,$(LAYOUT_SCRIPTS))
@@ -247,7 +247,7 @@ $(foreach level,bb_band scafell_bb,$(eval $(call check_level,$(level))))
 # layout pictures for the documents, drawn by the OpenROAD viewer without a display
 
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_PIXELS=$(3) PICTURE_OUT=$(CURDIR)/$(4) \
-  openroad -no_init -exit flow/scripts/picture.tcl > $(abspath $(BUILD))/picture.log 2>&1
+  openroad -no_init -threads 2 -exit $(or $(5),flow/scripts/picture.tcl) > $(abspath $(BUILD))/picture.log 2>&1
 
 .PHONY: pictures
 pictures: place-scafell_bb
@@ -258,6 +258,11 @@ pictures: place-scafell_bb
 pictures-routed:
 	$(call picture,$(BAND)/final.def,$(CHECK_LEFS_bb_band),450,doc/images/bb_band_routed.png)
 	$(call picture,$(TOP)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,700,doc/images/scafell_bb_routed.png)
+
+# the routed top for the README: partitions, memories, supply straps and the clk_core trunk
+.PHONY: picture-release
+picture-release:
+	$(call picture,$(TOP)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,900,doc/images/scafell_bb_release.png,flow/scripts/picture_release.tcl)
 
 # hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes
 

@@ -1,70 +1,296 @@
 Integration notes
 =================
 
-Scafell-BB is delivered as one hard block with its own clock trees. These
-notes list what the chip around it must provide.
+Scafell-BB is delivered as one hard block, ``scafell_bb``, of
+4,328 x 2,164 um. It contains its own clock trees, its supply grid up to
+TopMetal2 and the four ``bb_band`` partitions. These notes list what the
+chip around it must provide and what the chip's own checks must cover. All
+measured figures are from the routed layouts of run 009, with sign-off's
+parasitics.
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Clock pins
    :header-rows: 1
 
-   * - clock
-     - pin
+   * - pin
+     - place (um)
+     - layer
      - frequency
-     - insertion delay target, pin to sink
+     - mean register arrival, slow / fast (ns)
+     - insertion, slow / fast (ns)
    * - ``clk_core``
-     - south edge, west end
-     - 117.6 MHz
-     - 5.1 ns
+     - south edge, x = 64.8
+     - Metal2
+     - 117.6 MHz (8.503 ns)
+     - 3.172 / 1.324
+     - 3.430 / 1.433
    * - ``clk_smp``
-     - west edge, south half
-     - 40.92 MHz
-     - 4.6 ns
+     - west edge, y = 62.6
+     - Metal3
+     - 40.92 MHz (24.437 ns)
+     - 2.646 / 1.181
+     - 2.823 / 1.257
    * - ``hclk``
-     - north edge
-     - 50 MHz
-     - 2.7 ns
+     - north edge, x = 1,491.4
+     - Metal2
+     - 50 MHz (20 ns)
+     - 1.139 / 0.496
+     - 1.213 / 0.531
    * - ``test_clk``
-     - south edge
-     - 25 MHz, scan shift only
-     - 
+     - south edge, x = 1,500.0
+     - Metal2
+     - 25 MHz (40 ns), scan only
+     - 2.891 / 1.214
+     - 3.193 / 1.343
 
-The port budgets (``adc_data`` valid 1.0 to 11.0 ns after ``clk_smp``; AHB
-inputs 9 ns and outputs 10 ns of ``hclk``) count from the mean clock arrival
-at this block's port registers. The ADC's launch clock and the bus master's
-clock must therefore be delivered with this block's published insertion
-delays for ``clk_smp`` and ``hclk``. The measured delays are in the trunk
-plan.
+The mean register arrival is the mean over the clock's registers of the
+arrival midway between early and late, without the SRAM clock pins and
+clock gates. The constraints count every port budget from a register at
+that arrival, so it is the delay that the chip must give the clock of the
+logic on the other side of a port. The ADC's launch clock must therefore
+reach the ADC 2.646 ns (slow) and 1.181 ns (fast) after ``clk_smp`` reaches
+this block's pin, and the bus master's clock 1.139 ns and 0.496 ns after
+``hclk``. The budgets themselves (``adc_data`` valid 1.0 to 11.0 ns after
+``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are given in
+"Scafell-BB interface", section "Top ports". No functional data port is
+timed on ``clk_core``, so ``clk_core`` needs no balance with the chip. The
+``test_clk`` figures are those of shift mode and are the reference of the
+tester's timing (see Test below).
+
+Every port is timed with an ``sg13g2_buf_4`` driving it and a 10 fF load
+on it. The constraints allow a setup uncertainty of 0.256 ns on
+``clk_core``, 0.734 ns on ``clk_smp``, 0.600 ns on ``hclk`` and 1.2 ns on
+``test_clk``, and 0.05 ns of hold on each, and the clock jitter that the
+chip delivers must stay within these.
+
+Inside the block, ``clk_core`` runs on a hand-placed trunk from its pin to
+the four partition ports. The trunk reaches the ports at 1.754 to 1.771 ns
+at the slow corner and 0.731 to 0.743 ns at the fast one, which is a match
+of 17 ps and 12 ps against the 150 ps allowed. Every domain meets its
+insertion target (5.1, 4.6 and 2.7 ns) and the skew limit of 0.6 ns at both
+corners. The figures of each partition are given in "Clock trunk plan",
+section "Measured arrivals".
 
 Resets
 ------
 
-``rst_core_n``, ``rst_smp_n`` and ``hresetn`` are asynchronous, active low,
-and may be asserted in any order and alone. Each must be held low for at
-least 100 ns. After ``hresetn`` is released, the first bus access is served
-from the third ``hclk`` edge on. After ``rst_core_n`` is released, core
-resources answer ERROR for a further 8 ``hclk`` cycles.
+``rst_core_n``, ``rst_smp_n`` and ``hresetn`` are active low. Each is
+asserted asynchronously and released through a two-stage synchronizer in
+its own domain, so the release needs no timing relation to any clock. Each
+reset must be held low for at least 100 ns with the three functional
+clocks running, so that every other domain sees it through its own
+synchronizers. The resets may be asserted in any order and alone.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - pin
+     - place (um)
+     - layer
+     - domain
+     - effect when asserted alone
+   * - ``rst_core_n``
+     - south edge, x = 74.9
+     - Metal2
+     - ``clk_core``
+     - Sequencer, core registers and pass engines return to reset, and
+       passes in progress are lost. The memories keep their contents. Core
+       resources answer ERROR on the bus until 8 ``hclk`` cycles after the
+       core domain has left reset.
+   * - ``rst_smp_n``
+     - west edge, y = 68.5
+     - Metal3
+     - ``clk_smp``
+     - Front ends, frame timer and ADC capture return to reset, and the
+       applied front-end settings go back to their reset values. The first
+       frame after the release is half 0, frame number 0.
+   * - ``hresetn``
+     - north edge, x = 1,505.8
+     - Metal2
+     - ``hclk``
+     - The AHB slave and the ``hclk`` registers return to reset and ``irq``
+       falls. The first access is served from the third ``hclk`` edge after
+       the pin rises, and core resources answer ERROR for the first 10
+       ``hclk`` cycles. Passes and front ends keep running.
+
+The full behaviour of each reset is given in "Scafell-BB interface",
+section "Resets". ``scan_mode`` at 1 holds all three resets inactive.
 
 Test
 ----
 
-``scan_mode`` is static and selects ``test_clk`` for every clock and holds
-every reset inactive. ``scan_en`` shifts. There are 20 chains, four a
-partition and four for the top. ``scan_mode`` and ``scan_en`` must be 0 in
-functional operation.
+The block has full scan with muxed scan flops in 20 chains, four in each
+partition and four in the top, and no chain crosses a functional clock
+domain. In scan mode every clock mux selects ``test_clk``, so every chain
+shifts on ``test_clk`` at 25 MHz. The longest chain has 1,491 flops, so a
+full load takes 1,491 cycles (59.6 us).
+
+.. list-table:: Scan chains, lengths from the routed netlists
+   :header-rows: 1
+
+   * - ports
+     - part
+     - functional clock
+     - flops each
+   * - ``scan_in[4p]`` to ``scan_in[4p+2]``
+     - partition p (``u_band<p>``)
+     - ``clk_core``
+     - 1,052
+   * - ``scan_in[4p+3]``
+     - partition p (``u_band<p>``)
+     - ``clk_smp``
+     - 314
+   * - ``scan_in[16]``, ``scan_in[17]``
+     - top
+     - ``clk_core``
+     - 1,490 and 1,491
+   * - ``scan_in[18]``
+     - top
+     - ``clk_smp``
+     - 125
+   * - ``scan_in[19]``
+     - top
+     - ``hclk``
+     - 1,017
+
+Each chain ends on the ``scan_out`` bit of the same number. The lengths
+were traced in the netlists and confirmed by a shift simulation of every
+chain (``make check-scan-scafell_bb``, run 009).
+
+.. list-table:: Scan states
+   :header-rows: 1
+
+   * - state
+     - ``scan_mode``
+     - ``scan_en``
+     - clock of every register
+   * - functional
+     - 0
+     - 0
+     - its functional clock
+   * - shift
+     - 1
+     - 1
+     - ``test_clk``
+   * - capture
+     - 1
+     - 0
+     - ``test_clk``
+
+``scan_mode`` is static. The clock muxes are plain ``sg13g2_mux2_2`` cells,
+so ``scan_mode`` must change only while both the functional clocks and
+``test_clk`` are stopped. In shift mode the tester drives every input
+(``scan_in``, the resets, ``adc_data`` and the AHB inputs) and samples every
+output on ``test_clk``, with 16 ns of the 40 ns period for the outside on
+either side, counted from the mean ``test_clk`` arrival in the table of
+clock pins. Sign-off times the functional and shift modes, and capture is
+timed only by the layout flow's own constraints, in which ``test_clk``
+reaches every register. In functional use ``scan_mode`` and ``scan_en``
+must be tied to 0, ``scan_in`` may be tied to 0, ``scan_out`` may be left
+open and ``test_clk`` may be tied off.
 
 Power
 -----
 
-The block is powered from TopMetal2 straps. The static IR-drop limit of 3%
-a rail is shared as 2% inside a partition and 1% in the top's grid, since
-the drops add.
+``VDD`` and ``VSS`` are pins on TopMetal2, in straps 5 um wide at a pitch
+of 75.6 um that run across the whole width of the block and reach its west
+and east edges, with two 2.5 um straps along the south edge. ``VDD`` has 86
+pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to
+1.32 V. At full load (the ``workload`` run, typical corner) sign-off puts
+the block at 174.5 mW, about 145 mA a rail (run 009).
 
-Hand-off views
+.. list-table:: Static IR drop at full load, run 009
+   :header-rows: 1
+
+   * - level
+     - fed at
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - partition
+     - its TopMetal1 pins
+     - 0.057% (0.68 mV)
+     - 0.069% (0.83 mV)
+     - 2%
+   * - top
+     - its TopMetal2 pins
+     - 0.082% (0.98 mV)
+     - 0.073% (0.88 mV)
+     - 1%
+
+The drops of the two levels add, so a cell in a partition sees at most
+0.15% (1.8 mV) below the block's pins. The block is allowed 3% a rail below
+its pins and uses 0.15% of it. The rest of each rail's budget, from the
+chip's supply pads to these pins, is left to the chip's grid, which must be
+checked at the chip level with the block's full-load current.
+
+Fill and density
+----------------
+
+The block is delivered without metal fill. It contains only filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) and no decap cells, and the kit's
+density rules were not run at either level. The chip's fill and its density
+check must therefore cover the block's area as well. The block's LEF blocks
+every layer over its whole area, so the fill must be added to the merged
+GDS, with the block's layout in place.
+
+Antenna protection
+------------------
+
+Every net inside the block passes the antenna check of sign-off at both
+levels. The partition LEF carries no antenna values, so each partition has
+an ``sg13g2_antennanp`` diode beside the first gate behind each input and
+beside the driver of each output (567 diodes,
+``flow/scripts/edge_antennas.tcl``), and the top has one beside every gate
+that a partition output drives (1,476 diodes,
+``flow/scripts/band_antennas.tcl``). The block's own pins have no diode.
+Its LEF gives the gate area of every input pin (all but the unread
+``htrans[0]``), the diffusion area of every output pin and the metal areas
+already connected to each pin, so the chip's antenna check must count its
+wires into the block with these values and protect the block's inputs
+where the rule would break.
+
+Pins and keep-outs
+------------------
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um)
+     - layer
+   * - ``clk_core``, ``rst_core_n``
+     - south, west end
+     - x = 64.8 to 74.9
+     - Metal2
+   * - ``clk_smp``, ``rst_smp_n``, ``adc_data[15:0]``
+     - west, south end
+     - y = 62.6 to 157.1
+     - Metal3
+   * - ``hclk``, ``hresetn``, AHB inputs and outputs, ``irq``
+     - north, over the column
+     - x = 1,491.4 to 2,836.8
+     - Metal2
+   * - ``test_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, under the column
+     - x = 1,500.0 to 2,828.2
+     - Metal2
+   * - ``VDD``, ``VSS``
+     - west and east, across the block
+     - every 75.6 um in y
+     - TopMetal2
+
+Each signal pin is 0.2 um wide along the edge and reaches 0.72 um into the
+block. The positions are pin centres, set by
+``flow/scripts/pins_scafell_bb.tcl``. The block's LEF is an obstruction
+over its whole area on every layer from Metal1 to TopMetal2, so the chip
+can neither route nor place over it. Inside, cells stand only in the
+central column (x = 1,444 to 2,884 um). The partitions keep 40 um from the
+block edge and from each other, and the SRAMs have 20 um halos
+(``flow/scripts/macros_scafell_bb.tcl``).
+
+Hand-off files
 --------------
-
-``make views`` builds, for the top and the partition: GDS, LEF, Liberty for
-the slow, typical and fast corners, the netlist, SPEF for the slow and fast
-corners, and the SDC of both modes.

@@ -8,16 +8,19 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--router", required=True, help="command that runs a timing script")
-parser.add_argument("--libs", nargs="+", required=True)
+parser.add_argument("--slow-libs", nargs="+", required=True)
+parser.add_argument("--fast-libs", nargs="+", required=True)
 parser.add_argument("--band-netlist", required=True)
-parser.add_argument("--band-spef", required=True)
+parser.add_argument("--band-parasitics", required=True, help="folder with one SPEF for each corner")
 parser.add_argument("--band-sdc", required=True)
 parser.add_argument("--top-netlist", required=True)
-parser.add_argument("--top-spef", required=True)
+parser.add_argument("--top-parasitics", required=True)
 parser.add_argument("--top-sdc", required=True)
+parser.add_argument("--top-shift-sdc", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
+corners = {"slow": ("slow_1p08V_125C", args.slow_libs), "fast": ("fast_1p32V_m40C", args.fast_libs)}
 insertion_targets = {"clk_core": 5.1, "clk_smp": 4.6, "hclk": 2.7}
 skew_target = 0.6
 port_match_target = 0.150
@@ -33,70 +36,104 @@ def say(text):
     lines.append(text)
 
 
-def run(level, environment):
-    log = os.path.join(args.out, f"{level}.log")
+def run(label, environment):
+    log = os.path.join(args.out, f"{label.replace(' ', '_')}.log")
     with open(log, "w") as handle:
         status = subprocess.call(shlex.split(args.router) + [script], stdout=handle, stderr=subprocess.STDOUT,
                                  env={**os.environ, **environment})
     text = open(log).read()
     if status != 0 or re.search(r"^Error", text, re.M):
-        failures.append(f"{level} timing session failed, see {log}")
+        failures.append(f"{label} timing session failed, see {log}")
         return None
     return text
 
 
-def clocks(level, text, targets):
-    for match in re.finditer(r"^figure clock (\S+) sinks (\d+) earliest (\S+) (\S+) latest (\S+) (\S+)", text, re.M):
-        clock, sinks, earliest, early_pin, latest, late_pin = match.groups()
-        earliest, latest = float(earliest), float(latest)
+def spreads(kind, text):
+    pattern = rf"^figure {kind} (\S+(?: \S+)?) sinks (\d+) earliest (\S+) (\S+) latest (\S+) (\S+)"
+    for match in re.finditer(pattern, text, re.M):
+        name, sinks, earliest, early_pin, latest, late_pin = match.groups()
+        yield name, int(sinks), float(earliest), early_pin, float(latest), late_pin
+
+
+def clocks(label, text, targets, skew_limit=skew_target):
+    for clock, sinks, earliest, early_pin, latest, late_pin in spreads("clock", text):
         skew = latest - earliest
         target = targets.get(clock)
         limit = f", target at most {target:g} ns" if target else ""
-        say(f"{level} {clock} insertion {latest:.3f} ns at {late_pin}{limit}")
-        say(f"{level} {clock} skew {skew:.3f} ns over {int(sinks)} sinks (earliest {early_pin}), "
-            f"target at most {skew_target:g} ns")
+        say(f"{label} {clock} insertion {latest:.3f} ns at {late_pin}{limit}")
+        limit = f", target at most {skew_limit:g} ns" if skew_limit else ""
+        say(f"{label} {clock} skew {skew:.3f} ns over {sinks} sinks (earliest {early_pin}){limit}")
         if target and latest > target:
-            failures.append(f"{level} {clock} insertion {latest:.3f} ns")
-        if skew > skew_target:
-            failures.append(f"{level} {clock} skew {skew:.3f} ns")
-        if int(sinks) == 0:
-            failures.append(f"{level} {clock} has no sinks")
+            failures.append(f"{label} {clock} insertion {latest:.3f} ns")
+        if skew_limit and skew > skew_limit:
+            failures.append(f"{label} {clock} skew {skew:.3f} ns")
+        if sinks == 0:
+            failures.append(f"{label} {clock} has no sinks")
+    for clock, mean in re.findall(r"^figure mean (\S+) (\S+)$", text, re.M):
+        say(f"{label} {clock} mean register arrival {float(mean):.3f} ns, the reference of the port delays")
+    for group, sinks, earliest, _, latest, _ in spreads("group", text):
+        say(f"{label} {group} sinks {earliest:.3f} to {latest:.3f} ns, skew {latest - earliest:.3f} ns over {sinks} sinks")
 
 
-# partition alone, from its own clock ports
-common = {"CHECK_LIBS": " ".join(args.libs), "CHECK_MODE": "func"}
-text = run("bb_band", {**common, "CHECK_NETLISTS": args.band_netlist, "CHECK_TOP": "bb_band",
-                       "CHECK_SPEF": args.band_spef, "CHECK_PARTITIONS": "", "CHECK_SDC": args.band_sdc,
+def trunk(label, text):
+    ports = {name: float(value) for name, value in re.findall(r"^figure port (\S+)/clk_core (\S+)$", text, re.M)}
+    gates = {name: float(value) for name, value in re.findall(r"^figure gate (\S+)/u_region_gate (\S+)$", text, re.M)}
+    if sorted(ports) != partitions or sorted(gates) != partitions:
+        failures.append(f"{label} partition clock ports or regional gates not found")
+        return
+    for name in partitions:
+        say(f"{label} {name} clk_core arrival at port {ports[name]:.3f} ns, at regional gate {gates[name]:.3f} ns, "
+            f"port to gate {gates[name] - ports[name]:.3f} ns")
+    spread = max(ports.values()) - min(ports.values())
+    say(f"{label} clk_core spread over the partition clock ports {1000 * spread:.0f} ps, "
+        f"target at most {1000 * port_match_target:.0f} ps")
+    if spread > port_match_target:
+        failures.append(f"{label} partition clock ports spread {1000 * spread:.0f} ps")
+    spread = max(gates.values()) - min(gates.values())
+    say(f"{label} clk_core spread over the regional gates {1000 * spread:.0f} ps")
+
+
+for role, (corner, libs) in corners.items():
+    common = {"CHECK_LIBS": " ".join(libs), "CHECK_MODE": "func"}
+    band_spef = os.path.join(args.band_parasitics, f"{corner}.spef")
+    top_spef = os.path.join(args.top_parasitics, f"{corner}.spef")
+
+    # partition alone, from its own clock ports
+    label = f"bb_band {role}"
+    missing = [path for path in (args.band_netlist, band_spef) if not os.path.exists(path)]
+    if missing:
+        say(f"{label} clocks not measured, missing {' '.join(missing)}")
+        failures.append(f"{label} not measured")
+        continue
+    text = run(label, {**common, "CHECK_NETLISTS": args.band_netlist, "CHECK_TOP": "bb_band",
+                       "CHECK_SPEF": band_spef, "CHECK_PARTITIONS": "", "CHECK_SDC": args.band_sdc,
                        "CHECK_CLOCKS": "clk_core clk_smp"})
-if text:
-    clocks("bb_band", text, {})
-
-# the top, flat through the partitions
-missing = [path for path in (args.top_netlist, args.top_spef) if not os.path.exists(path)]
-if missing:
-    say(f"scafell_bb clocks not measured, missing {' '.join(missing)}")
-    failures.append("top not measured")
-else:
-    text = run("scafell_bb", {**common, "CHECK_NETLISTS": f"{args.band_netlist} {args.top_netlist}",
-                              "CHECK_TOP": "scafell_bb", "CHECK_SPEF": f"{args.top_spef} {args.band_spef}",
-                              "CHECK_PARTITIONS": " ".join(partitions), "CHECK_SDC": args.top_sdc,
-                              "CHECK_CLOCKS": "clk_core clk_smp hclk"})
     if text:
-        clocks("scafell_bb", text, insertion_targets)
-        ports = {name: float(value) for name, value in re.findall(r"^figure port (\S+) (\S+)$", text, re.M)}
-        gates = {name: float(value) for name, value in re.findall(r"^figure gate (\S+) (\S+)$", text, re.M)}
-        for name, value in ports.items():
-            say(f"scafell_bb clk_core arrival at {name} {value:.3f} ns")
-        for name, value in gates.items():
-            say(f"scafell_bb clk_core arrival at {name} {value:.3f} ns")
-        if len(ports) != len(partitions) or len(gates) != len(partitions):
-            failures.append("partition clock ports or regional gates not found")
-        else:
-            spread = max(ports.values()) - min(ports.values())
-            say(f"scafell_bb clk_core spread over the partition clock ports {1000 * spread:.0f} ps, "
-                f"target at most {1000 * port_match_target:.0f} ps")
-            if spread > port_match_target:
-                failures.append(f"partition clock ports spread {1000 * spread:.0f} ps")
+        clocks(label, text, {})
+
+    # the top, flat through the partitions
+    label = f"scafell_bb {role}"
+    missing = [path for path in (args.top_netlist, top_spef) if not os.path.exists(path)]
+    if missing:
+        say(f"{label} clocks not measured, missing {' '.join(missing)}")
+        failures.append(f"{label} not measured")
+        continue
+    text = run(label, {**common, "CHECK_NETLISTS": f"{args.band_netlist} {args.top_netlist}",
+                       "CHECK_TOP": "scafell_bb", "CHECK_SPEF": f"{top_spef} {band_spef}",
+                       "CHECK_PARTITIONS": " ".join(partitions), "CHECK_SDC": args.top_sdc,
+                       "CHECK_CLOCKS": "clk_core clk_smp hclk"})
+    if text:
+        clocks(label, text, insertion_targets)
+        trunk(label, text)
+
+    # test_clk in shift mode, the tester's reference; the skew target is for the functional domains
+    label = f"scafell_bb {role} shift"
+    text = run(label, {**common, "CHECK_MODE": "shift", "CHECK_NETLISTS": f"{args.band_netlist} {args.top_netlist}",
+                       "CHECK_TOP": "scafell_bb", "CHECK_SPEF": f"{top_spef} {band_spef}",
+                       "CHECK_PARTITIONS": " ".join(partitions), "CHECK_SDC": args.top_shift_sdc,
+                       "CHECK_CLOCKS": "test_clk"})
+    if text:
+        clocks(label, text, {}, None)
 
 with open(os.path.join(args.out, "figures.txt"), "w") as handle:
     handle.write("\n".join(lines) + "\n")

@@ -28,11 +28,12 @@ check-area:
 	  --lef $(CELL_LEF) $(call sram_lef,$(ALL_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band.lef --out $(CHECKS)/area/figures.txt
 
 check-clocks: checks-input
-	python3 scripts/check_clocks.py --router "$(ROUTER)" --libs $(CELL_SLOW) $(call sram_slow,$(ALL_SRAMS)) \
-	  --band-netlist $(BAND_FINAL)/layout/final.v --band-spef $(BAND_FINAL)/parasitics/slow_1p08V_125C.spef \
+	python3 scripts/check_clocks.py --router "$(ROUTER)" \
+	  --slow-libs $(CELL_SLOW) $(call sram_slow,$(ALL_SRAMS)) --fast-libs $(CELL_FAST) $(call sram_fast,$(ALL_SRAMS)) \
+	  --band-netlist $(BAND_FINAL)/layout/final.v --band-parasitics $(BAND_FINAL)/parasitics \
 	  --band-sdc $(abspath sdc/bb_band_func.sdc) --top-netlist $(TOP_FINAL)/layout/final.v \
-	  --top-spef $(TOP_FINAL)/parasitics/slow_1p08V_125C.spef --top-sdc $(abspath sdc/scafell_bb_func.sdc) \
-	  --out $(CHECKS)/clocks
+	  --top-parasitics $(TOP_FINAL)/parasitics --top-sdc $(abspath sdc/scafell_bb_func.sdc) \
+	  --top-shift-sdc $(abspath sdc/scafell_bb_shift.sdc) --out $(CHECKS)/clocks
 
 check-flat: checks-input
 	python3 scripts/check_flat.py --router "$(ROUTER)" \

@@ -24,18 +24,41 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
-foreach clock $::env(CHECK_CLOCKS) {
-  set times {}
-  foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] $macro_pins] {
-    set time [arrival $pin $clock]
-    if {$time ne ""} {
-      lappend times [list $time [get_full_name $pin]]
-    }
-  }
+proc spread {kind name times} {
   set times [lsort -real -index 0 $times]
   set first [lindex $times 0]
   set last [lindex $times end]
-  puts "figure clock $clock sinks [llength $times] earliest [lindex $first 0] [lindex $first 1] latest [lindex $last 0] [lindex $last 1]"
+  puts "figure $kind $name sinks [llength $times] earliest [lindex $first 0] [lindex $first 1] latest [lindex $last 0] [lindex $last 1]"
+}
+
+# sinks of each partition and of the top on their own
+proc sink_group {name} {
+  foreach instance $::env(CHECK_PARTITIONS) {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
+foreach clock $::env(CHECK_CLOCKS) {
+  set times {}
+  array unset grouped
+  foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] $macro_pins] {
+    set time [arrival $pin $clock]
+    if {$time ne ""} {
+      set name [get_full_name $pin]
+      lappend times [list $time $name]
+      lappend grouped([sink_group $name]) [list $time $name]
+    }
+  }
+  spread clock $clock $times
+  puts "figure mean $clock [mean_clock_arrival $clock]"
+  if {$::env(CHECK_PARTITIONS) ne ""} {
+    foreach group [lsort [array names grouped]] {
+      spread group "$clock $group" $grouped($group)
+    }
+  }
 }
 
 # partition clock ports and regional gates seen from the top

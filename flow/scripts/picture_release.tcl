@@ -1,0 +1,114 @@
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clk_core trunk, from the pin through u_mux_core to the four partition ports
+set mux_output [[[$block findInst u_mux_core.u_cell] findITerm X] getNet]
+set ::trunk_nets [list clk_core [$mux_output getName]]
+foreach net [$block getNets] {
+  if {[regexp {^clk_core_(trunk_[0-9]+|centre|west|east|u_band[0-3](_middle)?)$} [$net getName]]} {
+    lappend ::trunk_nets [$net getName]
+  }
+}
+if {[llength $::trunk_nets] != 15} {
+  utl::error FLW 80 "clk_core trunk has [llength $::trunk_nets] nets, 15 expected"
+}
+
+# a routed wire is a pixel wide or less at this size, so each trunk segment
+# gets a 12 um wide copy on its net for the highlight, in memory only
+set half_width [expr {6 * $dbu}]
+set layer [[[ord::get_db] getTech] findLayer Metal4]
+foreach name $::trunk_nets {
+  set net [$block findNet $name]
+  set copy [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne {}} {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          odb::dbSBox_create $copy $layer [expr {min($x0, $x1) - $half_width}] [expr {min($y0, $y1) - $half_width}] \
+            [expr {max($x0, $x1) + $half_width}] [expr {max($y0, $y1) + $half_width}] STRIPE
+        }
+        set last $point
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        set last [lrange [$decoder getPoint] 0 1]
+      } \
+      $odb::dbWireDecoder_PATH - \
+      $odb::dbWireDecoder_SHORT - \
+      $odb::dbWireDecoder_VWIRE {
+        set last {}
+      }
+  }
+}
+
+# partitions and memories, with their names at their centres
+set ::partitions {}
+set ::memories {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] eq "bb_band"} {
+    lappend ::partitions [$inst getName]
+  } else {
+    lappend ::memories [$inst getName]
+  }
+}
+
+set ::labels {}
+foreach name [concat $::partitions $::memories] {
+  set box [[$block findInst $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend ::labels [list $x $y [lindex [split $name .] 0] center]
+}
+set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+lappend ::labels [list [expr {[$pin xMin] / double($dbu) + 10}] 60 clk_core "bottom left"]
+
+set ::picture_width $::env(PICTURE_PIXELS)
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible false
+
+  # supply straps, TopMetal2 over the die and TopMetal1 in the column
+  gui::set_display_controls "Layers/TopMetal2" visible true
+  gui::set_display_controls "Layers/TopMetal2" color "#8c8c8c"
+  gui::set_display_controls "Layers/TopMetal1" visible true
+  gui::set_display_controls "Layers/TopMetal1" color "#505c78"
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Pins" visible false
+  gui::set_display_controls "Shape Types/Pin Names" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Misc/Labels" visible true
+
+  # highlight groups: 1 yellow, 3 magenta, 7 blue
+  foreach name $::partitions {
+    gui::highlight_inst $name 7
+  }
+  foreach name $::memories {
+    gui::highlight_inst $name 3
+  }
+  foreach name $::trunk_nets {
+    gui::highlight_net $name 1
+  }
+  foreach label $::labels {
+    lassign $label x y text anchor
+    add_label -position [list $x $y] -anchor $anchor -color white -size 14 $text
+  }
+
+  save_image -width $::picture_width $::env(PICTURE_OUT)
+} false
