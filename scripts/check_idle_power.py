@@ -153,54 +153,99 @@ with open(vcd) as handle:
     for code in ones:
         account(code, ones[code] & known[code], max(last for first, last in spans.values()))
 
-# rtl bits onto the register outputs of the netlist
+# simulated bits by net name, "" for the top and the instance name for a partition
+bits = {}
+bases = set()
+for code, names in signals.items():
+    for path, name, size, low in names:
+        band, inner = (path[0], path[1:]) if path[:1] and path[0] in partitions else ("", path)
+        base = ".".join(inner + [name])
+        bases.add((band, base))
+        for bit in range(size):
+            bits[(band, base + (f"[{low + bit}]" if size > 1 else ""))] = (code, bit)
+
+# every scan flop of the top and of each partition, on its output net or else on its register name
+# a register that sets to 1 is kept inverted in a resetting flop whose output net has a name of its own, so its duty
+# is turned round; a register whose output was buffered on its way to a port has lost its net name to the buffer
 modules = {}
 for path in (args.band_netlist, args.top_netlist):
     modules.update(netlist.read(path))
-drivers = {}
-for level, module in (("top", modules["scafell_bb"]), ("band", modules["bb_band"])):
+registers = []
+without = []
+unmatched = []
+for band in [""] + partitions:
+    module = modules["bb_band" if band else "scafell_bb"]
+    prefix = f"{band}/" if band else ""
     for name, (cell, pins) in module.instances.items():
-        for pin in ("Q", "Q_N"):
-            for net in module.expand(pins.get(pin, "")):
-                drivers[(level, net)] = (name, pin)
-registers = sum(1 for module in modules.values() for cell, pins in module.instances.values() if "SCD" in pins)
-registers += (len(partitions) - 1) * sum(1 for cell, pins in modules["bb_band"].instances.values() if "SCD" in pins)
+        if "SCD" not in pins:
+            continue
+        nets = module.expand(pins.get("Q", ""))
+        register = re.match(r"(.*)\$_(\w+)_$", name)
+        pin = f"{prefix}{name}/Q"
+        if nets and (band, nets[0]) in bits:
+            registers.append((pin, bits[(band, nets[0])], False, "net"))
+        elif register and (band, register.group(1)) in bits:
+            registers.append((pin, bits[(band, register.group(1))], "1" in register.group(2), "name"))
+        elif register and (band, re.sub(r"\[\d+\]$", "", register.group(1))) in bases:
+            unmatched.append(pin)
+        else:
+            without.append(pin)
+total = len(registers) + len(without) + len(unmatched)
+by_net = sum(1 for *_, rule in registers if rule == "net")
+inverted = sum(1 for _, _, flip, _ in registers if flip)
+say(f"scafell_bb {len(registers)} of {total} registers annotated, {by_net} on the output net and "
+    f"{len(registers) - by_net} on the register name ({inverted} inverted), {len(without)} without a simulated signal")
+with open(os.path.join(args.out, "registers.txt"), "w") as handle:
+    handle.write("".join(f"{pin} {rule}{' inverted' if flip else ''}\n" for pin, _, flip, rule in registers))
+    handle.write("".join(f"{pin} no signal\n" for pin in without))
+    handle.write("".join(f"{pin} unmatched\n" for pin in unmatched))
+if without:
+    say(f"scafell_bb {len(without)} registers without a simulated signal are bounded, first {without[0]}")
+if unmatched:
+    say(f"scafell_bb {len(unmatched)} registers have a simulated signal but no matching bit, first {unmatched[0]}")
+    failures.append(f"{len(unmatched)} registers unmatched")
 
-enables = {}
-for window, (first, last) in spans.items():
-    duration = last - first
-    annotated = 0
-    with open(os.path.join(args.out, f"{window}.tcl"), "w") as handle:
-        for code, names in signals.items():
-            for path, name, size, low in names:
-                if path[:1] and path[0] in partitions:
-                    prefix, level, inner = f"{path[0]}/", "band", path[1:]
-                else:
-                    prefix, level, inner = "", "top", path
-                for bit in range(size):
-                    net = ".".join(inner + [name]) + (f"[{low + bit}]" if size > 1 else "")
-                    if path[:1] and path[0] in partitions and inner == ["u_region_gate"] and name == "enable":
-                        enables[(window, path[0])] = high[window][(code, bit)] / duration
-                    driver = drivers.get((level, net))
-                    if driver is None or driver[1] != "Q":
-                        continue
-                    activity = toggles[window][(code, bit)] * core_period * 1000 / duration
-                    duty = high[window][(code, bit)] / duration
-                    handle.write(f"set_power_activity -pins [get_pins {{{prefix}{driver[0]}/Q}}] "
-                                 f"-activity {activity:.6f} -duty {duty:.6f} -clock clk_core\n")
-                    annotated += 1
+
+def rates(window, code, bit, flip):
+    duration = spans[window][1] - spans[window][0]
+    activity = toggles[window][(code, bit)] * core_period * 1000 / duration
+    duty = high[window][(code, bit)] / duration
+    return activity, 1 - duty if flip else duty
+
+
+# registers without a signal take the mean full-load rate of the annotated ones, or nothing for the low bound
+full_rates = [rates("full", code, bit, flip) for _, (code, bit), flip, _ in registers]
+mean_rate = (0.0, 0.0)
+if full_rates:
+    mean_rate = tuple(sum(values) / len(full_rates) for values in zip(*full_rates))
+runs = {"full": ("full", mean_rate), "idle": ("idle", mean_rate)}
+if without:
+    runs["idle_low"] = ("idle", (0.0, 0.0))
+
+for run, (window, rest) in runs.items():
+    first, last = spans[window]
+    enables = {band: high[window][bits[(band, "u_region_gate.enable")]] / (last - first)
+               for band in partitions if (band, "u_region_gate.enable") in bits}
+    with open(os.path.join(args.out, f"{run}.tcl"), "w") as handle:
+        for pin, (code, bit), flip, _ in registers:
+            activity, duty = rates(window, code, bit, flip)
+            handle.write(f"set_power_activity -pins [get_pins {{{pin}}}] "
+                         f"-activity {activity:.6f} -duty {duty:.6f} -clock clk_core\n")
+        for pin in without:
+            handle.write(f"set_power_activity -pins [get_pins {{{pin}}}] "
+                         f"-activity {rest[0]:.6f} -duty {rest[1]:.6f} -clock clk_core\n")
         for band in partitions:
-            handle.write(f"set gate_duty({band}) {enables.get((window, band), 1.0):.6f}\n")
-    say(f"scafell_bb {window} window {(last - first) / 1e6:.3f} us from {first / 1e6:.3f} us, "
-        f"{annotated} of {registers} registers annotated")
-    if not any((window, band) in enables for band in partitions):
+            handle.write(f"set gate_duty({band}) {enables.get(band, 1.0):.6f}\n")
+    if run in spans:
+        say(f"scafell_bb {window} window {(last - first) / 1e6:.3f} us from {first / 1e6:.3f} us")
+    if not enables:
         failures.append(f"regional gate enables not found in the {window} window")
 
-# power of each window on the routed netlist
+# power of each run on the routed netlist
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "window_power.tcl")
 power = {}
-for window in spans:
-    log = os.path.join(args.out, f"{window}_power.log")
+for run in runs:
+    log = os.path.join(args.out, f"{run}_power.log")
     environment = {
         "CHECK_LIBS": " ".join(args.libs),
         "CHECK_NETLISTS": f"{args.band_netlist} {args.top_netlist}",
@@ -208,7 +253,7 @@ for window in spans:
         "CHECK_SPEF": f"{args.top_spef} {args.band_spef}",
         "CHECK_PARTITIONS": " ".join(partitions),
         "CHECK_SDC": args.sdc,
-        "CHECK_ACTIVITY": os.path.join(args.out, f"{window}.tcl"),
+        "CHECK_ACTIVITY": os.path.join(args.out, f"{run}.tcl"),
     }
     with open(log, "w") as handle:
         status = subprocess.call(shlex.split(args.router) + [script], stdout=handle, stderr=subprocess.STDOUT,
@@ -216,16 +261,23 @@ for window in spans:
     text = open(log).read()
     groups = dict(re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M))
     if status != 0 or "Total" not in groups:
-        say(f"scafell_bb {window} window power not measured, see {log}")
-        failures.append(f"{window} power failed")
+        say(f"scafell_bb {run} power not measured, see {log}")
+        failures.append(f"{run} power failed")
         finish()
-    power[window] = float(groups["Total"]) - float(groups.get("Macro", 0)) - float(groups.get("Pad", 0))
-    say(f"scafell_bb {window} window standard-cell power {1000 * power[window]:.2f} mW "
+    user = re.search(r"^user\s+(\d+)", text, re.M)
+    if not user or int(user.group(1)) != len(registers) + len(without):
+        failures.append(f"{run} run annotated {user.group(1) if user else 'no'} register outputs in the timer, "
+                        f"expected {len(registers) + len(without)}")
+    power[run] = float(groups["Total"]) - float(groups.get("Macro", 0)) - float(groups.get("Pad", 0))
+    say(f"scafell_bb {run} standard-cell power {1000 * power[run]:.2f} mW "
         f"(sequential {1000 * float(groups['Sequential']):.2f}, combinational {1000 * float(groups['Combinational']):.2f}, "
         f"clock {1000 * float(groups['Clock']):.2f})")
 
 ratio = 100 * power["idle"] / power["full"]
+lowest = 100 * power.get("idle_low", power["idle"]) / power["full"]
 say(f"scafell_bb idle to full-load standard-cell power {ratio:.1f}%, target at most {args.limit:g}%")
+say(f"scafell_bb idle ratio {lowest:.1f}% to {ratio:.1f}% with the {len(without)} registers without a simulated signal "
+    f"at zero and at the full-load rate")
 if ratio > args.limit:
     failures.append(f"idle power {ratio:.1f}% of full load")
 finish()

@@ -5,9 +5,9 @@ TOP_FINAL = $(CHECKS)/in/scafell_bb
 ALL_SRAMS = $(BAND_SRAMS) $(TOP_SRAMS)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: checks checks-input check-area check-clocks check-flat check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
+.PHONY: checks checks-input check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
-checks: check-scan-bb_band check-scan-scafell_bb check-xprop check-clocks check-flat check-area check-idle-power
+checks: check-scan-bb_band check-scan-scafell_bb check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
 # file that is missing at that moment is reported as not measured
@@ -41,6 +41,13 @@ check-flat: checks-input
 	  --band-netlist $(BAND_FINAL)/layout/final.v --band-parasitics $(BAND_FINAL)/parasitics \
 	  --top-netlist $(TOP_FINAL)/layout/final.v --top-parasitics $(TOP_FINAL)/parasitics \
 	  --sdc $(abspath sdc/scafell_bb_func.sdc) $(abspath sdc/scafell_bb_shift.sdc) --out $(CHECKS)/flat
+
+check-gate-enable: checks-input
+	python3 scripts/check_gate_enable.py --router "$(ROUTER)" \
+	  --slow-libs $(CELL_SLOW) $(call sram_slow,$(ALL_SRAMS)) --fast-libs $(CELL_FAST) $(call sram_fast,$(ALL_SRAMS)) \
+	  --band-netlist $(BAND_FINAL)/layout/final.v --band-parasitics $(BAND_FINAL)/parasitics \
+	  --top-netlist $(TOP_FINAL)/layout/final.v --top-parasitics $(TOP_FINAL)/parasitics \
+	  --sdc $(abspath sdc/scafell_bb_func.sdc) $(abspath sdc/scafell_bb_shift.sdc) --out $(CHECKS)/gate_enable
 
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
