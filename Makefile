@@ -85,8 +85,8 @@ $(TOP)/synth/scafell_bb.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl $(BAND_ABST
 # because it sources its neighbours
 # the flow's stages do not follow config.mk or the hook scripts, so a changed
 # setting or hook hands the netlist over again and the layout starts afresh
-LAYOUT_SCRIPTS := $(filter-out $(addprefix flow/scripts/,abstract.tcl views.tcl check_floorplan.tcl picture.tcl picture_release.tcl write_netlist.tcl), \
-  $(wildcard flow/scripts/*.tcl))
+LAYOUT_SCRIPTS := $(filter-out $(addprefix flow/scripts/,abstract.tcl views.tcl check_floorplan.tcl picture.tcl picture_release.tcl write_netlist.tcl \
+  handoff_netlist.tcl handoff_sdc.tcl extract.tcl), $(wildcard flow/scripts/*.tcl))
 BAND_HOOKS := $(filter-out %_scafell_bb.tcl,$(LAYOUT_SCRIPTS))
 TOP_HOOKS := $(filter-out %_bb_band.tcl,$(LAYOUT_SCRIPTS))
 
@@ -153,11 +153,13 @@ BAND_ROUTED_VIEW_FILES := $(BAND_ROUTED_VIEWS)/bb_band.lef \
 views-bb_band: route-bb_band
 	$(MAKE) --no-print-directory $(BAND_ROUTED_VIEW_FILES)
 
-band_routed_view = VIEW_DB=$(BAND_RESULTS)/6_final.odb VIEW_SPEF=$(BAND_RESULTS)/6_final.spef \
+# each corner's view is timed on that corner's hand-off SPEF, the extraction that sign-off reads
+band_routed_view = VIEW_DB=$(BAND_RESULTS)/6_final.odb VIEW_SPEF=$(BAND)/package/bb_band_$(1).spef \
   VIEW_SDC=$(abspath sdc/bb_band_func.sdc) VIEW_OUT=$(BAND_ROUTED_VIEWS) VIEW_DESIGN=bb_band VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
   $(call run_router,flow/scripts/views.tcl,$(BAND_ROUTED_VIEWS)/$(1).log)
 
-$(BAND_ROUTED_VIEW_FILES) &: $(BAND_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/bb_band_func.sdc $(BAND_SDC_ALL)
+$(BAND_ROUTED_VIEW_FILES) &: $(BAND_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/bb_band_func.sdc $(BAND_SDC_ALL) \
+  $(foreach corner,slow typ fast,$(BAND)/package/bb_band_$(corner).spef)
 	mkdir -p $(BAND_ROUTED_VIEWS)
 	$(call band_routed_view,slow,$(CELL_SLOW) $(call sram_slow,$(BAND_SRAMS)))
 	$(call band_routed_view,typ,$(CELL_TYP) $(call sram_typ,$(BAND_SRAMS)))
@@ -271,26 +273,101 @@ TOP_ROUTED_VIEWS := $(TOP)/views
 TOP_VIEW_FILES := $(TOP_ROUTED_VIEWS)/scafell_bb.lef \
   $(foreach corner,slow typ fast,$(TOP_ROUTED_VIEWS)/scafell_bb_$(corner).lib)
 
-top_routed_view = VIEW_DB=$(TOP_ROUTED_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_ROUTED_RESULTS)/6_final.spef \
+top_routed_view = VIEW_DB=$(TOP_ROUTED_RESULTS)/6_final.odb VIEW_SPEF=$(TOP)/package/scafell_bb_$(1).spef \
   VIEW_SDC=$(abspath sdc/scafell_bb_func.sdc) VIEW_OUT=$(TOP_ROUTED_VIEWS) VIEW_DESIGN=scafell_bb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
   $(call run_router,flow/scripts/views.tcl,$(TOP_ROUTED_VIEWS)/$(1).log)
 
-$(TOP_VIEW_FILES) &: $(TOP_ROUTED_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/scafell_bb_func.sdc $(TOP_SDC_ALL)
+$(TOP_VIEW_FILES) &: $(TOP_ROUTED_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/scafell_bb_func.sdc $(TOP_SDC_ALL) \
+  $(foreach corner,slow typ fast,$(TOP)/package/scafell_bb_$(corner).spef)
 	mkdir -p $(TOP_ROUTED_VIEWS)
 	$(call top_routed_view,slow,$(CELL_SLOW) $(call sram_slow,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_slow.lib)
 	$(call top_routed_view,typ,$(CELL_TYP) $(call sram_typ,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_typ.lib)
 	$(call top_routed_view,fast,$(CELL_FAST) $(call sram_fast,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_fast.lib)
 
+# hand-off package: netlists without and with the physical cells, SPEF of each corner
+# from one extraction, and constraints that stand alone, with the port delays as numbers
+
+HANDOFF_CORNERS := slow typ fast
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# the extraction runs on the open tool, as sign-off's does, from the same DEF and LEFs
+EXTRACT := openroad -no_splash -no_init -threads 2 -exit
+
+cell_lib_slow := $(CELL_SLOW)
+cell_lib_typ := $(CELL_TYP)
+cell_lib_fast := $(CELL_FAST)
+# sign-off scales the capacitance of its one extraction through the SPEF unit
+capacitance_unit_slow := 1.12
+capacitance_unit_typ := 1
+capacitance_unit_fast := 0.88
+
+SRAMS_bb_band := $(BAND_SRAMS)
+SRAMS_scafell_bb := $(TOP_SRAMS)
+LEVEL_DIR_bb_band := $(BAND)
+LEVEL_DIR_scafell_bb := $(TOP)
+ROUTED_DB_bb_band := $(BAND_RESULTS)/6_final.odb
+ROUTED_DB_scafell_bb := $(TOP_ROUTED_RESULTS)/6_final.odb
+VIEWS_bb_band := $(BAND_ROUTED_VIEWS)
+VIEWS_scafell_bb := $(TOP_ROUTED_VIEWS)
+EXTRACT_LEFS_bb_band := $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(BAND_SRAMS))
+EXTRACT_LEFS_scafell_bb := $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band.lef
+PARTITION_LIB_scafell_bb = $(BAND_ROUTED_VIEWS)/bb_band_$(1).lib
+
+# $(call level_libs,LEVEL,CORNER)
+level_libs = $(cell_lib_$(2)) $(call sram_$(2),$(SRAMS_$(1))) $(call PARTITION_LIB_$(1),$(2))
+
+package_files = $(1).v $(1)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef \
+  $(foreach mode,func shift,$(1)_$(mode)_$(corner).sdc))
+
+define package_level
+PACKAGE_$(1) := $(LEVEL_DIR_$(1))/package
+
+$$(PACKAGE_$(1))/$(1).v $$(PACKAGE_$(1))/$(1)_physical.v &: $$(ROUTED_DB_$(1)) flow/scripts/handoff_netlist.tcl
+	mkdir -p $$(PACKAGE_$(1))
+	NETLIST_DB=$$(ROUTED_DB_$(1)) NETLIST_OUT=$$(PACKAGE_$(1)) NETLIST_DESIGN=$(1) \
+	$$(call run_router,flow/scripts/handoff_netlist.tcl,$$(PACKAGE_$(1))/netlist.log)
+
+$$(PACKAGE_$(1))/$(1)_rc.spef: $$(LEVEL_DIR_$(1))/final.def $$(EXTRACT_LEFS_$(1)) flow/scripts/extract.tcl
+	mkdir -p $$(PACKAGE_$(1))
+	EXTRACT_LEFS="$$(EXTRACT_LEFS_$(1))" EXTRACT_DEF=$$< EXTRACT_RULES=$$(RCX_RULES) EXTRACT_SPEF=$$@ \
+	$$(EXTRACT) flow/scripts/extract.tcl > $$(PACKAGE_$(1))/extract.log 2>&1 || { tail -20 $$(PACKAGE_$(1))/extract.log; exit 1; }
+endef
+
+define package_corner
+$$(PACKAGE_$(1))/$(1)_$(2).spef: $$(PACKAGE_$(1))/$(1)_rc.spef
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance_unit_$(2)) PF/' $$< > $$@
+	grep -m1 '^\*C_UNIT $$(capacitance_unit_$(2)) PF' $$@
+endef
+
+define package_sdc
+$$(PACKAGE_$(1))/$(1)_$(2)_$(3).sdc: $$(ROUTED_DB_$(1)) $$(PACKAGE_$(1))/$(1)_$(3).spef $$(call PARTITION_LIB_$(1),$(3)) \
+  sdc/$(1)_$(2).sdc $$(wildcard sdc/$(1)_functional.sdc) flow/scripts/handoff_sdc.tcl
+	HANDOFF_LIBS="$$(call level_libs,$(1),$(3))" HANDOFF_DB=$$(ROUTED_DB_$(1)) HANDOFF_SPEF=$$(PACKAGE_$(1))/$(1)_$(3).spef \
+	HANDOFF_SDC=$$(abspath sdc/$(1)_$(2).sdc) HANDOFF_CORNER=$(3) HANDOFF_OUT=$$@ \
+	$$(call run_router,flow/scripts/handoff_sdc.tcl,$$(PACKAGE_$(1))/$(1)_$(2)_$(3).log)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call package_level,$(level))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call package_corner,$(level),$(corner))) \
+    $(foreach mode,func shift,$(eval $(call package_sdc,$(level),$(mode),$(corner))))))
+
+PACKAGE_FILES := $(foreach level,$(LEVELS),$(addprefix $(PACKAGE_$(level))/,$(call package_files,$(level))))
+
+# $(call hand_off,LEVEL)
+define hand_off
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(LEVEL_DIR_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(VIEWS_$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(addprefix $(PACKAGE_$(1))/,$(call package_files,$(1))) $(HANDOFF)/$(1)/
+endef
+
 .PHONY: views
 views: views-bb_band route-scafell_bb
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
+	$(MAKE) --no-print-directory $(PACKAGE_FILES)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/bb_band $(HANDOFF)/scafell_bb
-	cp $(BAND)/final.gds $(BAND_RESULTS)/6_final.v $(BAND_RESULTS)/6_final.spef $(BAND_ROUTED_VIEW_FILES) \
-	  sdc/bb_band_func.sdc sdc/bb_band_shift.sdc sdc/bb_band_functional.sdc $(HANDOFF)/bb_band/
-	cp $(TOP)/final.gds $(TOP_ROUTED_RESULTS)/6_final.v $(TOP_ROUTED_RESULTS)/6_final.spef $(TOP_VIEW_FILES) \
-	  sdc/scafell_bb_func.sdc sdc/scafell_bb_shift.sdc sdc/scafell_bb_functional.sdc $(HANDOFF)/scafell_bb/
-	ls $(HANDOFF)/*
+	$(call hand_off,bb_band)
+	$(call hand_off,scafell_bb)
+	ls -l $(HANDOFF)/*
 
 # every level from a clean build to GDS, then sign-off of both levels and the project's own checks;
 # each step runs even when an earlier one fails, and the target fails if any did

@@ -294,3 +294,148 @@ block edge and from each other, and the SRAMs have 20 um halos
 
 Hand-off files
 --------------
+
+``make views`` builds the package of both levels into ``build/handoff``,
+one folder for the partition (``bb_band``) and one for the top
+(``scafell_bb``). Every file is written from the routed layouts that run
+009 signed off, and the package itself was first built and read back in
+run 014. ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
+``<corner>`` for ``slow`` (1.08 V, 125 °C), ``typ`` (1.20 V, 25 °C) or
+``fast`` (1.32 V, −40 °C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written from
+   * - ``<level>.gds``
+     - stream of the routed layout, with filler cells and without metal fill
+     - the flow's merged stream of the level
+   * - ``<level>.lef``
+     - abstract of the level, pins and bloated obstructions
+     - the routed database, by the view script of the flow
+   * - ``<level>_<corner>.lib``
+     - timing model of the level at each corner
+     - the routed database, the SPEF of that corner below and the
+       functional constraints, with ``scan_en`` released so that every scan port keeps
+       its arcs on its own chain's clock
+   * - ``<level>.v``
+     - routed netlist without the fill cells, which carry no signal pin
+     - the routed database
+   * - ``<level>_physical.v``
+     - routed netlist with every cell and the supply connections
+     - the routed database
+   * - ``<level>_<corner>.spef``
+     - parasitics of the routed wires
+     - one extraction of the routed DEF, as sign-off makes it (see below)
+   * - ``<level>_func_<corner>.sdc``, ``<level>_shift_<corner>.sdc``
+     - constraints of functional mode and of scan shift at each corner
+     - the project's mode constraints and the clock arrivals measured on
+       the routed database with the SPEF of that corner
+
+The top's netlist holds the four partitions as instances of ``bb_band``.
+A flat analysis reads ``bb_band.v`` beside it, and an analysis at the top
+reads the partition's timing models.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files are extracted once per level, on the open tool that
+sign-off runs, with the kit's OpenRCX pattern rules
+(``IHP_rcx_patterns.rules``) and the via resistance of every cut layer
+set as sign-off sets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut layer
+     - resistance
+   * - ``Cont``
+     - 22 Ω
+   * - ``Via1`` to ``Via4``
+     - 20 Ω
+   * - ``TopVia1``
+     - 4 Ω
+   * - ``TopVia2``
+     - 2.2 Ω
+
+The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF
+at the slow corner, 1 pF at the typical one and 0.88 pF at the fast one.
+On run 009's layouts the files agree with sign-off's own, line for line
+apart from the date.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC file stands alone. It holds the clocks, their uncertainty, the
+on-chip variation derates, the case analysis of its mode, the port drive
+and load, the path exceptions with their reasons as comments, and
+``set_propagated_clock`` for the routed trees. The port budgets of the
+design count from the mean arrival of their clock at the level's own
+registers. In the files they are plain numbers from the clock edge at the
+port, so every file is written for one corner. A comment above the first
+delay of each clock gives the mean arrival and the number of registers it
+was taken over. The timer takes the late arrival for max delays and the
+early one for min delays, of inputs and outputs alike, so a max input
+delay is the budget plus the late mean arrival, and a min output delay is
+the budget less the early one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - clock
+     - registers
+     - mean arrival, slow
+     - mean arrival, fast
+   * - ``bb_band`` func
+     - ``clk_core``
+     - 3,156
+     - 1.557 ns
+     - 0.657 ns
+   * - ``bb_band`` func
+     - ``clk_smp``
+     - 314
+     - 1.046 ns
+     - 0.470 ns
+   * - ``bb_band`` shift
+     - ``test_clk``
+     - 3,470
+     - 1.511 ns
+     - 0.640 ns
+   * - ``scafell_bb`` func
+     - ``clk_core``
+     - 2,981
+     - 3.172 ns
+     - 1.286 ns
+   * - ``scafell_bb`` func
+     - ``clk_smp``
+     - 125
+     - 2.669 ns
+     - 1.159 ns
+   * - ``scafell_bb`` func
+     - ``hclk``
+     - 1,017
+     - 1.139 ns
+     - 0.496 ns
+   * - ``scafell_bb`` shift
+     - ``test_clk``
+     - 4,123
+     - 2.897 ns
+     - 1.164 ns
+
+The macros, the clock gates and the clock dividers are no registers in
+this sense. Two settings of the timer are not part of SDC and must be set
+to read the files as sign-off does: recovery and removal checks and gated
+clock checks are both enabled.
+
+Estimates
+~~~~~~~~~
+
+The top's timing models, and every figure of the top at any corner, rest
+on the partition's timing models and not on its netlist, so they are
+estimates. The partition's models are timed on the SPEF of their own
+corner above. The memories are timed with the
+kit's models of each corner, whose fast corner is characterized at
+−55 °C against −40 °C for the standard cells.

@@ -7,7 +7,8 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: checks checks-input check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
-checks: check-scan-bb_band check-scan-scafell_bb check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power
+checks: check-scan-bb_band check-scan-scafell_bb check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
+  check-handoff check-handoff-ports
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
 # file that is missing at that moment is reported as not measured
@@ -73,3 +74,26 @@ check-idle-power: checks-input
 	  --band-netlist $(BAND_FINAL)/layout/final.v --band-spef $(BAND_FINAL)/parasitics/typ_1p20V_25C.spef \
 	  --top-netlist $(TOP_FINAL)/layout/final.v --top-spef $(TOP_FINAL)/parasitics/typ_1p20V_25C.spef \
 	  --sdc $(abspath sdc/scafell_bb_func.sdc) --out $(CHECKS)/power
+
+# hand-off package: its constraints read back on its own netlist, SPEF and Liberty against sign-off's
+# figures, and the ports of its LEF and Liberty against its netlist
+
+HANDOFF_TIMER = sta -no_init -no_splash -exit
+HANDOFF_READ_LIBS = $(foreach corner,$(HANDOFF_CORNERS), \
+  --libs bb_band $(corner) $(cell_lib_$(corner)) $(call sram_$(corner),$(BAND_SRAMS)) \
+  --libs scafell_bb $(corner) $(cell_lib_$(corner)) $(call sram_$(corner),$(TOP_SRAMS)) $(HANDOFF)/bb_band/bb_band_$(corner).lib)
+
+.PHONY: check-handoff check-handoff-ports
+
+check-handoff:
+	python3 scripts/check_handoff.py --timer "$(HANDOFF_TIMER)" --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) \
+	  $(HANDOFF_READ_LIBS) --out $(CHECKS)/handoff
+
+HANDOFF_PORT_TOOL = openroad -no_splash -no_init -threads 2 -exit
+
+check-handoff-ports:
+	python3 scripts/check_handoff_ports.py --tool "$(HANDOFF_PORT_TOOL)" --handoff $(HANDOFF) \
+	  --lefs bb_band $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(BAND_SRAMS)) --libs bb_band $(CELL_SLOW) $(call sram_slow,$(BAND_SRAMS)) \
+	  --lefs scafell_bb $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(HANDOFF)/bb_band/bb_band.lef \
+	  --libs scafell_bb $(CELL_SLOW) $(call sram_slow,$(TOP_SRAMS)) $(HANDOFF)/bb_band/bb_band_slow.lib \
+	  --out $(CHECKS)/handoff_ports
