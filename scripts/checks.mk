@@ -97,3 +97,12 @@ check-handoff-ports:
 	  --lefs scafell_bb $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(TOP_SRAMS)) $(HANDOFF)/bb_band/bb_band.lef \
 	  --libs scafell_bb $(CELL_SLOW) $(call sram_slow,$(TOP_SRAMS)) $(HANDOFF)/bb_band/bb_band_slow.lib \
 	  --out $(CHECKS)/handoff_ports
+
+# cell count and area of each routed level by class
+.PHONY: cell-classes
+cell-classes:
+	mkdir -p $(CHECKS)/cells
+	python3 scripts/cell_classes.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/cells/bb_band.txt
+	python3 scripts/cell_classes.py $(TOP)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
+	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/cells/scafell_bb.txt
+	cat $(CHECKS)/cells/bb_band.txt $(CHECKS)/cells/scafell_bb.txt

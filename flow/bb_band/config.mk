@@ -26,6 +26,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DIE_AREA = 0 0 1384 1022
 export CORE_AREA = 7.68 7.56 1376.16 1013.04
 export MAKE_TRACKS = $(SCRIPTS)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(SCRIPTS)/layer_rc.tcl
 export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -71,5 +72,7 @@ export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_report_done.tcl
 export NUM_CORES = 4
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
-# hold into the SRAM pins needs margin at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+# the estimate at global routing reads hold at the fast corner up to
+# 0.082 ns over sign-off, at the SRAM pins, and the partition is not
+# repaired after routing
+export HOLD_SLACK_MARGIN = 0.09

@@ -28,6 +28,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DIE_AREA = 0 0 4328 2164
 export CORE_AREA = 7.68 7.56 4320.00 2154.60
 export MAKE_TRACKS = $(SCRIPTS)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(SCRIPTS)/layer_rc.tcl
 export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -59,8 +60,9 @@ export SCAN_FIRST_PORT = 16
 export PRE_CTS_TCL = $(SCRIPTS)/clock_trunk_scafell_bb.tcl
 # buffers that delay the tap of the top's own clk_core tree; with none, the
 # top's sinks came 0.53 ns before the partitions' on average at the slow
-# corner (flat clock figures of the routed layouts)
-export CORE_TOP_DELAY_STAGES ?= 5
+# corner (flat clock figures of the routed layouts), and the tree built on
+# the fitted wire values arrives 0.31 ns sooner than the one before it
+export CORE_TOP_DELAY_STAGES ?= 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 160 -max_skew 0.15 -clk_nets {clk_core_top clk_smp_mux hclk_mux}
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -78,11 +80,10 @@ export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_report_done.tcl
 export NUM_CORES = 4
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
-# sign-off times the slow corner with 12% more wire capacitance and the fast
-# one with 12% less than the flow's extraction, and takes each port's
-# reference register anew, so port paths into the partitions lost up to
-# 0.14 ns of hold
-export HOLD_SLACK_MARGIN = 0.25
-# long nets that repair left 15% under the 1.5 ns slew limit at global
-# routing came out up to 7% over it at sign-off, and still 3% over with 35%
-export SLEW_MARGIN = 35
+# the repair after detailed routing sees sign-off's parasitics, so these
+# margins only keep its work small; they cover 99 of 100 endpoints and pins,
+# where the estimate at global routing reads hold up to 0.034 ns over
+# sign-off's at the fast corner and sign-off reads slew up to 1.43 times the
+# estimate's at the slow one
+export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 30

@@ -4,11 +4,34 @@
 
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed wires
+# sign-off extracts once and scales the capacitance of the slow and fast
+# corners by 1.12 and 0.88 in the SPEF's unit, so each corner reads a copy
+# scaled alike
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "route repair: no *C_UNIT 1 PF in $spef"
+    }
+    set file [open [file rootname $spef]_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+}
+proc read_corners {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
+# extracted parasitics of the routed wires
+extract_corners $spef
+read_corners $spef
 
 # sign-off picks the reference register of the port delays at each corner on
 # its own, and at the fast corner its test_clk reference arrives about
@@ -24,7 +47,7 @@ set_input_delay {*}[at_mean_arrival test_clk] -min -0.2 -add_delay $tester_input
 # partitions' sinks too, which flat timing put 0.17 ns after the top's own at
 # the fast corner, so the outputs are repaired against an edge 0.2 ns later
 set_output_delay {*}[at_mean_arrival test_clk] -min -0.2 -add_delay [all_outputs]
-read_spef $spef
+read_corners $spef
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
 set hold_before [sta::worst_slack_cmd min]
@@ -37,10 +60,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# sign-off reads about 12% more wire capacitance at the slow corner than
-# this extraction, hence the margins
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -hold -hold_margin 0.1
+# the scaled extraction leaves slews up to 7% under sign-off's and hold up
+# to 14 ps over it
+repair_design -slew_margin 7 -cap_margin 7
+repair_timing -hold -hold_margin 0.03
 
 # only new and resized cells move in legalization
 set changed {}
@@ -90,8 +113,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -or_seed 1 -verbose 1
 
 # limits on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+extract_corners $spef
+read_corners $spef
 utl::info FLW 81 "route repair: slew faults $slew_before to [sta::max_slew_violation_count], load faults $cap_before to [sta::max_capacitance_violation_count]"
 utl::info FLW 82 "route repair: worst hold slack [format %.3f [sta::time_sta_ui $hold_before]] to [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Count and area of the instances of a layout by class.
+
+usage: cell_classes.py DEF LEF...
+
+Every instance falls in the first class whose rule it meets, by master or by
+the name that the flow gives it. An instance that meets no rule is an error.
+"""
+
+import re
+import sys
+
+# (class, rule on instance name and master), first match wins
+RULES = [
+    ("macros", lambda name, master: master == "bb_band" or master.startswith("RM_IHPSG13_")),
+    ("fill and physical", lambda name, master: re.match(r"sg13g2_(fill|decap)", master) is not None),
+    ("antenna diodes", lambda name, master: master.startswith("sg13g2_antenna")),
+    ("tie cells", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
+    ("clock trunk", lambda name, master: re.fullmatch(r"(clk_core|test_clk)_\w+_buffer", name) is not None),
+    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|delaybuf)_", name) is not None),
+    ("hold buffers", lambda name, master: re.fullmatch(r"hold\d+", name) is not None),
+    ("repair buffers", lambda name, master: re.fullmatch(r"(rebuffer|fanout|load_slew|max_length|split|wire)\d+",
+                                                        name) is not None),
+    ("remapped gates", lambda name, master: re.fullmatch(r"remap\d+", name) is not None),
+    ("scan and port buffers", lambda name, master: re.fullmatch(r"(input|output)\d+|scan_(in|out)_buffer_\d+",
+                                                               name) is not None),
+    ("synthesis logic", lambda name, master: re.fullmatch(r"_\d+_", name) is not None or "." in name or "$" in name),
+]
+
+
+def master_areas(paths):
+    areas = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    areas[macro] = float(words[1]) * float(words[3])
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return areas
+
+
+def instances(path):
+    with open(path) as deffile:
+        inside = False
+        pending = ""
+        for line in deffile:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                return
+            if not inside:
+                continue
+            pending += line
+            if ";" in line:
+                words = pending.split()
+                pending = ""
+                if words and words[0] == "-":
+                    yield words[1].replace("\\", ""), words[2]
+
+
+def main():
+    areas = master_areas(sys.argv[2:])
+    table = {name: [0, 0.0] for name, _ in RULES}
+    unplaced = []
+    missing = set()
+    for name, master in instances(sys.argv[1]):
+        kind = next((kind for kind, rule in RULES if rule(name, master)), None)
+        if kind is None:
+            unplaced.append(f"{name} ({master})")
+            continue
+        if master not in areas:
+            missing.add(master)
+            continue
+        table[kind][0] += 1
+        table[kind][1] += areas[master]
+    if unplaced or missing:
+        for line in unplaced[:20]:
+            print(f"no class: {line}", file=sys.stderr)
+        if len(unplaced) > 20:
+            print(f"no class: {len(unplaced) - 20} more", file=sys.stderr)
+        for master in sorted(missing):
+            print(f"no LEF size: {master}", file=sys.stderr)
+        sys.exit(1)
+
+    print(f"{'class':24} {'cells':>8} {'area um2':>12}")
+    for kind, (count, area) in table.items():
+        print(f"{kind:24} {count:8} {area:12.0f}")
+    cells = [kind for kind in table if kind not in ("macros", "fill and physical")]
+    print(f"{'placed cells':24} {sum(table[kind][0] for kind in cells):8} "
+          f"{sum(table[kind][1] for kind in cells):12.0f}")
+
+
+if __name__ == "__main__":
+    main()
