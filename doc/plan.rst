@@ -535,8 +535,11 @@ fetch, dumps taken within 100 cycles) are assertions in the RTL.
        codes of 1,023 chips that wrap during each pass
    * - ``writeback``
      - ``CARR_PHASE`` and ``CARR_FREQ`` written at swept offsets across each
-       channel's fetch and write-back; the result matches one order of the
-       writes and the next pass uses the stored value
+       channel's fetch and write-back; then the code state committed by
+       ``CODE_STATE_HI`` at every core cycle from 8 before to 13 after the
+       write-back's first beat, and across the fetch; the result matches one
+       order of the writes, a commit at the write-back always survives it,
+       and the next pass uses the stored value
    * - ``code``
      - LFSR and memory codes at spacings 1, 2, 4 and 8 over four frames, a
        change of spacing from 8 to 1, 17 chips a word on a 10,230-chip

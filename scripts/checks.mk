@@ -3,11 +3,12 @@ SIGNOFF_OUT = $(abspath $(BUILD))/signoff
 BAND_FINAL = $(CHECKS)/in/bb_band
 TOP_FINAL = $(CHECKS)/in/scafell_bb
 ALL_SRAMS = $(BAND_SRAMS) $(TOP_SRAMS)
+COMMIT_TEST ?= writeback
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: checks checks-input check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
+.PHONY: checks checks-input check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
-checks: check-scan-bb_band check-scan-scafell_bb check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
+checks: check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
   check-handoff check-handoff-ports
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
@@ -106,3 +107,12 @@ cell-classes:
 	python3 scripts/cell_classes.py $(TOP)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
 	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/cells/scafell_bb.txt
 	cat $(CHECKS)/cells/bb_band.txt $(CHECKS)/cells/scafell_bb.txt
+
+# code state commits of the writeback run, counted at each cycle of the channel's turnaround
+check-commit-offsets:
+	mkdir -p $(CHECKS)/commit
+	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(BENCH_FILES) tests/cases/commit_offset_tb.sv) > $(CHECKS)/commit/files.f
+	cd $(CHECKS)/commit && $(subst {top},commit_offset_tb,$(subst {files},files.f,$(SIMULATE))) +test=$(COMMIT_TEST) > commit.log 2>&1 ; \
+	  status=$$? ; grep "^COMMIT\|sweep\|BENCH" commit.log ; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" commit.log || ! grep -q "^COMMIT .* 0 offsets of -4 to 10 missed" commit.log ; then \
+	    echo "check-commit-offsets FAIL" ; exit 1 ; fi ; echo "check-commit-offsets PASS"

@@ -1405,7 +1405,132 @@ module scafell_bb_tb;
              outcome_count[1], outcome_count[2]);
     if (outcome_count[0] < 10 || outcome_count[2] < 10)
       fail("write-back sweep did not cover both sides of the fetch");
-    check_frame(first + 4, 1);
+
+    // code state commits across the channel's write-back twice, then across its fetch
+    sweep_code_state(first + 4, interval, 1'b0, 0.0);
+    sweep_code_state(first + 5, interval, 1'b0, 0.5 * COMMIT_STEP);
+    sweep_code_state(first + 6, interval, 1'b1, 0.0);
+    check_frame(first + 7, 1);
+  endtask
+
+  // Code state commits swept in core cycles across one turnaround of band 0. The write-back of
+  // channel c starts WRITEBACK_LEAD after the mark plus c pass intervals, the fetch two channels on
+  // follows it by FETCH_DELAY cycles, and a CODE_STATE_HI write reaches the table arbiter about
+  // COMMIT_LATENCY after the bus starts it. These were measured on this bench and only centre the
+  // sweep, which spans the whole turnaround with a few cycles to spare on each side.
+  localparam realtime WRITEBACK_LEAD = 1338.0;
+  localparam realtime COMMIT_LATENCY = 122.0;
+  localparam real     FETCH_DELAY = 9.0;
+  localparam real     COMMIT_FIRST = -8.0;
+  localparam real     COMMIT_SPAN = 22.0;
+  localparam real     COMMIT_STEP = COMMIT_SPAN / 64.0;
+
+  task automatic sweep_code_state(input int frame, input int interval, input bit at_fetch, input real shift);
+    realtime      pass_ns;
+    bit           touched [64];
+    logic [43:0]  committed [64];
+    int           channels [$];
+    logic [255:0] dumps [$];
+    logic [127:0] contexts [$];
+    int           outcome_count [2];
+
+    pass_ns = interval * core_period;
+    outcome_count = '{0, 0};
+    wait_frame(frame + 1);
+
+    // a staged state and its commit, then a read-back of both fields
+    for (int channel = 0; channel < 64; channel++) begin
+      int          turn;
+      real         offset;
+      realtime     moment;
+      logic [31:0] hash;
+
+      // a channel is fetched in the turnaround that writes back the channel two before it
+      touched[channel] = 0;
+      turn = at_fetch ? channel - 2 : channel;
+      if (turn < 0)
+        continue;
+      touched[channel] = 1;
+      hash = mix32(32'hC0DE_0000 + 64 * frame + channel);
+      committed[channel] = {hash[31:16], 8'd0, hash[19:10] | 10'h001, hash[9:0] | 10'h001};
+      offset = COMMIT_FIRST + turn * COMMIT_STEP + shift + (at_fetch ? FETCH_DELAY : 0.0);
+      moment = mark_time[frame + 1] + WRITEBACK_LEAD + turn * pass_ns + offset * core_period - COMMIT_LATENCY;
+      wait_until(moment);
+      bus.acquire();
+      bus.block_addr[0] = addr_context(channel, 'h08);
+      bus.block_write[0] = 1'b1;
+      bus.block_wdata[0] = {4'd0, committed[channel][27:0]};
+      bus.block_addr[1] = addr_context(channel, 'h0C);
+      bus.block_write[1] = 1'b1;
+      bus.block_wdata[1] = {16'd0, committed[channel][43:28]};
+      bus.block_addr[2] = addr_context(channel, 'h08);
+      bus.block_write[2] = 1'b0;
+      bus.block_wdata[2] = '0;
+      bus.block_addr[3] = addr_context(channel, 'h0C);
+      bus.block_write[3] = 1'b0;
+      bus.block_wdata[3] = '0;
+      bus_block(4);
+      if (bus.block_rdata[2] !== {4'd0, committed[channel][27:0]} || bus.block_rdata[3] !== {16'd0, committed[channel][43:28]})
+        fail($sformatf("code state sweep frame %0d channel %0d: read back %08h %08h after committing %011h",
+                       frame_number[frame], channel, bus.block_rdata[2], bus.block_rdata[3], committed[channel]));
+      bus.release_bus();
+    end
+    wait_until(mark_time[frame + 1] + series_time(64));
+    check_stats(0, 64, interval);
+
+    for (int channel = 0; channel < 64; channel++)
+      channels.push_back(channel);
+    read_dumps(channels, dumps);
+    read_contexts(channels, contexts);
+
+    // the pass ran either from the committed state (commit before the fetch) or from the old
+    // one, and then the commit must have survived the write-back
+    for (int channel = 0; channel < 64; channel++) begin
+      logic [127:0] outcome_context [2];
+      logic [255:0] outcome_dump [2];
+      int           matched;
+
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        logic [127:0] fetched;
+        logic [31:0]  phase_out;
+        logic [43:0]  code_out;
+
+        fetched = ctx_m[channel];
+        if (touched[channel] && outcome == 0)
+          fetched[107:64] = committed[channel];
+        run_pass(fetched, cand_words[0][frame % 4][0], family_m[0], length_m[0], code_m[0], taps,
+                 outcome_dump[outcome], phase_out, code_out);
+        outcome_context[outcome] = fetched;
+        outcome_context[outcome][31:0] = phase_out;
+        outcome_context[outcome][107:64] = (touched[channel] && outcome == 1) ? committed[channel] : code_out;
+        if (!touched[channel])
+          break;
+      end
+      matched = -1;
+      for (int outcome = 0; outcome < (touched[channel] ? 2 : 1) && matched < 0; outcome++)
+        if (contexts[channel] === outcome_context[outcome] && dumps[channel] === outcome_dump[outcome])
+          matched = outcome;
+      if (matched < 0) begin
+        fail($sformatf("code state sweep frame %0d channel %0d: context %032h dump tap0 %08h, committed %011h",
+                       frame_number[frame], channel, contexts[channel], dumps[channel][31:0], committed[channel]));
+        ctx_m[channel] = contexts[channel];
+      end else begin
+        if (touched[channel])
+          outcome_count[matched]++;
+        ctx_m[channel] = outcome_context[matched];
+        dump_m[channel] = outcome_dump[matched];
+      end
+    end
+    $display("code state sweep frame %0d: %0d commits from %0.2f to %0.2f cycles about the %0s, %0d before the fetch, %0d after",
+             frame_number[frame], at_fetch ? 62 : 64, COMMIT_FIRST + shift,
+             COMMIT_FIRST + shift + (at_fetch ? 61 : 63) * COMMIT_STEP,
+             at_fetch ? "fetch" : "write-back", outcome_count[0], outcome_count[1]);
+
+    // the fetch comes a whole pass before the write-back
+    if (!at_fetch && outcome_count[0] != 0)
+      fail("code state sweep: commits aimed at the write-back landed before the fetch");
+    if (at_fetch && (outcome_count[0] < 4 || outcome_count[1] < 4))
+      fail("code state sweep did not cover both sides of the fetch");
   endtask
 
   // code continuity at every spacing, a spacing change and 17 chips a word
