@@ -416,10 +416,29 @@ beside the driver of each output (567 diodes). The top puts one beside every
 gate that a partition output drives (1,465 diodes). Further antenna faults
 are repaired after global and after detailed routing.
 
-Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) are placed after
-detailed routing. Decap cells are not used, because they break the Metal1
-rule M1.b. The stream is written by KLayout from the final DEF, with the
-SRAM layouts and, at the top, the routed partition merged in.
+Decap cells are placed after global routing and before detailed routing, so
+that the router sees their Metal1. The amount is ten times the capacitance
+that the clock trees switch every cycle, as estimated from the global
+routes. If the decap alone delivered the charge of one clock edge, the
+supply would dip by a tenth. The clock nets have 28.9 pF in the partition
+and 38.7 pF in the top, which gives targets of 289 pF and 387 pF.
+``sg13g2_decap_8`` holds 35.5 fF and ``sg13g2_decap_4`` 17.9 fF (at 1.2 V
+and 27 C, from the kit's transistor models). The amount is shared over bins
+of 42 sites by five rows in proportion to the dynamic power that the cells
+of each bin draw at the flow's default activities. A bin without enough free
+sites passes the rest to its neighbours. The clock buffers and the registers
+draw most of that power, so 86% of the partition's decap cells lie within 20
+um of a clock tree cell, against 47% of the fill cells.
+
+Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) take the remaining sites
+after detailed routing. The fill step is given no decap cells, because it
+would put them into every gap, whatever the cells beside it draw (45,830 in
+the partition). The kit's rule M1.b (0.18 um between Metal1 shapes) did not
+fail on that layout either. The router draws Metal1 only as via pads on cell
+pins and keeps them at least 0.13 um inside the cell. The decap cells keep
+theirs 0.13 um inside their own edges, so the nearest pair was 0.26 um
+apart. The stream is written by KLayout from the final DEF, with the SRAM
+layouts and, at the top, the routed partition merged in.
 
 .. list-table:: Routing results
    :header-rows: 1
@@ -448,6 +467,9 @@ SRAM layouts and, at the top, the routed partition merged in.
    * - utilization of the core (cells and macros)
      - 52.98%
      - 71.35%
+   * - decap cells, their area and capacitance
+     - 9,750, 107,476 um2, 293 pF
+     - 12,851, 142,811 um2, 390 pF
 
 The top's remaining global overflow lies at the west edge of the column
 beside the middle channel (x = 1,500 um, y = 1,010 to 1,040 um), at most

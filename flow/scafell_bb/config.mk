@@ -73,6 +73,10 @@ export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_scafell_bb.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_repair_scafell_bb.tcl
+# decap before detailed routing, ten times the capacitance of the clock
+# trees, spread by the dynamic power of the cells
+export PRE_DETAIL_ROUTE_TCL = $(SCRIPTS)/decap.tcl
+export DECAP_RATIO = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_report_done.tcl
 
