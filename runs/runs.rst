@@ -189,3 +189,53 @@ the figure.
      - 0
      - 29,889 (494,040 um2)
      - 009-clock-balance-and-whole-runs.rst
+   * - 010, 2026-12-20
+     - both
+     - routed, GDS, layer RC fitted to sign-off; slack, electrical and clocks of sign-off pass
+     - +1.153 / +1.029 (sign-off)
+     - 0.000
+     - +0.025 / +0.070 (sign-off)
+     - 
+     - 
+     - 29,230 (455,950 um2) / 25,181 (444,806 um2)
+     - 010-extraction-correlation.rst
+   * - 011, 2026-12-20
+     - both
+     - routed, GDS, decap before detailed routing; partition DRC and LVS clean
+     - +1.110 / +0.981 (sign-off)
+     - 0.000
+     - +0.005 / +0.149 (sign-off)
+     - 
+     - 0
+     - 
+     - 011-decap.rst
+   * - 012, 2026-12-20
+     - scafell_bb
+     - RTL simulation, code-state commit sweep, mutant draws
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 012-code-state-sweep-and-top-mutants.rst
+   * - 013, 2026-12-20
+     - both
+     - flat checks on the layouts of run 009: gate enable, thin hold, idle annotation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 013-gate-enable-margins-idle-power.rst
+   * - 014, 2026-12-20
+     - both
+     - hand-off constraints and package read back on the layouts of run 009
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 014-handoff-constraints.rst
