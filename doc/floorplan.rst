@@ -440,7 +440,7 @@ theirs 0.13 um inside their own edges, so the nearest pair was 0.26 um
 apart. The stream is written by KLayout from the final DEF, with the SRAM
 layouts and, at the top, the routed partition merged in.
 
-.. list-table:: Routing results
+.. list-table:: Routing results, run 015
    :header-rows: 1
 
    * - figure
@@ -448,51 +448,54 @@ layouts and, at the top, the routed partition merged in.
      - ``scafell_bb``
    * - global route overflow at the end
      - 0
-     - 58
+     - 97
    * - detailed route violations
      - 0
      - 0
    * - antenna violations
      - 0
      - 0
-   * - worst setup slack, extracted, slow corner
-     - +1.104 ns
-     - +0.958 ns
-   * - worst hold slack, extracted, both corners
-     - +0.042 ns
-     - +0.236 ns
-   * - cells without fill, and their area
-     - 29,398, 456,782 um2
-     - 30,048, 497,714 um2
+   * - worst setup slack, the flow's extraction, slow corner
+     - +1.136 ns
+     - +1.024 ns
+   * - worst hold slack, the flow's extraction, both corners
+     - +0.071 ns
+     - +0.073 ns
+   * - cells without fill and decap, and their area
+     - 29,230, 455,950 um2
+     - 26,581, 462,282 um2
    * - utilization of the core (cells and macros)
-     - 52.98%
-     - 71.35%
+     - 52.9%
+     - 71.0%
    * - decap cells, their area and capacitance
      - 9,750, 107,476 um2, 293 pF
      - 12,851, 142,811 um2, 390 pF
 
-The top's remaining global overflow lies at the west edge of the column
-beside the middle channel (x = 1,500 um, y = 1,010 to 1,040 um), at most
-99% of what detailed routing can fill, and detailed routing clears it.
+The top's remaining global overflow lies in the column, at most 99% of
+what detailed routing can fill, and detailed routing clears it.
 
-The repair margins differ between the levels. The partition repairs hold
-with 0.1 ns, which the SRAM inputs need at the fast corner. The top repairs
-hold with 0.25 ns and slew with 35% up to global routing, because sign-off
-reads 12% more wire capacitance at the slow corner and 12% less at the fast
-one than the flow's extraction. With smaller margins the top missed hold by
-up to 0.14 ns on the scan inputs of the partitions and the slew limit by up
-to 7%.
+The estimates that the flow repairs on come from wire values fitted to
+sign-off's extraction (``flow/scripts/layer_rc.tcl``, run 010). Both
+corners take the typical values, because the estimate at global routing
+turns to a longer route model as soon as the corners differ, and the
+margins cover the corners' 12% of capacitance. The partition repairs hold
+with 0.09 ns, since the estimate reads hold at the fast corner up to
+0.082 ns over sign-off at the SRAM pins and the partition is not repaired
+after routing. The top repairs hold with 0.05 ns and slew with 30%, which
+cover 99 of 100 endpoints and pins, and leaves the rest to a repair on the
+routed layout.
 
 Long nets still grow in detailed routing, after the last of these repairs,
-so the top repairs once more on the extracted wires of the routed layout.
-The design repair keeps 15% of the slew and load limits in hand, and a hold
-repair pads to 0.1 ns with the tester's inputs held to an edge 0.2 ns
-earlier than the flow constraints give. Sign-off picks the reference
-register of the port delays at each corner on its own, and at the fast
-corner its ``test_clk`` reference arrives about 0.19 ns before the one that
-the flow picks for both corners together. Only new and resized cells are
-legalized, the wires of every net on a changed cell are removed, and those
-nets are routed again, globally and then in detail.
+so the top repairs once more on the extracted wires of the routed layout,
+scaled for each corner as sign-off scales its extraction. The design repair
+keeps 7% of the slew and load limits in hand, and a hold repair pads to
+0.03 ns with the tester's inputs held to an edge 0.2 ns earlier and its
+outputs to one 0.2 ns later than the flow constraints give. Sign-off picks
+the reference register of the port delays at each corner on its own, and
+at the fast corner its ``test_clk`` reference arrives about 0.19 ns before
+the one that the flow picks for both corners together. Only new and
+resized cells are legalized, the wires of every net on a changed cell are
+removed, and those nets are routed again, globally and then in detail.
 
 Budgets
 -------

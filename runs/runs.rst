@@ -239,3 +239,13 @@ the figure.
      - 
      - 
      - 014-handoff-constraints.rst
+   * - 015, 2026-12-20
+     - both
+     - release 1.0 from a clean checkout of ``a4bbe83``, ``make signoff``; sign-off PASS at both levels, ``make checks`` pass
+     - +1.149 / +1.020 (sign-off)
+     - 0.000
+     - +0.024 / +0.030 (sign-off)
+     - 0 / 97
+     - 0
+     - 29,230 (455,950 um2) / 26,581 (462,282 um2)
+     - 015-release.rst
