@@ -148,7 +148,7 @@ $(BAND)/final.%: $(BAND_RESULTS)/6_final.%
 
 BAND_ROUTED_VIEWS := $(BAND)/views
 BAND_ROUTED_VIEW_FILES := $(BAND_ROUTED_VIEWS)/bb_band.lef \
-  $(foreach corner,slow typ fast,$(BAND_ROUTED_VIEWS)/bb_band_$(corner).lib)
+  $(foreach corner,slow typ fast,$(BAND_ROUTED_VIEWS)/bb_band_$(corner).lib $(BAND_ROUTED_VIEWS)/bb_band_$(corner).clock)
 
 views-bb_band: route-bb_band
 	$(MAKE) --no-print-directory $(BAND_ROUTED_VIEW_FILES)

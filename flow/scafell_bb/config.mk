@@ -58,16 +58,14 @@ export SCAN_FIRST_PORT = 16
 # branches to the partitions, so the tree builder makes only the trees of
 # the top's own clk_core registers, clk_smp and hclk
 export PRE_CTS_TCL = $(SCRIPTS)/clock_trunk_scafell_bb.tcl
-# buffers that delay the tap of the top's own clk_core tree; with none, the
-# top's sinks came 0.53 ns before the partitions' on average at the slow
-# corner (flat clock figures of the routed layouts), and the tree built on
-# the fitted wire values arrives 0.31 ns sooner than the one before it
-export CORE_TOP_DELAY_STAGES ?= 8
+# the tap of the top's own clk_core tree is delayed by a chain sized after the
+# tree is built, against the partitions' clock windows that come with their views
+export BAND_ABSTRACT
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 160 -max_skew 0.15 -clk_nets {clk_core_top clk_smp_mux hclk_mux}
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL = $(SCRIPTS)/cts_scafell_bb.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_scafell_bb.tcl

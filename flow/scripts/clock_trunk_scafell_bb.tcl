@@ -15,12 +15,14 @@ proc place_at {inst x y} {
 
 # a buffer at x y (um) after the net input; returns its new output net
 # the net takes the name and the cell gets a suffix, because a netlist
-# that names a cell and a net alike cannot be read back
+# that names a cell and a net alike cannot be read back; the nets are
+# clock nets, which the estimates price by their routing layers
 proc add_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_buffer]
   place_at $inst $x $y
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::trunk_cells ${name}_buffer
   lappend ::trunk_nets $name
@@ -123,16 +125,9 @@ move_loads [list $test_input] $net
 
 # the top's own registers and memories hang on a tap at the centre, whose
 # tree the tree builder makes; the partitions' sinks lie about 1.5 ns behind
-# their clock ports, against some 0.9 ns from the tap to the top's sinks, so
-# a chain of buffers beside the centre delays the tap by the difference and
-# brings the top's sinks level with the partitions' (the stage count is in
-# the configuration, with the figures that set it)
-set net $centre
-for {set stage 0} {$stage < $::env(CORE_TOP_DELAY_STAGES)} {incr stage} {
-  set net [add_buffer clk_core_top_delay_$stage sg13g2_buf_2 [expr {$centre_x + 6}] \
-    [expr {$centre_y + 20.0 + 10.0 * $stage}] $net]
-}
-set top [add_buffer clk_core_top sg13g2_buf_8 [expr {$centre_x + 6}] $centre_y $net]
+# their clock ports, so once the tree stands a chain of buffers is put in
+# ahead of the tap to bring the top's sinks level with the partitions'
+set top [add_buffer clk_core_top sg13g2_buf_8 [expr {$centre_x + 6}] $centre_y $centre]
 move_loads $top_loads $top
 set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets clk_core_top]
 

@@ -33,6 +33,58 @@ proc read_corners {spef} {
 extract_corners $spef
 read_corners $spef
 
+# cells before repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# the tap's chain was sized at the tree on estimated wires, which misread
+# the trunk; on the extracted ones each stage's delay is known at both
+# corners, so the count is set again where both corners' errors are
+# smaller, and the port budgets are read against the tree after that
+source [file dirname [info script]]/clock_tap_scafell_bb.tcl
+set ::block $block
+set_propagated_clock [all_clocks]
+set tap_sinks [tap_top_sinks]
+set tap_count [llength [tap_chain]]
+set tap_root [[[$block findInst clk_core_top_buffer] getMaster] getName]
+set tap_touched {}
+if {$tap_count > 0} {
+  set tap_stage {}
+  foreach corner $::tap_corners {
+    dict set tap_stage $corner [expr {([tap_arrival [get_pins clk_core_top_buffer/A] $corner] - \
+      [tap_arrival [get_pins clk_core_centre_buffer/X] $corner]) / $tap_count}]
+  }
+  tap_report "routing, as routed" $tap_count [tap_errors [tap_measure $tap_sinks]]
+  set tap_best {}
+  foreach root $::tap_roots {
+    tap_set_root $root
+    set tap_errors [tap_errors [tap_measure $tap_sinks]]
+    for {set count [expr {max(0, $tap_count - 4)}]} {$count <= $tap_count + 4} {incr count} {
+      set errors [dict map {corner error} $tap_errors {
+        expr {$error + ($count - $tap_count) * [dict get $tap_stage $corner]}
+      }]
+      set worst [tap_worst $errors]
+      if {$root eq $tap_root && $count == $tap_count} {
+        set worst [expr {$worst - 0.005}]
+      }
+      if {![llength $tap_best] || $worst < [lindex $tap_best 0]} {
+        set tap_best [list $worst $root $count $errors]
+      }
+    }
+  }
+  lassign $tap_best worst root count errors
+  tap_set_root $root
+  if {$count != $tap_count} {
+    set tap_touched [tap_set_chain $count]
+  }
+  tap_report "routing, foreseen" $count $errors
+}
+set tap_measured [tap_measure $tap_sinks]
+
 # sign-off picks the reference register of the port delays at each corner on
 # its own, and at the fast corner its test_clk reference arrives about
 # 0.19 ns before the one that the flow picks for both corners together, so
@@ -51,14 +103,6 @@ read_corners $spef
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
 set hold_before [sta::worst_slack_cmd min]
-
-# cells before repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
 
 # the scaled extraction leaves slews up to 7% under sign-off's and hold up
 # to 14 ps over it
@@ -101,6 +145,9 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+foreach net $tap_touched {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -117,3 +164,6 @@ extract_corners $spef
 read_corners $spef
 utl::info FLW 81 "route repair: slew faults $slew_before to [sta::max_slew_violation_count], load faults $cap_before to [sta::max_capacitance_violation_count]"
 utl::info FLW 82 "route repair: worst hold slack [format %.3f [sta::time_sta_ui $hold_before]] to [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+if {[llength [tap_chain]] > 0} {
+  tap_report "routing, extracted" [llength [tap_chain]] [tap_errors $tap_measured]
+}

@@ -1,0 +1,47 @@
+# the tap's chain is sized on the built tree, then timing is repaired as in the partition
+source [file dirname [info script]]/clock_tap_scafell_bb.tcl
+set ::block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# for each size of clk_core_top, one stage at a time until the worse
+# corner's error grows again; the wires take sign-off's corner scaling
+# meanwhile
+wire_values slow 1.12
+wire_values fast 0.88
+set sinks [tap_top_sinks]
+set best {}
+foreach root $::tap_roots {
+  tap_set_root $root
+  tap_set_chain 0
+  estimate_parasitics -placement
+  set measured [tap_measure $sinks]
+  set root_errors [tap_errors $measured]
+  set root_count 0
+  for {set count 1} {$count <= 40} {incr count} {
+    tap_set_chain $count
+    estimate_parasitics -placement
+    set errors [tap_errors $measured]
+    if {[tap_worst $errors] > [tap_worst $root_errors]} {
+      break
+    }
+    set root_count $count
+    set root_errors $errors
+  }
+  if {$count > 40} {
+    utl::error FLW 73 "clock tap: 40 stages still leave the top's sinks early"
+  }
+  if {![llength $best] || [tap_worst $root_errors] < [tap_worst [lindex $best 2]]} {
+    set best [list $root $root_count $root_errors]
+  }
+}
+lassign $best root count errors
+tap_set_root $root
+tap_set_chain $count
+tap_report "the tree" $count $errors
+wire_values slow
+wire_values fast
+estimate_parasitics -placement
+
+source [file dirname [info script]]/cts_repair.tcl
