@@ -92,3 +92,8 @@ reason = "scan flops are swapped in and the chains stitched during layout, and t
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# area of release 1.1, under release 1.0's 455,950 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 450000

@@ -183,3 +183,12 @@ to_ns = "full_end_ns"
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite transfer types: bit 1 alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+# area and full-load power of release 1.1, under release 1.0's 462,282 um2 and 175.985 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 450000
+
+[[goal]]
+figure = "power_mw"
+max = 175.985
