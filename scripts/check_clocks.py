@@ -23,6 +23,9 @@ args = parser.parse_args()
 corners = {"slow": ("slow_1p08V_125C", args.slow_libs), "fast": ("fast_1p32V_m40C", args.fast_libs)}
 insertion_targets = {"clk_core": 5.1, "clk_smp": 4.6, "hclk": 2.7}
 skew_target = 0.6
+# the design's own bounds on clk_core, tighter than the specification's skew
+core_skew_target = 0.25
+centre_target = 0.050
 port_match_target = 0.150
 partitions = ["u_band0", "u_band1", "u_band2", "u_band3"]
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_figures.tcl")
@@ -62,6 +65,10 @@ def clocks(label, text, targets, skew_limit=skew_target):
         limit = f", target at most {target:g} ns" if target else ""
         say(f"{label} {clock} insertion {latest:.3f} ns at {late_pin}{limit}")
         limit = f", target at most {skew_limit:g} ns" if skew_limit else ""
+        if skew_limit and targets and clock == "clk_core":
+            limit += f" and {core_skew_target:g} ns by design"
+            if skew > core_skew_target:
+                failures.append(f"{label} {clock} skew {skew:.3f} ns over the design's {core_skew_target:g} ns")
         say(f"{label} {clock} skew {skew:.3f} ns over {sinks} sinks (earliest {early_pin}){limit}")
         if target and latest > target:
             failures.append(f"{label} {clock} insertion {latest:.3f} ns")
@@ -71,8 +78,21 @@ def clocks(label, text, targets, skew_limit=skew_target):
             failures.append(f"{label} {clock} has no sinks")
     for clock, mean in re.findall(r"^figure mean (\S+) (\S+)$", text, re.M):
         say(f"{label} {clock} mean register arrival {float(mean):.3f} ns, the reference of the port delays")
+    windows = {}
     for group, sinks, earliest, _, latest, _ in spreads("group", text):
         say(f"{label} {group} sinks {earliest:.3f} to {latest:.3f} ns, skew {latest - earliest:.3f} ns over {sinks} sinks")
+        windows[group] = (earliest, latest)
+    if targets and "clk_core top" in windows:
+        bands = [windows.get(f"clk_core {name}") for name in partitions]
+        if None in bands:
+            failures.append(f"{label} clk_core sinks of a partition not found")
+            return
+        middle = (min(first for first, _ in bands) + max(last for _, last in bands)) / 2
+        top = sum(windows["clk_core top"]) / 2
+        say(f"{label} clk_core middle of the top's sinks {top:.3f} ns, of the partitions' {middle:.3f} ns, "
+            f"top {1000 * (top - middle):+.0f} ps, target at most {1000 * centre_target:.0f} ps either way")
+        if abs(top - middle) > centre_target:
+            failures.append(f"{label} top's clk_core sinks {1000 * (top - middle):+.0f} ps from the partitions'")
 
 
 def trunk(label, text):
