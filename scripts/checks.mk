@@ -108,6 +108,15 @@ cell-classes:
 	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/cells/scafell_bb.txt
 	cat $(CHECKS)/cells/bb_band.txt $(CHECKS)/cells/scafell_bb.txt
 
+# tie cells of each routed level by kind of load
+.PHONY: tie-loads
+tie-loads:
+	mkdir -p $(CHECKS)/ties
+	python3 scripts/tie_loads.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/ties/bb_band.txt
+	python3 scripts/tie_loads.py $(TOP)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
+	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/ties/scafell_bb.txt
+	cat $(CHECKS)/ties/bb_band.txt $(CHECKS)/ties/scafell_bb.txt
+
 # code state commits of the writeback run, counted at each cycle of the channel's turnaround
 check-commit-offsets:
 	mkdir -p $(CHECKS)/commit

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Tie cells of a layout and the pins they hold, by kind of load.
+
+usage: tie_loads.py DEF LEF...
+
+Every load of a tie cell falls in the first kind whose rule it meets. A load
+that meets no rule, a tie cell without loads and a statement of the DEF that
+cannot be read are errors.
+"""
+
+import re
+import sys
+
+TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+
+SRAM = re.compile(r"RM_IHPSG13_\w+")
+FLOPS = re.compile(r"sg13g2_s?df\w+|sg13g2_dl\w+")
+
+# (kind, rule on master and pin), first match wins
+RULES = [
+    ("SRAM BIST", lambda master, pin: SRAM.fullmatch(master) and re.match(r"[AB]_BIST_", pin)),
+    ("SRAM mask", lambda master, pin: SRAM.fullmatch(master) and re.fullmatch(r"[AB]_BM\[\d+\]", pin)),
+    ("SRAM delay and test", lambda master, pin: SRAM.fullmatch(master) and re.fullmatch(r"[AB]_(DLY|TM\w*)", pin)),
+    ("SRAM unused port", lambda master, pin: SRAM.fullmatch(master) and re.fullmatch(r"[AB]_(DIN\[\d+\]|WEN|REN)", pin)),
+    ("flop reset and set", lambda master, pin: FLOPS.fullmatch(master) and pin in ("RESET_B", "SET_B")),
+    ("scan", lambda master, pin: (FLOPS.fullmatch(master) or master.startswith("sg13g2_slgcp"))
+     and pin in ("SCE", "SCD")),
+    ("partition inputs", lambda master, pin: master == "bb_band"),
+    ("other logic", lambda master, pin: master.startswith("sg13g2_") and master not in TIES),
+]
+MIXED = "mixed kinds"
+
+# DEF orientation as (x, y) of a point of a w by h cell, from its lower left corner
+ORIENT = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+class ParseError(Exception):
+    pass
+
+
+def read_lefs(paths):
+    sizes = {}
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for number, line in enumerate(lef, 1):
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "RECT" and (macro, pin) not in pins:
+                    try:
+                        x1, y1, x2, y2 = (float(word) for word in words[-4:])
+                    except ValueError:
+                        raise ParseError(f"{path}:{number}: bad RECT") from None
+                    pins[(macro, pin)] = ((x1 + x2) / 2, (y1 + y2) / 2)
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    if not sizes:
+        raise ParseError("no MACRO in the LEF files")
+    return sizes, pins
+
+
+def statements(deffile, section):
+    pending = ""
+    for line in deffile:
+        if line.startswith(f"END {section}"):
+            if pending.strip():
+                raise ParseError(f"{section}: statement without ';' at the end")
+            return
+        pending += line
+        if ";" in line:
+            words = pending.split()
+            pending = ""
+            if words:
+                yield words
+    raise ParseError(f"{section}: no END {section}")
+
+
+def read_def(path):
+    scale = None
+    components = {}
+    nets = []
+    seen = set()
+    with open(path) as deffile:
+        for line in deffile:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = float(words[3])
+            elif words and words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+                seen.add(section)
+                for statement in statements(deffile, section):
+                    if statement[0] != "-" or len(statement) < 3:
+                        raise ParseError(f"{section}: bad statement '{' '.join(statement[:6])}'")
+                    if section == "COMPONENTS":
+                        place = None
+                        for index, word in enumerate(statement):
+                            if word in ("PLACED", "FIXED") and statement[index + 1] == "(":
+                                place = (float(statement[index + 2]), float(statement[index + 3]),
+                                         statement[index + 5])
+                        components[statement[1]] = (statement[2], place)
+                    else:
+                        pins = []
+                        index = 2
+                        while index < len(statement) and statement[index] == "(":
+                            if statement[index + 3] != ")":
+                                raise ParseError(f"NETS: bad connection in {statement[1]}")
+                            pins.append((statement[index + 1], statement[index + 2]))
+                            index += 4
+                        nets.append((statement[1], pins))
+    if scale is None or seen != {"COMPONENTS", "NETS"}:
+        raise ParseError(f"{path}: no UNITS, COMPONENTS or NETS")
+    return scale, components, nets
+
+
+def pin_location(components, sizes, pins, scale, instance, pin):
+    master, place = components[instance]
+    if place is None or master not in sizes or (master, pin) not in pins:
+        raise ParseError(f"no location for {instance}/{pin} ({master})")
+    x, y, orient = place
+    width, height = sizes[master]
+    dx, dy = ORIENT[orient](*pins[(master, pin)], width, height)
+    return x / scale + dx, y / scale + dy
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__.strip())
+    try:
+        sizes, pins = read_lefs(sys.argv[2:])
+        scale, components, nets = read_def(sys.argv[1])
+    except (ParseError, IndexError, ValueError, OSError) as error:
+        sys.exit(f"tie_loads: cannot read the layout: {error}")
+
+    kinds = [kind for kind, _ in RULES] + [MIXED]
+    table = {kind: {"loads": 0, "ties": 0, "area": 0.0} for kind in kinds}
+    fanouts = {}
+    farthest = 0.0
+    errors = []
+    driven = set()
+    for net, connections in nets:
+        drivers = [(instance, pin) for instance, pin in connections
+                   if instance != "PIN" and components.get(instance, ("",))[0] in TIES]
+        if not drivers:
+            continue
+        if len(drivers) > 1:
+            errors.append(f"{net}: {len(drivers)} tie cells")
+            continue
+        tie, tie_pin = drivers[0]
+        driven.add(tie)
+        master = components[tie][0]
+        loads = [connection for connection in connections if connection != drivers[0]]
+        if not loads:
+            errors.append(f"{net}: tie cell {tie} without loads")
+            continue
+        try:
+            origin = pin_location(components, sizes, pins, scale, tie, tie_pin)
+        except ParseError as error:
+            errors.append(str(error))
+            continue
+        found = set()
+        for instance, pin in loads:
+            if instance == "PIN" or instance not in components:
+                errors.append(f"{net}: load {instance} {pin} is no cell pin")
+                continue
+            load_master = components[instance][0]
+            kind = next((kind for kind, rule in RULES if rule(load_master, pin)), None)
+            if kind is None:
+                errors.append(f"{net}: no kind for {instance}/{pin} ({load_master})")
+                continue
+            found.add(kind)
+            table[kind]["loads"] += 1
+            try:
+                x, y = pin_location(components, sizes, pins, scale, instance, pin)
+            except ParseError as error:
+                errors.append(str(error))
+                continue
+            farthest = max(farthest, abs(x - origin[0]) + abs(y - origin[1]))
+        if not found:
+            continue
+        kind = found.pop() if len(found) == 1 else MIXED
+        table[kind]["ties"] += 1
+        table[kind]["area"] += sizes[master][0] * sizes[master][1]
+        fanouts[len(loads)] = fanouts.get(len(loads), 0) + 1
+
+    unconnected = [name for name, (master, _) in components.items() if master in TIES and name not in driven]
+    errors += [f"tie cell {name} drives no net" for name in unconnected]
+    if errors:
+        for line in errors[:20]:
+            print(f"tie_loads: {line}", file=sys.stderr)
+        if len(errors) > 20:
+            print(f"tie_loads: {len(errors) - 20} more", file=sys.stderr)
+        sys.exit(1)
+
+    print(f"{'kind':22} {'loads':>7} {'ties':>6} {'area um2':>10}")
+    for kind in kinds:
+        row = table[kind]
+        print(f"{kind:22} {row['loads']:7} {row['ties']:6} {row['area']:10.0f}")
+    print(f"{'total':22} {sum(row['loads'] for row in table.values()):7} "
+          f"{sum(row['ties'] for row in table.values()):6} {sum(row['area'] for row in table.values()):10.0f}")
+    print("ties by fanout: " + ", ".join(f"{fanout}: {count}" for fanout, count in sorted(fanouts.items())))
+    print(f"farthest load from its tie: {farthest:.1f} um")
+
+
+if __name__ == "__main__":
+    main()
