@@ -17,3 +17,10 @@ set_input_delay {*}$test_clock -min 0.0 $scan_inputs
 set_input_delay {*}$test_clock -max 16.0 $scan_inputs
 set_output_delay {*}$test_clock -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$test_clock -max 16.0 [get_ports scan_out*]
+
+# in shift mode the tester samples every output and drives every input on
+# test_clk, as the sign-off shift mode has it; only hold matters at 25 MHz,
+# and without these the flow left fe_cfg_ack with 24 ps of hold
+set shift_inputs [get_ports {rst_core_n rst_smp_n hresetn adc_data* frame_mark frame_half fe_cfg_freq* fe_cfg_select* fe_cfg_calibrate fe_cfg_threshold* fe_cfg_req code_family code_length* region_en pass_half ctx_valid ctx_beat ctx_data* ctxw_ready dump_ready code_req code_write code_addr* code_wdata*}]
+set_input_delay {*}$test_clock -min 0.0 -add_delay $shift_inputs
+set_output_delay {*}$test_clock -min 0.0 -add_delay [all_outputs]
