@@ -38,7 +38,9 @@ if {[env_list SYNTH_CLOCK_GATING] ne {}} {
   set_clock_gating -cells sg13g2_slgcp_1 -auto
 }
 
-synthesize -stages $out_dir/stages
+# both levels meet the clock with over 1 ns to spare, so the longer search
+# and the area goal go for cells: about 0.5% of the partition's logic area
+synthesize -effort high -goal area -stages $out_dir/stages
 write_hints $out_dir/hints
 report_results
 write_netlist $out_dir/$top.v
