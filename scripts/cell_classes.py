@@ -19,7 +19,7 @@ RULES = [
     ("clock trunk", lambda name, master: re.fullmatch(r"(clk_core|test_clk)_\w+_buffer", name) is not None),
     ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|delaybuf)_", name) is not None),
     ("hold buffers", lambda name, master: re.fullmatch(r"hold\d+", name) is not None),
-    ("repair buffers", lambda name, master: re.fullmatch(r"(rebuffer|fanout|load_slew|max_length|split|wire)\d+",
+    ("repair buffers", lambda name, master: re.fullmatch(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+",
                                                         name) is not None),
     ("remapped gates", lambda name, master: re.fullmatch(r"remap\d+", name) is not None),
     ("scan and port buffers", lambda name, master: re.fullmatch(r"(input|output)\d+|scan_(in|out)_buffer_\d+",
