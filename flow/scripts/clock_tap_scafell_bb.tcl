@@ -7,6 +7,7 @@
 # as far as the fast one
 
 set ::tap_master sg13g2_buf_2
+set ::tap_stage_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set ::tap_roots {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::tap_corners {slow fast}
 
@@ -200,7 +201,48 @@ proc tap_worst {errors} {
 proc tap_report {stage count errors} {
   set text [join [lmap {corner error} $errors {format "%s %+.3f ns" $corner $error}] ", "]
   set root [[[$::block findInst clk_core_top_buffer] getMaster] getName]
-  utl::info FLW 72 "clock tap at $stage: $count stages of $::tap_master and $root, top sinks against the partitions' middle: $text"
+  set stages [lmap cell [tap_chain] {[$cell getMaster] getName}]
+  set mix [join [lmap master $::tap_stage_masters {
+    format "%d %s" [llength [lsearch -all -exact $stages $master]] $master
+  }] ", "]
+  utl::info FLW 72 "clock tap at $stage: $count stages ($mix) and $root, top sinks against the partitions' middle: $text"
+}
+
+# stage masters by how many of each of tap_stage_masters, in chain order
+proc tap_set_masters {counts} {
+  set chain [tap_chain]
+  set index 0
+  foreach master $::tap_stage_masters count $counts {
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set inst [lindex $chain $index]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch 1
+      incr index
+    }
+  }
+}
+
+# the mix of stage masters with the smallest worse error, the chain's nets
+# kept; shift adds a foreseen change to each corner's error
+proc tap_fine {measured {shift {}}} {
+  set count [llength [tap_chain]]
+  set best {}
+  for {set first 0} {$first <= $count} {incr first} {
+    for {set second 0} {$first + $second <= $count} {incr second} {
+      set counts [list $first $second [expr {$count - $first - $second}]]
+      tap_set_masters $counts
+      set errors [tap_errors $measured]
+      if {[llength $shift]} {
+        set errors [dict map {corner error} $errors {expr {$error + [dict get $shift $corner]}}]
+      }
+      if {![llength $best] || [tap_worst $errors] < [lindex $best 0]} {
+        set best [list [tap_worst $errors] $counts $errors]
+      }
+    }
+  }
+  tap_set_masters [lindex $best 1]
+  return $best
 }
 
 proc tap_set_root {master} {

@@ -29,61 +29,112 @@ proc read_corners {spef} {
   }
 }
 
+# legalizes the cells that a repair changed and routes their nets again;
+# only new and resized cells move, and the decap cells make room for them,
+# since decap fills the gaps near busy logic and left a slew buffer 370 um
+# from its loads
+proc eco_route {cells_before extra_nets drc_report} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+        [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net on a changed or moved cell go
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net $extra_nets {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 80 "route repair: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -or_seed 1 -verbose 1
+}
+
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
 # extracted parasitics of the routed wires
 extract_corners $spef
 read_corners $spef
 
-# cells before repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
+set cells_before [cell_snapshot]
 global_route -start_incremental
 
-# the tap's chain was sized at the tree on estimated wires, which misread
-# the trunk; on the extracted ones each stage's delay is known at both
-# corners, so the count is set again where both corners' errors are
-# smaller, and the port budgets are read against the tree after that
+# the tap's chain was sized at the tree on estimated wires; if the extracted
+# wires leave either corner more than 50 ps off, the chain's stage sizes and
+# count are set again, the count foreseen from each stage's delay at both
+# corners; clk_core_top keeps its size, since moving it reroutes the tree's root
 source [file dirname [info script]]/clock_tap_scafell_bb.tcl
 set ::block $block
 set_propagated_clock [all_clocks]
 set tap_sinks [tap_top_sinks]
 set tap_count [llength [tap_chain]]
-set tap_root [[[$block findInst clk_core_top_buffer] getMaster] getName]
 set tap_touched {}
-if {$tap_count > 0} {
+set tap_errors [tap_errors [tap_measure $tap_sinks]]
+tap_report "routing, as routed" $tap_count $tap_errors
+if {$tap_count > 0 && [tap_worst $tap_errors] > 0.050} {
   set tap_stage {}
   foreach corner $::tap_corners {
     dict set tap_stage $corner [expr {([tap_arrival [get_pins clk_core_top_buffer/A] $corner] - \
       [tap_arrival [get_pins clk_core_centre_buffer/X] $corner]) / $tap_count}]
   }
-  tap_report "routing, as routed" $tap_count [tap_errors [tap_measure $tap_sinks]]
+  set measured [tap_measure $tap_sinks]
   set tap_best {}
-  foreach root $::tap_roots {
-    tap_set_root $root
-    set tap_errors [tap_errors [tap_measure $tap_sinks]]
-    for {set count [expr {max(0, $tap_count - 4)}]} {$count <= $tap_count + 4} {incr count} {
-      set errors [dict map {corner error} $tap_errors {
-        expr {$error + ($count - $tap_count) * [dict get $tap_stage $corner]}
-      }]
-      set worst [tap_worst $errors]
-      if {$root eq $tap_root && $count == $tap_count} {
-        set worst [expr {$worst - 0.005}]
-      }
-      if {![llength $tap_best] || $worst < [lindex $tap_best 0]} {
-        set tap_best [list $worst $root $count $errors]
-      }
+  for {set count [expr {max(0, $tap_count - 2)}]} {$count <= $tap_count + 2} {incr count} {
+    set shift [dict map {corner delay} $tap_stage {expr {($count - $tap_count) * $delay}}]
+    lassign [tap_fine $measured $shift] worst counts errors
+    if {![llength $tap_best] || $worst < [lindex $tap_best 0]} {
+      set tap_best [list $worst $count $counts $errors]
     }
   }
-  lassign $tap_best worst root count errors
-  tap_set_root $root
+  lassign $tap_best worst count counts errors
+  tap_set_masters $counts
   if {$count != $tap_count} {
     set tap_touched [tap_set_chain $count]
   }
   tap_report "routing, foreseen" $count $errors
 }
-set tap_measured [tap_measure $tap_sinks]
 
 # sign-off picks the reference register of the port delays at each corner on
 # its own, and at the fast corner its test_clk reference arrives about
@@ -106,64 +157,29 @@ set hold_before [sta::worst_slack_cmd min]
 
 # the scaled extraction leaves slews up to 7% under sign-off's and hold up
 # to 14 ps over it
+# hold repair would size cells down to make room for its buffers, which left
+# drivers of long nets over the slew limit
 repair_design -slew_margin 7 -cap_margin 7
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.03 -skip_size_down
 
-# only new and resized cells move in legalization
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] ||
-      [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_route $cells_before $tap_touched $::env(REPORTS_DIR)/5_route_repair_drc.rpt
 
-# wires of every net on a changed or moved cell go
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    dict set touched [$net getName] $net
-  }
-}
-foreach net $tap_touched {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 80 "route repair: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -or_seed 1 -verbose 1
-
-# limits on the new wires
+# limits on the new wires; a second round takes what the first one's new
+# wires left over the limits
 extract_corners $spef
 read_corners $spef
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
+    [sta::worst_slack_cmd min] < 0} {
+  utl::info FLW 83 "route repair: second round for [sta::max_slew_violation_count] slew and\
+[sta::max_capacitance_violation_count] load faults, worst hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+  set cells_before [cell_snapshot]
+  global_route -start_incremental
+  repair_design -slew_margin 7 -cap_margin 7
+  repair_timing -hold -hold_margin 0.03 -skip_size_down
+  eco_route $cells_before {} $::env(REPORTS_DIR)/5_route_repair_2_drc.rpt
+  extract_corners $spef
+  read_corners $spef
+}
 utl::info FLW 81 "route repair: slew faults $slew_before to [sta::max_slew_violation_count], load faults $cap_before to [sta::max_capacitance_violation_count]"
 utl::info FLW 82 "route repair: worst hold slack [format %.3f [sta::time_sta_ui $hold_before]] to [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
-if {[llength [tap_chain]] > 0} {
-  tap_report "routing, extracted" [llength [tap_chain]] [tap_errors $tap_measured]
-}
+tap_report "routing, extracted" [llength [tap_chain]] [tap_errors [tap_measure $tap_sinks]]
