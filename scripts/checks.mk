@@ -9,7 +9,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 .PHONY: checks checks-input check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
 checks: check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
-  check-handoff check-handoff-ports
+  check-handoff check-handoff-ports report-shift-clocks
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
 # file that is missing at that moment is reported as not measured
@@ -125,3 +125,22 @@ check-commit-offsets:
 	  status=$$? ; grep "^COMMIT\|sweep\|BENCH" commit.log ; \
 	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" commit.log || ! grep -q "^COMMIT .* 0 offsets of -4 to 10 missed" commit.log ; then \
 	    echo "check-commit-offsets FAIL" ; exit 1 ; fi ; echo "check-commit-offsets PASS"
+
+# test_clk in shift mode by part and by the tree that carries it, and the
+# worst hold of each kind of path; figures for the trunk plan, no bound
+.PHONY: report-shift-clocks
+shift_corner_slow := slow_1p08V_125C
+shift_corner_fast := fast_1p32V_m40C
+report-shift-clocks: checks-input
+	mkdir -p $(CHECKS)/shift
+	for role in slow fast; do \
+	  if [ $$role = slow ]; then corner=$(shift_corner_slow); libs="$(CELL_SLOW) $(call sram_slow,$(ALL_SRAMS))"; \
+	  else corner=$(shift_corner_fast); libs="$(CELL_FAST) $(call sram_fast,$(ALL_SRAMS))"; fi; \
+	  CHECK_LIBS="$$libs" CHECK_NETLISTS="$(BAND_FINAL)/layout/final.v $(TOP_FINAL)/layout/final.v" CHECK_TOP=scafell_bb \
+	  CHECK_SPEF="$(TOP_FINAL)/parasitics/$$corner.spef $(BAND_FINAL)/parasitics/$$corner.spef" \
+	  CHECK_PARTITIONS="u_band0 u_band1 u_band2 u_band3" CHECK_SDC=$(abspath sdc/scafell_bb_shift.sdc) \
+	  sta -no_init -no_splash -exit scripts/shift_clock_sinks.tcl > $(CHECKS)/shift/$$role.log 2>&1 || exit 1; \
+	  python3 scripts/shift_clock_trees.py --band-netlist $(BAND_FINAL)/layout/final.v \
+	    --top-netlist $(TOP_FINAL)/layout/final.v --log $(CHECKS)/shift/$$role.log > $(CHECKS)/shift/$$role.txt || exit 1; \
+	  sed "s/^/$$role /" $(CHECKS)/shift/$$role.txt; \
+	done

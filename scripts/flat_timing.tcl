@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] read_flat.tcl]
 
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
