@@ -39,11 +39,11 @@ set_output_delay {*}$core_clock -max 3.4 $core_outputs
 # held settings and request toggle come from hclk registers at the top; this side takes 40% of one hclk period
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {fe_cfg_freq* fe_cfg_select* fe_cfg_calibrate fe_cfg_threshold* fe_cfg_req}]
 # hold is meaningless on an asynchronous input
-set_false_path -hold -from [get_ports {fe_cfg_freq* fe_cfg_select* fe_cfg_calibrate fe_cfg_threshold* fe_cfg_req}]
+set_false_path -hold -from [get_ports {fe_cfg_freq* fe_cfg_select* fe_cfg_calibrate fe_cfg_threshold* fe_cfg_req}] -to [get_clocks {clk_core clk_smp}]
 # acknowledge toggle goes to an hclk synchronizer at the top; this side takes 40% of one hclk period
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports fe_cfg_ack]
 # hold is meaningless towards an asynchronous capture
-set_false_path -hold -to [get_ports fe_cfg_ack]
+set_false_path -hold -from [get_clocks {clk_core clk_smp}] -to [get_ports fe_cfg_ack]
 
 # asynchronous reset pins
 # raw core reset into its synchronizer; 40% of one clk_core period

@@ -217,9 +217,11 @@ foreach group $groups {
       }
     }
   }
+  # a new tie takes a cell name apart from its net's, since a netlist that
+  # names a cell and a net alike loses the net's parasitics
   if {$tie eq ""} {
     set master [lindex $key 0]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "tie_share_$created"]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "tie_share_${created}_tie"]
     [$tie findITerm [dict get $outputs $master]] connect [odb::dbNet_create $block "tie_share_$created"]
     incr created
   }
