@@ -7,7 +7,7 @@
 # as far as the fast one
 
 set ::tap_master sg13g2_buf_2
-set ::tap_stage_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set ::tap_stage_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
 set ::tap_roots {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::tap_corners {slow fast}
 
@@ -225,20 +225,34 @@ proc tap_set_masters {counts} {
 
 # the mix of stage masters with the smallest worse error, the chain's nets
 # kept; shift adds a foreseen change to each corner's error
-proc tap_fine {measured {shift {}}} {
-  set count [llength [tap_chain]]
-  set best {}
+# every split of count stages over the stage masters
+proc tap_mixes {count kinds} {
+  if {$kinds == 1} {
+    return [list [list $count]]
+  }
+  set mixes {}
   for {set first 0} {$first <= $count} {incr first} {
-    for {set second 0} {$first + $second <= $count} {incr second} {
-      set counts [list $first $second [expr {$count - $first - $second}]]
-      tap_set_masters $counts
-      set errors [tap_errors $measured]
-      if {[llength $shift]} {
-        set errors [dict map {corner error} $errors {expr {$error + [dict get $shift $corner]}}]
-      }
-      if {![llength $best] || [tap_worst $errors] < [lindex $best 0]} {
-        set best [list [tap_worst $errors] $counts $errors]
-      }
+    foreach rest [tap_mixes [expr {$count - $first}] [expr {$kinds - 1}]] {
+      lappend mixes [concat $first $rest]
+    }
+  }
+  return $mixes
+}
+
+proc tap_fine {measured {shift {}}} {
+  set best {}
+  foreach counts [tap_mixes [llength [tap_chain]] [llength $::tap_stage_masters]] {
+    # one delay cell at most, which weighs about five buffer stages
+    if {[lindex $counts end] > 1} {
+      continue
+    }
+    tap_set_masters $counts
+    set errors [tap_errors $measured]
+    if {[llength $shift]} {
+      set errors [dict map {corner error} $errors {expr {$error + [dict get $shift $corner]}}]
+    }
+    if {![llength $best] || [tap_worst $errors] < [lindex $best 0]} {
+      set best [list [tap_worst $errors] $counts $errors]
     }
   }
   tap_set_masters [lindex $best 1]

@@ -35,7 +35,7 @@ foreach root $::tap_roots {
   if {$count > 40} {
     utl::error FLW 73 "clock tap: 40 stages still leave the top's sinks early"
   }
-  for {set count [expr {max(0, $root_count - 1)}]} {$count <= $root_count + 1} {incr count} {
+  for {set count [expr {max(1, $root_count - 4)}]} {$count <= $root_count + 1} {incr count} {
     tap_set_chain $count
     estimate_parasitics -placement
     lassign [tap_fine $measured] worst counts errors

@@ -4,13 +4,19 @@
 
 set block [ord::get_db_block]
 
-# sign-off extracts once and scales the capacitance of the slow and fast
-# corners by 1.12 and 0.88 in the SPEF's unit, so each corner reads a copy
-# scaled alike
+# sign-off extracts once with the open extractor and scales the capacitance
+# of the slow and fast corners by 1.12 and 0.88 in the SPEF's unit, so the
+# routed layout goes through the same extractor and each corner reads a
+# copy scaled alike; the router's own extraction put the top's clock sinks
+# up to 66 ps later against the partitions' than sign-off's did
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+set ::extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set def [file rootname $spef].def
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
+    openroad -no_splash -no_init -threads 4 -exit $::extract_script > [file rootname $spef].log 2>@1
   set file [open $spef]
   set text [read $file]
   close $file
@@ -102,7 +108,8 @@ set cells_before [cell_snapshot]
 global_route -start_incremental
 
 # the tap's chain was sized at the tree on estimated wires; if the extracted
-# wires leave either corner more than 50 ps off, the chain's stage sizes and
+# wires leave either corner more than 35 ps off, which leaves room for the
+# repair's own moves within the 50 ps bound, the chain's stage sizes and
 # count are set again, the count foreseen from each stage's delay at both
 # corners; clk_core_top keeps its size, since moving it reroutes the tree's root
 source [file dirname [info script]]/clock_tap_scafell_bb.tcl
@@ -113,7 +120,7 @@ set tap_count [llength [tap_chain]]
 set tap_touched {}
 set tap_errors [tap_errors [tap_measure $tap_sinks]]
 tap_report "routing, as routed" $tap_count $tap_errors
-if {$tap_count > 0 && [tap_worst $tap_errors] > 0.050} {
+if {$tap_count > 0 && [tap_worst $tap_errors] > 0.035} {
   set tap_stage {}
   foreach corner $::tap_corners {
     dict set tap_stage $corner [expr {([tap_arrival [get_pins clk_core_top_buffer/A] $corner] - \
@@ -164,19 +171,22 @@ repair_timing -hold -hold_margin 0.03 -skip_size_down
 
 eco_route $cells_before $tap_touched $::env(REPORTS_DIR)/5_route_repair_drc.rpt
 
-# limits on the new wires; a second round takes what the first one's new
-# wires left over the limits
+# limits on the new wires; up to three more rounds take what the wires of
+# the round before left over the limits
 extract_corners $spef
 read_corners $spef
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
-    [sta::worst_slack_cmd min] < 0} {
-  utl::info FLW 83 "route repair: second round for [sta::max_slew_violation_count] slew and\
+for {set round 2} {$round <= 4} {incr round} {
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+      [sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+  utl::info FLW 83 "route repair: round $round for [sta::max_slew_violation_count] slew and\
 [sta::max_capacitance_violation_count] load faults, worst hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
   set cells_before [cell_snapshot]
   global_route -start_incremental
   repair_design -slew_margin 7 -cap_margin 7
   repair_timing -hold -hold_margin 0.03 -skip_size_down
-  eco_route $cells_before {} $::env(REPORTS_DIR)/5_route_repair_2_drc.rpt
+  eco_route $cells_before {} $::env(REPORTS_DIR)/5_route_repair_${round}_drc.rpt
   extract_corners $spef
   read_corners $spef
 }
