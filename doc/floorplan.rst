@@ -306,9 +306,13 @@ branches are mirror images of each other, so their delays match without
 tuning. The trunk cells are ``dont_touch``, so
 that repair neither sizes nor removes them.
 
-A fifth ``sg13g2_buf_8`` beside the branch point drives ``clk_core_top``,
-on which the tree builder makes the tree of the top's own ``clk_core``
-registers and memories. ``clk_smp`` (from the west pin through
+A fifth buffer beside the branch point drives ``clk_core_top``, on which
+the tree builder makes the tree of the top's own ``clk_core`` registers and
+memories. A chain of buffers between the branch point and that buffer
+delays the tap by the partitions' own latency behind their ports, less the
+top's tree. Its length, its stage sizes and the size of the fifth buffer
+are derived in the flow from the routed partition views, at the tree and
+again on the extracted wires after routing (``doc/trunk.rst``). ``clk_smp`` (from the west pin through
 ``u_mux_smp``) and ``hclk`` (from the north pin through ``u_mux_hclk``, at
 the north end of the column) get trees of their own from their mux outputs.
 The tree builder is told exactly these three nets, so it leaves the trunk as
@@ -594,3 +598,70 @@ path runs into ``u_seq.ctx_mem_wdata``. Its utilization is low because the
 column width is set by the wiring past the memory stack, not by the cells.
 The figures of the top are those of the placed flow variant, which reads
 the placed partition views.
+
+.. list-table:: Cells by class after routing, ``make cell-classes``, cells (um2)
+   :header-rows: 1
+
+   * - class
+     - ``bb_band``, run 017
+     - ``bb_band``, run 015
+     - ``scafell_bb``, run 017
+     - ``scafell_bb``, run 015
+   * - synthesis logic
+     - 22,508 (403,152)
+     - 23,000 (406,429)
+     - 15,933 (369,120)
+     - 16,211 (370,415)
+   * - repair buffers
+     - 2,632 (17,975)
+     - 2,731 (18,443)
+     - 5,160 (38,563)
+     - 4,867 (35,869)
+   * - hold buffers
+     - 471 (5,764)
+     - 424 (5,059)
+     - 813 (10,716)
+     - 2,073 (25,971)
+   * - clock tree
+     - 753 (9,473)
+     - 799 (10,395)
+     - 871 (12,630)
+     - 819 (13,294)
+   * - clock trunk and tap
+     - 0
+     - 0
+     - 23 (483)
+     - 26 (461)
+   * - antenna diodes
+     - 567 (3,086)
+     - 567 (3,086)
+     - 1,477 (8,040)
+     - 1,477 (8,040)
+   * - tie cells
+     - 583 (4,231)
+     - 1,097 (7,962)
+     - 560 (4,064)
+     - 962 (6,982)
+   * - scan and port buffers
+     - 565 (4,124)
+     - 565 (4,119)
+     - 146 (1,486)
+     - 146 (1,250)
+   * - gates rebuilt by the placer's repair
+     - 173 (1,473)
+     - 47 (457)
+     - 111 (1,119)
+     - 0
+   * - placed cells
+     - 28,252 (449,280)
+     - 29,230 (455,950)
+     - 25,094 (446,221)
+     - 26,581 (462,282)
+
+Release 1.1 recovers 6,670 um2 in each partition and 16,061 um2 at the top.
+The top's hold buffers fell by 1,260 once its clock tap was centred, the
+tie cells by about half at both levels once they were shared, and the
+partition's logic by 3,277 um2 from synthesis's area goal (run 016).
+Repair buffers are mostly fanout repair against the library's limit of 8
+and stay as the design needs them.
+

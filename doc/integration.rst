@@ -5,8 +5,8 @@ Scafell-BB is delivered as one hard block, ``scafell_bb``, of
 4,328 x 2,164 um. It contains its own clock trees, its supply grid up to
 TopMetal2 and the four ``bb_band`` partitions. These notes list what the
 chip around it must provide and what the chip's own checks must cover. All
-measured figures are from the routed layouts of run 015 (release 1.0), with sign-off's
-parasitics.
+measured figures are from the routed layouts of run 017 (release 1.1), with
+sign-off's parasitics.
 
 Clocks
 ------
@@ -24,34 +24,34 @@ Clocks
      - south edge, x = 64.8
      - Metal2
      - 117.6 MHz (8.503 ns)
-     - 3.458 / 1.442
-     - 3.702 / 1.543
+     - 3.205 / 1.332
+     - 3.451 / 1.465
    * - ``clk_smp``
      - west edge, y = 62.6
      - Metal3
      - 40.92 MHz (24.437 ns)
-     - 2.640 / 1.130
-     - 2.815 / 1.248
+     - 2.593 / 1.086
+     - 2.746 / 1.222
    * - ``hclk``
      - north edge, x = 1,491.4
      - Metal2
      - 50 MHz (20 ns)
-     - 1.068 / 0.495
-     - 1.161 / 0.543
+     - 1.051 / 0.485
+     - 1.129 / 0.528
    * - ``test_clk``
      - south edge, x = 1,500.0
      - Metal2
      - 25 MHz (40 ns), scan only
-     - 3.071 / 1.274
-     - 3.461 / 1.452
+     - 2.894 / 1.193
+     - 3.213 / 1.375
 
 The mean register arrival is the mean over the clock's registers of the
 arrival midway between early and late, without the SRAM clock pins and
 clock gates. The constraints count every port budget from a register at
 that arrival, so it is the delay that the chip must give the clock of the
 logic on the other side of a port. The ADC's launch clock must therefore
-reach the ADC 2.640 ns (slow) and 1.130 ns (fast) after ``clk_smp`` reaches
-this block's pin, and the bus master's clock 1.068 ns and 0.495 ns after
+reach the ADC 2.593 ns (slow) and 1.086 ns (fast) after ``clk_smp`` reaches
+this block's pin, and the bus master's clock 1.051 ns and 0.485 ns after
 ``hclk``. The budgets themselves (``adc_data`` valid 1.0 to 11.0 ns after
 ``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are given in
 "Scafell-BB interface", section "Top ports". No functional data port is
@@ -66,9 +66,9 @@ on it. The constraints allow a setup uncertainty of 0.256 ns on
 chip delivers must stay within these.
 
 Inside the block, ``clk_core`` runs on a hand-placed trunk from its pin to
-the four partition ports. The trunk reaches the ports at 1.788 to 1.833 ns
-at the slow corner and 0.755 to 0.769 ns at the fast one, which is a match
-of 45 ps and 14 ps against the 150 ps allowed. Every domain meets its
+the four partition ports. The trunk reaches the ports at 1.782 to 1.794 ns
+at the slow corner and 0.750 to 0.757 ns at the fast one, which is a match
+of 11 ps and 7 ps against the 150 ps allowed. Every domain meets its
 insertion target (5.1, 4.6 and 2.7 ns) and the skew limit of 0.6 ns at both
 corners. The figures of each partition are given in "Clock trunk plan",
 section "Measured arrivals".
@@ -157,7 +157,7 @@ full load takes 1,491 cycles (59.6 us).
 
 Each chain ends on the ``scan_out`` bit of the same number. The lengths
 were traced in the netlists and confirmed by a shift simulation of every
-chain (``make check-scan-scafell_bb``, run 015).
+chain (``make check-scan-scafell_bb``, run 017).
 
 .. list-table:: Scan states
    :header-rows: 1
@@ -199,9 +199,10 @@ of 75.6 um that run across the whole width of the block and reach its west
 and east edges, with two 2.5 um straps along the south edge. ``VDD`` has 86
 pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to
 1.32 V. At full load (the ``workload`` run, typical corner) sign-off puts
-the block at 176.0 mW, about 147 mA a rail (run 015).
+the block at 173.4 mW, about 145 mA a rail (run 017; 176.0 mW in release
+1.0).
 
-.. list-table:: Static IR drop at full load, run 015
+.. list-table:: Static IR drop at full load, run 017
    :header-rows: 1
 
    * - level
@@ -211,19 +212,19 @@ the block at 176.0 mW, about 147 mA a rail (run 015).
      - limit
    * - partition
      - its TopMetal1 pins
-     - 0.076% (0.92 mV)
-     - 0.072% (0.86 mV)
+     - 0.076% (0.91 mV)
+     - 0.065% (0.78 mV)
      - 2%
    * - top
      - its TopMetal2 pins
-     - 0.077% (0.93 mV)
-     - 0.069% (0.82 mV)
+     - 0.105% (1.25 mV)
+     - 0.101% (1.22 mV)
      - 1%
 
 The drops of the two levels add, so a cell in a partition sees at most
-0.15% (1.8 mV) below the block's pins. The block is allowed 3% a rail below
-its pins and uses 0.15% of it. The decap cells (about 293 pF in each
-partition and 390 pF in the top's column) are not part of this static
+0.18% (2.2 mV) below the block's pins. The block is allowed 3% a rail below
+its pins and uses 0.18% of it. The decap cells (about 298 pF in each
+partition and 361 pF in the top's column) are not part of this static
 figure. The rest of each rail's budget, from the
 chip's supply pads to these pins, is left to the chip's grid, which must be
 checked at the chip level with the block's full-load current.
@@ -300,8 +301,8 @@ Hand-off files
 
 ``make views`` builds the package of both levels into ``build/handoff``,
 one folder for the partition (``bb_band``) and one for the top
-(``scafell_bb``). Every file is written from the routed layouts of release 1.0,
-which run 015 built and signed off, and read back in the same run. ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
+(``scafell_bb``). Every file is written from the routed layouts of release 1.1,
+which run 017 built and signed off, and read back in the same run. ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
 ``<corner>`` for ``slow`` (1.08 V, 125 °C), ``typ`` (1.20 V, 25 °C) or
 ``fast`` (1.32 V, −40 °C).
 
@@ -364,7 +365,7 @@ set as sign-off sets it:
 
 The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF
 at the slow corner, 1 pF at the typical one and 0.88 pF at the fast one.
-On the layouts of runs 009 and 015 the files agree with sign-off's own, line for line
+On the layouts of runs 009, 015 and 017 the files agree with sign-off's own, line for line
 apart from the date.
 
 Constraints

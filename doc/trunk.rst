@@ -35,10 +35,14 @@ and its cells are ``dont_touch``.
      - ``sg13g2_buf_8``
      - column edge, level with the partition port
      - the partition's ``clk_core`` port
-   * - ``clk_core_top_delay_0_buffer`` to ``_7_buffer``
-     - ``sg13g2_buf_2``
+   * - ``clk_core_top_delay_<k>_buffer``
+     - ``sg13g2_buf_1``, ``_2``, ``_4`` or ``sg13g2_dlygate4sd3_1``
      - beside the branch point
-     - ``clk_core_top_buffer``, then the top's own tree
+     - the next stage, the last ``clk_core_top_buffer``
+   * - ``clk_core_top_buffer``
+     - ``sg13g2_buf_4``, ``_8`` or ``_16``
+     - beside the branch point
+     - the top's own tree
 
 The partition ports lie on the inner edges of the partitions, 217.7 um from
 the south edge of the die for ``u_band0`` and ``u_band2`` and 217.7 um from
@@ -55,18 +59,35 @@ the port, but the tree builder moves it towards the engine's registers, to
 run 015.
 
 The top's own ``clk_core`` registers and memories hang on a tap beside the
-branch point. The tree builder sees the partitions' clock pins as plain
-sinks and not their latency of about 1.5 ns from the port to the registers
-behind the regional gate, so eight ``sg13g2_buf_2`` delay the tap
-(``CORE_TOP_DELAY_STAGES`` in the top's flow settings). Without them the
-top's sinks came 0.53 ns before the partitions' (run 009). The number was
-raised from five to eight when the wire values were fitted to sign-off's
-extraction (run 010), which made the top's tree 0.31 ns faster. On the
-final layouts with decap the eight stages overshoot: the top's sinks come
-up to 0.28 ns after the partitions' at the slow corner. The skew of
-0.456 ns still meets the 0.6 ns target, but the late capture clock of the
-top's memories costs hold buffers on the paths from the partitions
-(run 015). Six stages would centre the top's sinks on the partitions'.
+branch point, whose tree the tree builder makes. The partitions' sinks lie
+about 1.5 ns behind their ports, which the tree builder does not see, so a
+chain of buffers delays the tap. Its length and stage sizes and the size of
+``clk_core_top_buffer`` are derived in the flow
+(``flow/scripts/clock_tap_scafell_bb.tcl``):
+
+* The routed partition views carry, for each clock port, the window of late
+  sink arrivals behind the port at five input slews
+  (``bb_band_<corner>.clock``, timed on the partition's own extraction in
+  the same session as that corner's Liberty).
+* Once the top's tree is built, the partitions' window at the slow and the
+  fast corner is each port's arrival plus the window at the port's slew,
+  and the top's own window is measured from ``clk_core_top_buffer``.
+* The chain grows one stage at a time, and every mix of stage sizes around
+  the best length is tried, for each size of ``clk_core_top_buffer``. The
+  one whose worse corner lies nearest the partitions' middle stands. The
+  estimate takes sign-off's corner scaling of the wire capacitance for this.
+* After routing the same figures are taken on sign-off's extraction. If
+  either corner is more than 35 ps off, the sizes and the length are set
+  again before the last repair.
+
+A changed partition therefore re-centres the top without a new count. A
+buffer stage moves the slow corner about 2.4 times as far as the fast one,
+the partitions' window 2.33 times and the top's own tree 2.46 times, so the
+two corners cannot both be brought to the middle. The mix of sizes finds
+the best balance for the tree at hand, which lay within 25 to 74 ps either
+way on the layouts of run 016. The design's own bound is 50 ps at each
+corner, and ``clk_core`` skew at most 0.25 ns, against the specification's
+0.6 ns. ``make check-clocks`` fails either.
 
 ``clk_smp`` runs from its west pin through the west and south channels to
 ``u_mux_smp`` beside ``u_mux_core``, and ``hclk`` enters at the north edge
@@ -76,14 +97,14 @@ Measured arrivals
 -----------------
 
 Every figure below comes from ``make check-clocks`` on the routed layouts
-of run 015 (the release run), with sign-off's parasitics of each corner and
+of run 017 (release 1.1), with sign-off's parasitics of each corner and
 the functional constraints. An arrival is the late arrival of the rising
 edge with the constraints' derates (5% on cells and nets). Sinks are
 register clock pins and SRAM clock pins (``A_CLK`` and ``B_CLK``), so the 15
 SRAM clock pins on ``clk_core`` and the 8 on ``clk_smp`` are included. The
 slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
-.. list-table:: clk_core at the partition ports and regional gates, run 015
+.. list-table:: clk_core at the partition ports and regional gates, run 017
    :header-rows: 1
 
    * - partition
@@ -94,48 +115,47 @@ slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
      - gate, fast (ns)
    * - ``u_band0``
      - southwest
-     - 1.832
-     - 2.035
-     - 0.768
-     - 0.861
+     - 1.783
+     - 2.132
+     - 0.751
+     - 0.934
    * - ``u_band1``
      - northwest
-     - 1.833
-     - 2.036
-     - 0.769
-     - 0.861
+     - 1.791
+     - 2.139
+     - 0.755
+     - 0.937
    * - ``u_band2``
      - southeast
-     - 1.788
-     - 1.991
-     - 0.755
-     - 0.847
+     - 1.782
+     - 2.130
+     - 0.750
+     - 0.932
    * - ``u_band3``
      - northeast
      - 1.794
-     - 1.997
-     - 0.759
-     - 0.851
+     - 2.141
+     - 0.757
+     - 0.939
    * - spread
      - 
-     - 45 ps
-     - 45 ps
-     - 14 ps
-     - 14 ps
+     - 11 ps
+     - 11 ps
+     - 7 ps
+     - 7 ps
 
 The trunk must deliver ``clk_core`` to the four ports within 150 ps of each
-other at either corner. It does so with 45 ps at the slow corner and 14 ps
-at the fast one. The east branches arrive about 40 ps before the west ones
-at the slow corner. Every regional gate sees the clock 0.203 to 0.204 ns
-after its port at the slow corner and 0.092 ns after it at the fast one.
+other at either corner. It does so with 11 ps at the slow corner and 7 ps
+at the fast one (45 and 14 ps in release 1.0). Every regional gate sees the
+clock 0.348 ns after its port at the slow corner and 0.182 ns after it at
+the fast one.
 
-.. list-table:: Insertion and skew of each domain, run 015
+.. list-table:: Insertion and skew of each domain, run 017
    :header-rows: 1
 
    * - clock
      - sinks
      - corner
-     - earliest (ns)
      - insertion (ns)
      - insertion target (ns)
      - skew (ns)
@@ -143,59 +163,52 @@ after its port at the slow corner and 0.092 ns after it at the fast one.
    * - ``clk_core``
      - 15,620
      - slow
-     - 3.246
-     - 3.702
+     - 3.451
      - 5.1
-     - 0.456
-     - 0.6
+     - 0.204
+     - 0.6, 0.25 by design
    * - ``clk_core``
      - 15,620
      - fast
-     - 1.379
-     - 1.543
+     - 1.465
      - 5.1
-     - 0.164
-     - 0.6
+     - 0.128
+     - 0.6, 0.25 by design
    * - ``clk_smp``
      - 1,389
      - slow
-     - 2.637
-     - 2.815
+     - 2.746
      - 4.6
-     - 0.178
+     - 0.113
      - 0.6
    * - ``clk_smp``
      - 1,389
      - fast
-     - 1.174
-     - 1.248
+     - 1.222
      - 4.6
-     - 0.074
+     - 0.108
      - 0.6
    * - ``hclk``
      - 1,017
      - slow
-     - 1.095
-     - 1.161
+     - 1.129
      - 2.7
-     - 0.066
+     - 0.053
      - 0.6
    * - ``hclk``
      - 1,017
      - fast
-     - 0.505
-     - 0.543
+     - 0.528
      - 2.7
-     - 0.038
+     - 0.040
      - 0.6
 
 Insertion is the latest sink arrival, counted from the clock pin of the
 top, and skew is the latest less the earliest. Every figure meets its
-target. At the slow corner the earliest ``clk_core`` sink lies in
-``u_band2`` (``u_engine.u_accumulator.total_q[15]``) and the latest in the
-top's own tree (``u_seq.dump_mem_wdata[56]``).
+target. Release 1.0 had a ``clk_core`` skew of 0.456 ns slow and 0.164 ns
+fast.
 
-.. list-table:: Sink arrivals by part, flat from the top pins, run 015
+.. list-table:: Sink arrivals by part, flat from the top pins, run 017
    :header-rows: 1
 
    * - part
@@ -207,45 +220,197 @@ top's own tree (``u_seq.dump_mem_wdata[56]``).
      - ``clk_smp``, fast (ns)
    * - top
      - 2,984
-     - 3.561 to 3.702
-     - 1.455 to 1.543
+     - 3.251 to 3.451
+     - 1.337 to 1.447
      - 125
-     - 2.741 to 2.815
-     - 1.174 to 1.205
+     - 2.700 to 2.746
+     - 1.113 to 1.173
    * - ``u_band0``
      - 3,159
-     - 3.290 to 3.422
-     - 1.393 to 1.451
+     - 3.249 to 3.370
+     - 1.396 to 1.461
      - 316
-     - 2.704 to 2.767
-     - 1.225 to 1.248
+     - 2.678 to 2.727
+     - 1.190 to 1.222
    * - ``u_band1``
      - 3,159
-     - 3.291 to 3.422
-     - 1.393 to 1.452
+     - 3.256 to 3.377
+     - 1.399 to 1.463
      - 316
-     - 2.637 to 2.700
-     - 1.200 to 1.223
+     - 2.678 to 2.727
+     - 1.185 to 1.216
    * - ``u_band2``
      - 3,159
-     - 3.246 to 3.378
-     - 1.379 to 1.438
+     - 3.247 to 3.369
+     - 1.393 to 1.458
      - 316
-     - 2.650 to 2.714
-     - 1.220 to 1.243
+     - 2.635 to 2.684
+     - 1.163 to 1.195
    * - ``u_band3``
      - 3,159
-     - 3.252 to 3.384
-     - 1.383 to 1.442
+     - 3.259 to 3.380
+     - 1.400 to 1.465
      - 316
-     - 2.655 to 2.719
-     - 1.222 to 1.245
+     - 2.633 to 2.683
+     - 1.163 to 1.195
 
-All ``hclk`` sinks are in the top. The partition timed alone from its own
-ports gives a ``clk_core`` insertion of 1.657 ns with 0.131 ns of skew over
-3,159 sinks, and a ``clk_smp`` insertion of 1.093 ns with 0.064 ns over 316
-sinks, at the slow corner. At the fast corner these are 0.710 ns with
-0.059 ns and 0.518 ns with 0.024 ns (run 015).
+The middle of the top's own ``clk_core`` sinks lies 38 ps after the middle
+of the partitions' at the slow corner (3.351 against 3.313 ns) and 37 ps
+before it at the fast corner (1.392 against 1.429 ns), within the design's
+50 ps. In release 1.0 the top's sinks were 297 ps and 84 ps late. All
+``hclk`` sinks are in the top. The partition timed alone from its own
+ports gives a ``clk_core`` insertion of 1.651 ns with 0.121 ns of skew over
+3,159 sinks, and a ``clk_smp`` insertion of 1.051 ns with 0.050 ns over 316
+sinks, at the slow corner. At the fast corner these are 0.735 ns with
+0.065 ns and 0.495 ns with 0.031 ns (run 017).
+
+Scan clock
+----------
+
+With ``scan_mode`` at 1 the clock muxes ``u_mux_core``, ``u_mux_smp`` and
+``u_mux_hclk`` pass ``test_clk`` into the trees of the three functional
+clocks, so the test clock reaches every register through the tree of its
+own domain. The figures below are late arrivals of ``test_clk`` in shift
+mode on the layouts of run 017, from ``make report-shift-clocks``, which
+finds the tree of each sink by tracing its clock pin back through buffers,
+inverters and latch gates to a partition clock port or a top clock mux.
+
+.. list-table:: test_clk in shift mode by part and tree, run 017
+   :header-rows: 1
+
+   * - part
+     - tree
+     - sinks
+     - slow (ns)
+     - skew, slow (ns)
+     - fast (ns)
+     - skew, fast (ns)
+   * - top
+     - ``clk_core``
+     - 2,984
+     - 3.016 to 3.216
+     - 0.200
+     - 1.247 to 1.358
+     - 0.110
+   * - top
+     - ``clk_smp``
+     - 125
+     - 2.451 to 2.497
+     - 0.046
+     - 1.018 to 1.078
+     - 0.060
+   * - top
+     - ``hclk``
+     - 1,017
+     - 2.820 to 2.873
+     - 0.054
+     - 1.096 to 1.135
+     - 0.040
+   * - each partition
+     - ``clk_core``
+     - 3,159
+     - 3.013 to 3.145
+     - 0.121
+     - 1.304 to 1.375
+     - 0.065
+   * - each partition
+     - ``clk_smp``
+     - 316
+     - 2.385 to 2.479
+     - 0.050
+     - 1.068 to 1.126
+     - 0.032
+   * - a partition, both trees
+     - 
+     - 3,475
+     - 
+     - 0.706 to 0.760
+     - 
+     - 0.276 to 0.307
+   * - all
+     - all
+     - 18,026
+     - 2.385 to 3.216
+     - 0.832
+     - 1.018 to 1.375
+     - 0.357
+
+Each tree keeps its functional skew in shift mode. The spread over all
+sinks (0.832 ns slow, 0.357 ns fast, against 1.168 and 0.408 ns in release
+1.0) is the offset between the trees. Inside a partition the ``clk_core``
+sinks, behind the regional gate, come about 0.6 ns after the ``clk_smp``
+sinks at the slow corner.
+
+The design reads the 0.6 ns skew target per functional clock domain. The
+requirements ask for "0.6 ns within each domain, across all partitions"
+(*Scafell-BB partition hand-off*, Targets), and the test clock is no domain
+with a tree of its own: it is "used in scan shift only" at 25 MHz, with all
+three clocks replaced by it (same document, Clocks). The architecture plan
+balances the top's ``clk_core`` and ``clk_smp`` sinks to the partitions'
+(*Scafell-BB architecture plan*, Clocks, timing and power) and keeps every
+scan chain inside one functional domain (Test). ``make check-clocks``
+therefore holds each functional tree to 0.6 ns and reports ``test_clk``
+without a target. At 25 MHz the offset costs nothing in setup (flat
+shift-mode setup +17.575 ns). Hold is covered by timing every shift-mode
+path at both corners, in sign-off and flat.
+
+No scan path crosses from one tree to another: every scan input is fed
+from a flop of its own tree or from a ``scan_in`` pin, and each partition
+chain runs from a top ``scan_in`` pin to a top ``scan_out`` pin. No lockup
+latch is needed. The paths that see the offset between the trees are
+functional paths between domains and the tester's port paths, which the
+library's flops time in shift mode as in capture.
+
+.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 017, flat
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - worst (ns)
+   * - data, ``hclk`` tree to ``clk_core`` tree at the top
+     - 76
+     - +0.039
+   * - data within a partition's ``clk_smp`` tree
+     - 1,503
+     - +0.050
+   * - data within a partition's ``clk_core`` tree
+     - 12,207
+     - +0.061
+   * - data within the top's ``clk_core`` tree
+     - 2,579
+     - +0.076
+   * - scan shift within the top's ``clk_core`` tree
+     - 2,979
+     - +0.097
+   * - data, ``clk_smp`` tree to ``clk_core`` tree at the top
+     - 18
+     - +0.109
+   * - scan shift within a partition's ``clk_core`` tree
+     - 12,612
+     - +0.123
+   * - data, partition ``clk_core`` to the top's ``clk_core``
+     - 596
+     - +0.256
+
+.. list-table:: Worst shift-mode hold slack, run 017
+   :header-rows: 1
+
+   * - timing
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``bb_band`` sign-off
+     - +0.180
+     - +0.123
+     - +0.050
+   * - ``scafell_bb`` sign-off
+     - +0.191
+     - +0.118
+     - +0.039
+   * - flat, ``make check-flat``
+     - +0.180
+     - 
+     - +0.041
 
 Gate-enable checks
 ------------------
@@ -259,7 +424,7 @@ the gate, both of the setup check (hold uses the late capture arrival).
 The enable is launched about 1.8 ns after the gate's clock at the slow
 corner, which the setup check pays and the hold check gains.
 
-.. list-table:: Regional gate enable timing, run 015
+.. list-table:: Regional gate enable timing, run 017
    :header-rows: 1
 
    * - partition
@@ -272,118 +437,118 @@ corner, which the setup check pays and the hold check gains.
    * - ``u_band0``
      - slow
      - func
-     - 3.661
-     - 1.841
-     - +3.920
-     - +3.478
-   * - ``u_band0``
-     - fast
-     - func
-     - 1.524
-     - 0.779
-     - +6.644
-     - +1.260
+     - 3.417
+     - 1.929
+     - +3.789
+     - +3.748
    * - ``u_band0``
      - slow
      - shift
-     - 3.420
-     - 1.624
-     - +34.473
-     - +3.478
+     - 3.179
+     - 1.714
+     - +34.342
+     - +3.748
    * - ``u_band0``
      - fast
-     - shift
-     - 1.432
-     - 0.696
-     - +37.197
-     - +1.260
-   * - ``u_band1``
-     - slow
      - func
-     - 3.652
-     - 1.842
-     - +4.953
-     - +2.651
-   * - ``u_band1``
-     - fast
-     - func
-     - 1.530
-     - 0.779
-     - +6.995
-     - +0.978
-   * - ``u_band1``
-     - slow
-     - shift
-     - 3.412
-     - 1.624
-     - +35.506
-     - +2.651
-   * - ``u_band1``
-     - fast
-     - shift
      - 1.439
-     - 0.696
-     - +37.548
-     - +0.978
-   * - ``u_band2``
+     - 0.845
+     - +6.653
+     - +1.286
+   * - ``u_band0``
+     - fast
+     - shift
+     - 1.349
+     - 0.763
+     - +37.206
+     - +1.286
+   * - ``u_band1``
      - slow
      - func
-     - 3.645
-     - 1.802
-     - +2.649
-     - +4.653
-   * - ``u_band2``
+     - 3.410
+     - 1.935
+     - +5.492
+     - +2.178
+   * - ``u_band1``
+     - slow
+     - shift
+     - 3.172
+     - 1.720
+     - +36.045
+     - +2.178
+   * - ``u_band1``
      - fast
      - func
-     - 1.523
+     - 1.436
+     - 0.848
+     - +7.211
+     - +0.779
+   * - ``u_band1``
+     - fast
+     - shift
+     - 1.345
      - 0.766
-     - +6.211
-     - +1.664
+     - +37.764
+     - +0.779
+   * - ``u_band2``
+     - slow
+     - func
+     - 3.349
+     - 1.927
+     - +4.492
+     - +3.113
    * - ``u_band2``
      - slow
      - shift
-     - 3.404
-     - 1.584
-     - +33.202
-     - +4.653
+     - 3.111
+     - 1.712
+     - +35.045
+     - +3.113
+   * - ``u_band2``
+     - fast
+     - func
+     - 1.395
+     - 0.843
+     - +6.797
+     - +1.156
    * - ``u_band2``
      - fast
      - shift
-     - 1.431
-     - 0.684
-     - +36.764
-     - +1.664
+     - 1.305
+     - 0.761
+     - +37.350
+     - +1.156
    * - ``u_band3``
      - slow
      - func
-     - 3.648
-     - 1.807
-     - +4.276
-     - +3.207
-   * - ``u_band3``
-     - fast
-     - func
-     - 1.530
-     - 0.770
-     - +6.764
-     - +1.171
+     - 3.424
+     - 1.937
+     - +4.835
+     - +2.721
    * - ``u_band3``
      - slow
      - shift
-     - 3.408
-     - 1.589
-     - +34.830
-     - +3.207
+     - 3.186
+     - 1.722
+     - +35.388
+     - +2.721
+   * - ``u_band3``
+     - fast
+     - func
+     - 1.440
+     - 0.849
+     - +6.978
+     - +0.973
    * - ``u_band3``
      - fast
      - shift
-     - 1.439
-     - 0.688
-     - +37.317
-     - +1.171
+     - 1.349
+     - 0.767
+     - +37.531
+     - +0.973
 
-The worst setup slack is +2.649 ns (``u_band2``, slow, functional) and the
-worst hold slack +0.978 ns (``u_band1``, fast). In shift mode ``test_clk``
+The worst setup slack is +3.789 ns (``u_band0``, slow, functional) and the
+worst hold slack +0.779 ns (``u_band1``, fast). In shift mode ``test_clk``
 enters the same trees at the clock muxes, so hold equals that of the
 functional mode.
 
@@ -391,12 +556,12 @@ Idle power
 ----------
 
 With the sequencer idle (``CTRL.enable`` cleared after the last series) and
-the front ends still running, the standard cells draw 19.56 mW against
-171.52 mW at full load, which is 11.4% against a limit of 18%
-(``make check-idle-power``, run 015). Of the idle figure, 5.14 mW is clock
-power.
+the front ends still running, the standard cells draw 19.49 mW against
+165.00 mW at full load, which is 11.8% against a limit of 18%
+(``make check-idle-power``, run 017; 11.4% in release 1.0, whose full load
+was 171.52 mW). Of the idle figure, 5.17 mW is clock power.
 
-.. list-table:: Idle power measurement, run 015
+.. list-table:: Idle power measurement, run 017
    :header-rows: 1
 
    * - item
@@ -416,9 +581,9 @@ power.
      - 18,003 of 18,003 in both windows: 16,467 on their output net and
        1,536 on their register name, 90 of them with inverted duty
    * - full load, sequential, combinational and clock
-     - 80.48, 63.34 and 27.70 mW
+     - 79.80, 59.44 and 25.76 mW
    * - idle, sequential, combinational and clock
-     - 11.68, 2.74 and 5.14 mW
+     - 11.63, 2.70 and 5.17 mW
 
 A register is matched on its register name where a buffer added in layout
 has renamed its output net, and a register that resets to 1 and is kept

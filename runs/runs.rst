@@ -249,3 +249,23 @@ the figure.
      - 0
      - 29,230 (455,950 um2) / 26,581 (462,282 um2)
      - 015-release.rst
+   * - 016, 2026-12-21
+     - both
+     - routed, GDS: clock tap derived in the flow, tie cells shared, synthesis for area, route repair on sign-off's extractor
+     - +1.190 / +0.947 (sign-off, ``--only``)
+     - 0.000
+     - +0.036 / +0.075 (sign-off, ``--only``)
+     - 
+     - 0
+     - 28,252 (449,280 um2) / 25,090 (446,146 um2)
+     - 016-clock-tap-and-area.rst
+   * - 017, 2026-12-21
+     - both
+     - release 1.1 from a clean checkout of ``76dd418``, ``make signoff``; sign-off PASS at both levels with the area and power goals, ``make checks`` pass
+     - +1.190 / +0.933 (sign-off)
+     - 0.000
+     - +0.036 / +0.039 (sign-off)
+     - 
+     - 0
+     - 28,252 (449,280 um2) / 25,094 (446,221 um2)
+     - 017-release-1.1.rst

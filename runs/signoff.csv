@@ -6,19 +6,19 @@ bb_band,bench_idle_end_ns,1.00128e+06
 bb_band,bench_idle_start_ns,976278
 bb_band,bench_passes_per_frame,173
 bb_band,bench_turnaround_cycles,8
-bb_band,cell_area_um2,455950
+bb_band,cell_area_um2,449280
 bb_band,core_area_um2,1.37598e+06
 bb_band,die_area_um2,1.41445e+06
-bb_band,excepted_endpoints,198
+bb_band,excepted_endpoints,153
 bb_band,exceptions,14
-bb_band,hold_slack_ns,0.024384
+bb_band,hold_slack_ns,0.035805
 bb_band,max_delays_ns,21.175
 bb_band,period_ns,8.503
-bb_band,power_mw,37.2935
-bb_band,setup_slack_ns,1.14895
-bb_band,synth_cells,24442
+bb_band,power_mw,36.7285
+bb_band,setup_slack_ns,1.19016
+bb_band,synth_cells,24036
 bb_band,timed_endpoints,15172
-bb_band,wire_length_um,1.22568e+06
+bb_band,wire_length_um,1.22696e+06
 scafell_bb,bench_bus_occupancy_pct,46
 scafell_bb,bench_full_end_ns,656672
 scafell_bb,bench_full_start_ns,604678
@@ -26,16 +26,16 @@ scafell_bb,bench_idle_end_ns,1.00128e+06
 scafell_bb,bench_idle_start_ns,976278
 scafell_bb,bench_passes_per_frame,173
 scafell_bb,bench_turnaround_cycles,8
-scafell_bb,cell_area_um2,462282
+scafell_bb,cell_area_um2,446221
 scafell_bb,core_area_um2,9.25872e+06
 scafell_bb,die_area_um2,9.36579e+06
 scafell_bb,excepted_endpoints,1490
 scafell_bb,exceptions,22
-scafell_bb,hold_slack_ns,0.029658
+scafell_bb,hold_slack_ns,0.039228
 scafell_bb,max_delays_ns,52.94
 scafell_bb,period_ns,8.503
-scafell_bb,power_mw,175.985
-scafell_bb,setup_slack_ns,1.01973
-scafell_bb,synth_cells,17694
+scafell_bb,power_mw,173.401
+scafell_bb,setup_slack_ns,0.933438
+scafell_bb,synth_cells,17519
 scafell_bb,timed_endpoints,20076
-scafell_bb,wire_length_um,3.88168e+06
+scafell_bb,wire_length_um,3.92774e+06
