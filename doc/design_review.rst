@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the change made to
 the specification, and the test or run that covers it. Rows DR-1 to DR-9
-come from the first review of the plan and rows DR-10 to DR-15 from a second
-one. Test names are the testbench runs listed in the test plan
-(plan.rst, "Verification").
+come from the first review of the plan, rows DR-10 to DR-15 from a second
+one, and rows DR-16 to DR-20 from the review of release 1.2's series-done
+event and its ECO. Test names are the testbench runs listed in the
+specification, section "Verification". Rows DR-16 to DR-20 name the release
+1.2 testbench and run 018, the ECO's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +135,71 @@ one. Test names are the testbench runs listed in the test plan
        reset through a synchronizer, finishes the access in progress and
        flushes its end. Held data is never reset.
      - ``reset_core``, ``reset_smp``, ``reset_bus``; crossings check
+   * - DR-16
+     - serious
+     - A sample-domain reset two or three core cycles after a frame toggle
+       ended the series started at that mark before its first fetch, so it
+       ended at once. If the previous series had ended at the same mark,
+       the band's toggle flipped twice about 17 ns apart, within one
+       ``hclk`` period, and both events could be lost. If the previous
+       series was cut with two passes in flight, the new series' event
+       reached ``STATUS`` up to 270 cycles before the dumps of those passes
+       were written, and ``BAND_STATS`` held zeros.
+     - A series ended before its first fetch has written no dump, and it
+       raises no event and leaves ``BAND_STATS`` unchanged. A band's events
+       are then at least one pass (128 cycles) apart. As a guard, the toggle also waits
+       until its previous flip is three ``hclk`` periods old.
+     - the release 1.2 testbench (both cases, with the sample reset swept
+       over the cycles after the mark); assertion on the spacing of a
+       band's events
+   * - DR-17
+     - serious
+     - Hanging the new flip-flops on the nearest existing leaf buffer put
+       about 20 of them on one or two leaves that already drive 8 sinks, the
+       library's fanout limit that binds the clock tree. It also made the
+       existing sinks of those leaves later, against a hold slack of only
+       +0.039 ns at the top.
+     - The new flip-flops get leaf buffers of their own, at most 8 sinks
+       each, matched to the leaf delay and listed under the clock tree's
+       exceptions. Skew, the top-sink window and hold are measured again.
+     - run 018 (electrical, clocks, slack); ``make check-clocks`` on the
+       release 1.2 layout
+   * - DR-18
+     - serious
+     - Release 1.1 signed off at 446,221 um2 against its goal of
+       450,000 um2, which leaves 3,779 um2. Four crossings built like the
+       existing ones, with their status and enable bits, need about 48 scan
+       flip-flops (3,048 um2 at 63.5 um2 each), and 400 cells at the top's
+       mean size come to about 7,100 um2, so a budget in cells alone could
+       not meet the goal.
+     - The ECO's budget is also set in area: at most 6,000 um2 added, and
+       at most 452,200 um2 at the top in the ECO's own configuration.
+       Release 1.1 keeps its goal. The four toggles share one peer-reset
+       synchronizer on each side.
+     - run 018 (goals on cells added and cell area) and its table of added
+       cells by class
+   * - DR-19
+     - serious
+     - Copying only the cones of added and changed registers missed the
+       bus read path. Because ``hrdata`` is combinational from the register
+       read multiplexer and ``ID`` is a constant, the read-back of
+       ``STATUS[11:8]``, ``IRQ_ENABLE[11:8]`` and the revision changes only
+       output-port cones. Firmware would read revision 0 and no done bits,
+       and equivalence would fail on the outputs.
+     - The changed endpoints (registers, output ports, macro inputs) are
+       found by comparing the endpoints of the old and new netlists, and
+       each changed endpoint's cone is copied.
+     - run 018 (equivalence and RTL checks); reads of ``ID``, ``STATUS``
+       and ``IRQ_ENABLE`` in the release 1.2 testbench
+   * - DR-20
+     - moderate
+     - The release's route repair retunes the ``clk_core`` tap chain when a
+       corner is more than 35 ps off. Release 1.1 ended at 39 ps fast, so on
+       the ECO database it would swap the chain's cells at the root of
+       every top ``clk_core`` sink. It also unlocks resized cells, which can
+       then move.
+     - The ECO runs its own repair of slew, capacitance and hold only
+       (``repair_design``, ``repair_timing -hold``), with every start cell
+       locked, resized ones included, and leaves the tap chain alone.
+     - run 018 (frozen placement and clock tree checks, goal of no start
+       cell moved)

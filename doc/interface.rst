@@ -136,8 +136,9 @@ crossing to that domain, after finishing any access in progress.
    * - ``rst_core_n``
      - The sequencer, core registers (``CTRL``, ``BAND_RANGE``, ``BAND_CODE``)
        and every pass engine return to reset. Passes in progress are lost and
-       write nothing back. Context table, dump memory and code memories keep
-       their contents. A bus access to a core resource (table, memories,
+       write nothing back, and no done event is raised for their series.
+       Context table, dump memory and code memories keep their contents. A
+       bus access to a core resource (table, memories,
        core registers) that is waiting when the reset arrives ends with an
        ERROR response, and every access to a core resource gets ERROR
        until the core domain has been out of reset for 8 ``hclk`` cycles.
@@ -150,17 +151,22 @@ crossing to that domain, after finishing any access in progress.
        staging registers on the bus keep theirs). The sample buffers keep
        their contents but are not written until the first frame mark after
        the release. Series in progress in the core domain start no further
-       pass. No overrun is flagged for them. The first frame after the
-       release is half 0, frame number 0, and is complete at the next mark,
-       which starts passes again.
+       pass. No overrun is flagged for them. Their passes in flight complete
+       and dump, and each such series raises its done event when the last
+       of those dumps is taken. A series that had fetched no context raises
+       none. The first frame after the release is half
+       0, frame number 0, and is complete at the next mark, which starts
+       passes again.
    * - ``hresetn``
      - The AHB slave, the ``hclk`` registers (status, interrupt enable,
        front-end staging, update state) return to reset, and ``irq`` falls.
        A core access in progress for the bus completes in the core domain
        (a write lands with its data), and its result is dropped. Core resources answer ERROR for the first
        10 ``hclk`` cycles after the release, while the bus side learns the
-       state of the core domain. Sequencer, passes, front ends and their
-       applied settings keep running.
+       state of the core domain. Overrun and done events that arise while
+       the bus side is in reset, or before its end of their crossing has
+       seen the bus domain leave reset, are dropped. Sequencer, passes,
+       front ends and their applied settings keep running.
 
 Bus protocol
 ------------
@@ -197,7 +203,8 @@ windows are mapped whole; their reserved offsets read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - hclk
-     - RO, [31:8] 0x5CAF01, [3:0] ``TAPS`` of the partitions
+     - RO, [31:8] 0x5CAF01, [7:4] ``revision``, [3:0] ``TAPS`` of the
+       partitions
    * - 0x0004
      - ``STATUS``
      - hclk
@@ -265,6 +272,10 @@ hclk registers
      - bits
      - reset
      - meaning
+   * - ``ID``
+     - [7:4] ``revision``
+     - 1
+     - 0 in releases 1.0 and 1.1, 1 in release 1.2
    * - ``STATUS``
      - [0] ``frame``
      - 0
@@ -273,8 +284,13 @@ hclk registers
      - [7:4] ``overrun``
      - 0
      - bit b set when band b had channels left unstarted at a frame mark
+   * - 
+     - [11:8] ``done``
+     - 0
+     - bit b set when a series of band b has ended and every dump that it
+       wrote is in the dump memory (see "Series ends")
    * - ``IRQ_ENABLE``
-     - [0], [7:4]
+     - [0], [7:4], [11:8]
      - 0
      - ``irq`` is high while any bit of ``STATUS & IRQ_ENABLE`` is set
    * - ``FRAME``
@@ -370,9 +386,10 @@ Core registers
      - longest pass interval of that series, in ``clk_core`` cycles from
        one pass's first buffer read to the next one's, saturating at 255
 
-A series finishes when its last dump is taken by the sequencer, or when a
-frame event cuts it. ``BAND_STATS`` is then loaded and holds until the next
-series finishes. Passes of a cut series that end after the cut are not
+A series ends when its last dump is taken by the sequencer, when a frame
+event cuts it, or when a sample-domain reset ends it (see "Series ends").
+``BAND_STATS`` is then loaded, at the cut for a cut series, and holds until
+the next series ends. Passes of a cut series that end after the cut are not
 counted, and a series of one pass reports an interval of 0.
 ``code_family`` and ``code_length`` are taken from ``BAND_CODE`` when a
 series starts.
@@ -381,6 +398,40 @@ series starts.
 starts. Firmware changes ``BAND_CODE[b]`` only while band b runs no series.
 Ranges of different bands must not overlap; a channel in two ranges is
 processed by both, in an unspecified order.
+
+Series ends
+~~~~~~~~~~~
+
+A series of band b ends in one of three ways, and each series that wrote a
+dump raises exactly one done event, which sets ``STATUS.done[b]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the series
+     - done event raised
+   * - finishes (the sequencer takes the last dump of its range)
+     - when that dump is taken
+   * - is cut by a frame event (the passes running or with their context
+       fetched at the cut complete on their own half, write back and dump)
+     - when the last dump of those passes is taken, or at the cut if none
+       was in flight
+   * - is ended by a sample-domain reset (no further pass starts, and the
+       passes in flight complete, write back and dump)
+     - when the last of those dumps is taken
+
+When the bit is set, every dump of the series can be read from the dump
+window. A series that a sample-domain reset ends before its first context
+fetch wrote no dump. It raises no event and leaves ``BAND_STATS[b]``
+unchanged.
+
+Every series that raises an event has at least one pass, which runs after
+the last pass of the series before it. Two done events of one band are
+therefore at least 128 ``clk_core`` cycles (1.09 us) apart, and
+``BAND_STATS[b]`` is stable for at least that long after an event leaves the
+core domain. A read of ``BAND_STATS[b]`` made within that time returns the
+figures of the series whose event set the bit. A later read can return those
+of the next series.
 
 Context window
 ~~~~~~~~~~~~~~
@@ -509,6 +560,15 @@ Where requests meet
        shadow) and a running pass complete on their own half, write back
        and dump. A frame event with ``CTRL.enable`` clear still ends the
        old series this way and starts none.
+   * - done event of band b in the cycle of a bus write that clears
+       ``STATUS.done[b]``
+     - The bit stays set.
+   * - done events of two to four bands in one cycle
+     - Each band's event crosses on its own toggle, and every one of their
+       bits is set.
+   * - done or overrun event while the bus side is in reset, or before its
+       end of the crossing has seen the bus domain leave reset
+     - The event is dropped and sets no bit.
    * - access in the first cycle after a reset ends
      - ``hclk`` registers: served normally in the first cycle after
        ``hresetn``'s synchronizer releases (third ``hclk`` edge after the
@@ -526,3 +586,29 @@ after it sees the toggle, returns an acknowledge toggle, and applies the
 value at the next frame mark, from the first sample of that frame. The
 update stays outstanding, and ``FE_UPDATE`` reads 1 in bit b, until the
 acknowledge returns (about 135 ns).
+
+Releases
+--------
+
+Release 1.1 has the ports, registers and behaviour of release 1.0. Release
+1.2 adds the series-done event and changes one case of ``BAND_STATS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - releases 1.0 and 1.1
+     - release 1.2
+   * - ``ID.revision``
+     - 0
+     - 1
+   * - ``STATUS[11:8]``, ``IRQ_ENABLE[11:8]``
+     - reserved (read 0, writes ignored)
+     - ``done`` and its enables
+   * - done events, with their rows in "Resets" and "Where requests meet"
+     - none
+     - as described
+   * - series ended by a sample-domain reset before its first context
+       fetch
+     - ``BAND_STATS[b]`` loaded with zero passes
+     - ``BAND_STATS[b]`` unchanged

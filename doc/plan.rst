@@ -248,6 +248,10 @@ count of halves of its own.
   flagged group alone.
 * Each dump is caught in the band's 256-bit landing register and written as
   two rows of the dump memory.
+* From release 1.2, the band's done event is sent when the last dump of a
+  series is taken, or at the cut for a cut series with no pass in flight.
+  A series that wrote no dump sends none. The ways a series ends are given
+  in the interface document, section "Series ends".
 * A pass counts as started once its context fetch is granted. At a frame
   event, channels of the previous series not yet fetched are dropped and
   the band's overrun event is sent. A running pass completes,
@@ -599,6 +603,9 @@ from toggle 0.
    * - overrun event with the band mask
      - clk_core, hclk
      - toggle, held data
+   * - series-done event (each band, release 1.2)
+     - clk_core, hclk
+     - toggle
    * - settings update request and held settings (each band)
      - hclk, clk_smp
      - toggle, held data
@@ -611,6 +618,29 @@ from toggle 0.
    * - each domain's internal reset
      - to the other two
      - two-stage synchronizer
+
+The done events of the four bands cross on four one-bit toggles with no
+held data. The overrun crossing carries one mask for events that all occur
+at one frame mark, whereas done events of different bands occur at
+unrelated times and can fall within one crossing time of each other (bands
+with equal counts end a few cycles apart), so a shared toggle with a held
+mask would lose or merge them. Each toggle is seen through three ``hclk``
+stages and an edge detector (about 80 ns), and both of its ends are held at
+0 while either domain is in reset, as in every crossing above. The four
+toggles share one peer-reset synchronizer on each side to save area. Done
+events that arise while the bus side is in reset, or before its end of the
+crossing has seen the bus domain leave reset, are dropped.
+
+Two done events of one band are at least 128 ``clk_core`` cycles apart. As
+a guard, the core side still does not flip a band's toggle until its
+previous flip is at least three ``hclk`` periods old (60 ns, so at least 8
+``clk_core`` cycles). An event that arrives sooner waits, and two that meet
+in the wait set the bit once. A toggle that flips twice within one ``hclk``
+period can return to its old level before the first stage samples it, and
+both events are then lost. A flip held for three periods is sampled by
+three ``hclk`` edges, at least two of them clean even if the first finds
+the first stage metastable. Sign-off's crossing check takes the four
+toggles as synchronizer crossings.
 
 Test
 ----
@@ -625,3 +655,60 @@ pin.
 Every SRAM, clock gate, clock mux and synchronizer is instantiated behind a
 wrapper, and every SRAM has ``A_DLY`` and ``B_DLY`` tied to 1 and its BIST
 inputs tied off.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the series-done event and the ``ID`` revision field
+(interface document, sections "hclk registers", "Series ends" and
+"Releases"). It is made as a functional ECO of release 1.1's routed top, and
+the partitions, their layouts, views and sign-off do not change. Release
+1.1's RTL, reference model and testbench stay in the repository as they
+are, so that the build still gives release 1.1's routed top. The change to
+them is a patch in ``eco/``, which the build applies to a copy. The ECO
+works on release 1.1's routed top database:
+
+1. The patched top RTL is synthesized with the release's settings.
+2. The endpoints that the patch changes (registers, output ports and macro
+   inputs) are found by comparing the endpoints of the old and new
+   netlists, and each changed endpoint's cone is copied into the routed
+   database with register names kept. The read-back of the new bits and of
+   the revision reaches only output-port cones, because ``hrdata`` is
+   combinational from the register read multiplexer.
+3. New flip-flops are scan flops, stitched into the top's chain of their
+   own clock nearest to them, and the chain order is recorded.
+4. The new flip-flops get clock leaf buffers of their own, at most 8 sinks
+   each, matched to the leaf delay. No existing leaf takes an extra sink,
+   because every leaf already drives up to the library's fanout limit of 8.
+5. New cells are placed near their loads in the top's column between the
+   sequencer and the bus slave, with every other cell locked.
+6. The touched nets are routed incrementally, and only slew, capacitance
+   and hold are repaired, with every start cell locked. The release's route
+   repair is not run, because it would retune the ``clk_core`` tap chain
+   (release 1.1 ended at 39 ps fast, over its 35 ps threshold) and unlock
+   resized cells.
+
+The ECO has its own sign-off configuration with the top's limits, the
+patched RTL and testbench, release 1.1's routed top as its frozen start, and
+its own targets. Ports, pins, pin order, outline and placement are kept. A
+start cell that the patch replaces is listed with its reason, and the added
+flip-flops and their leaf buffers are listed under the clock tree's
+exceptions. The time of the ECO stage is recorded beside that of a full
+rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - cells added (logic, scan, clock leaf, repair and hold buffers)
+     - at most 400, and at most 6,000 um2
+   * - cell area of the top
+     - at most 452,200 um2 (release 1.1's 446,221 um2 and the change's
+       6,000 um2)
+   * - start cells moved
+     - 0
+   * - nets rerouted
+     - at most 2,000
+   * - release 1.1's targets at the top and flat
+     - held
