@@ -18,6 +18,8 @@ RULES = [
     ("tie cells", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
     ("clock trunk", lambda name, master: re.fullmatch(r"(clk_core|test_clk)_\w+_buffer", name) is not None),
     ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|delaybuf)_", name) is not None),
+    ("ECO clock leaves", lambda name, master: re.fullmatch(r"eco_clock_leaf_\d+", name) is not None),
+    ("ECO logic", lambda name, master: re.fullmatch(r"eco_\d+", name) is not None),
     ("hold buffers", lambda name, master: re.fullmatch(r"hold\d+", name) is not None),
     ("repair buffers", lambda name, master: re.fullmatch(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+",
                                                         name) is not None),

@@ -1,4 +1,5 @@
 CHECKS = $(abspath $(BUILD))/checks
+CHECK_TOP_DIR = $(TOP)
 SIGNOFF_OUT = $(abspath $(BUILD))/signoff
 BAND_FINAL = $(CHECKS)/in/bb_band
 TOP_FINAL = $(CHECKS)/in/scafell_bb
@@ -26,7 +27,7 @@ checks-input:
 
 check-area:
 	mkdir -p $(CHECKS)/area
-	python3 scripts/check_area.py --band-def $(BAND)/final.def --top-def $(TOP)/final.def \
+	python3 scripts/check_area.py --band-def $(BAND)/final.def --top-def $(CHECK_TOP_DIR)/final.def \
 	  --lef $(CELL_LEF) $(call sram_lef,$(ALL_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band.lef --out $(CHECKS)/area/figures.txt
 
 check-clocks: checks-input
@@ -104,7 +105,7 @@ check-handoff-ports:
 cell-classes:
 	mkdir -p $(CHECKS)/cells
 	python3 scripts/cell_classes.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/cells/bb_band.txt
-	python3 scripts/cell_classes.py $(TOP)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
+	python3 scripts/cell_classes.py $(CHECK_TOP_DIR)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
 	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/cells/scafell_bb.txt
 	cat $(CHECKS)/cells/bb_band.txt $(CHECKS)/cells/scafell_bb.txt
 
@@ -113,7 +114,7 @@ cell-classes:
 tie-loads:
 	mkdir -p $(CHECKS)/ties
 	python3 scripts/tie_loads.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/ties/bb_band.txt
-	python3 scripts/tie_loads.py $(TOP)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
+	python3 scripts/tie_loads.py $(CHECK_TOP_DIR)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
 	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/ties/scafell_bb.txt
 	cat $(CHECKS)/ties/bb_band.txt $(CHECKS)/ties/scafell_bb.txt
 

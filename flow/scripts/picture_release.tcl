@@ -73,6 +73,24 @@ foreach name [concat $::partitions $::memories] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   lappend ::labels [list $x $y [lindex [split $name .] 0] center]
 }
+# cells that an ECO added, listed one a line, with a label beside them
+set ::marked {}
+if {[info exists ::env(PICTURE_MARK)]} {
+  set file [open $::env(PICTURE_MARK)]
+  set ::marked [split [string trim [read $file]] \n]
+  close $file
+  set xs {}
+  set ys {}
+  foreach name $::marked {
+    set box [[$block findInst $name] getBBox]
+    lappend xs [expr {[$box xMin] / double($dbu)}]
+    lappend ys [expr {[$box yMin] / double($dbu)}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lappend ::labels [list [expr {$x + 60}] $y $::env(PICTURE_MARK_LABEL) "bottom left"]
+}
+
 set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 lappend ::labels [list [expr {[$pin xMin] / double($dbu) + 10}] 60 clk_core "bottom left"]
 
@@ -104,6 +122,9 @@ gui::show {
   }
   foreach name $::trunk_nets {
     gui::highlight_net $name 1
+  }
+  foreach name $::marked {
+    gui::highlight_inst $name 0
   }
   foreach label $::labels {
     lassign $label x y text anchor
