@@ -453,8 +453,7 @@ ECO_PATCH_ARGS = --old $(PACKAGE_scafell_bb)/scafell_bb.v --new $(ECO)/synth/sca
 
 $(ECO_PATCH_JSON): $(ECO)/synth/scafell_bb.v $(PACKAGE_scafell_bb)/scafell_bb.v scripts/eco_patch.py
 	mkdir -p $(@D)
-	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --out $@ --report $(@D)/patch.txt
-	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --check $@
+	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --out $@ --report $(@D)/patch.txt --check
 	python3 scripts/json_tcl.py $@ > $(@D)/patch.tcl
 	cat $(@D)/patch.txt
 
@@ -543,7 +542,7 @@ ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open
 checks-eco:
 	mkdir -p $(SIGNOFF_ECO)
 	ln -sfn ../signoff/bb_band $(SIGNOFF_ECO)/bb_band
-	$(MAKE) --no-print-directory -k checks CHECKS=$(abspath $(BUILD))/checks_eco SIGNOFF_OUT=$(SIGNOFF_ECO) CHECK_TOP_DIR=$(ECO) \
+	$(MAKE) --no-print-directory -k checks check-series-sweep CHECKS=$(abspath $(BUILD))/checks_eco SIGNOFF_OUT=$(SIGNOFF_ECO) CHECK_TOP_DIR=$(ECO) \
 	  TOP_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" HANDOFF=$(HANDOFF_ECO)
 
 # the README's picture of release 1.2, with the ECO's cells marked
@@ -551,3 +550,8 @@ checks-eco:
 picture-eco:
 	PICTURE_MARK=$(ECO_REPORTS)/eco_cells.txt PICTURE_MARK_LABEL="release 1.2 ECO" \
 	$(call picture,$(ECO)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,900,doc/images/scafell_bb_release_1_2.png,flow/scripts/picture_release.tcl)
+
+# the [frozen] exceptions of the ECO's sign-off configuration, from the stage's report
+.PHONY: eco-frozen
+eco-frozen:
+	python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco.txt $(ECO_PATCH_JSON)

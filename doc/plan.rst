@@ -632,14 +632,15 @@ events that arise while the bus side is in reset, or before its end of the
 crossing has seen the bus domain leave reset, are dropped.
 
 Two done events of one band are at least 128 ``clk_core`` cycles apart. As
-a guard, the core side still does not flip a band's toggle until its
-previous flip is at least three ``hclk`` periods old (60 ns, so at least 8
-``clk_core`` cycles). An event that arrives sooner waits, and two that meet
-in the wait set the bit once. A toggle that flips twice within one ``hclk``
-period can return to its old level before the first stage samples it, and
-both events are then lost. A flip held for three periods is sampled by
-three ``hclk`` edges, at least two of them clean even if the first finds
-the first stage metastable. Sign-off's crossing check takes the four
+a guard, the core side still flips no toggle for 8 ``clk_core`` cycles
+(68 ns, more than three ``hclk`` periods of 60 ns) after any flip, and one
+counter serves the four toggles. An event that arrives in that time waits,
+and two of one band that meet in the wait set the bit once, so an event of
+another band can be delayed by up to 7 cycles. A toggle that flips twice
+within one ``hclk`` period can return to its old level before the first
+stage samples it, and both events are then lost. A flip held for three
+periods is sampled by three ``hclk`` edges, at least two of them clean even
+if the first finds the first stage metastable. Sign-off's crossing check takes the four
 toggles as synchronizer crossings.
 
 Test

@@ -145,3 +145,26 @@ report-shift-clocks: checks-input
 	    --top-netlist $(TOP_FINAL)/layout/final.v --log $(CHECKS)/shift/$$role.log > $(CHECKS)/shift/$$role.txt || exit 1; \
 	  sed "s/^/$$role /" $(CHECKS)/shift/$$role.txt; \
 	done
+
+# release 1.2: the series-done run with the sample-domain reset swept over
+# the core cycles after the frame mark (0 to 30), for a previous series cut with
+# passes in flight (cut_reset) and for one that ends at the mark (end_reset)
+SWEEP_CYCLES ?= $(shell seq 0 30)
+SWEEP_DESIGN ?= $(ECO_DESIGN)
+
+.PHONY: check-series-sweep
+check-series-sweep:
+	mkdir -p $(CHECKS)/sweep
+	printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODELS)) \
+	  $(abspath $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(SWEEP_DESIGN))) \
+	  > $(CHECKS)/sweep/files.f
+	status=0 ; \
+	for case in cut_reset end_reset; do \
+	  for cycles in $(SWEEP_CYCLES); do \
+	    log=$(CHECKS)/sweep/$${case}_$$cycles.log ; \
+	    ( cd $(CHECKS)/sweep && $(subst {top},scafell_bb_tb,$(subst {files},files.f,$(SIMULATE))) +test=series_done +$$case=$$cycles ) > $$log 2>&1 ; \
+	    if [ $$? -ne 0 ] || ! grep -q "^BENCH PASS" $$log ; then echo "$$case $$cycles FAIL" ; status=1 ; \
+	    else echo "$$case $$cycles pass" ; fi ; \
+	  done ; \
+	done ; \
+	if [ $$status -ne 0 ] ; then echo "check-series-sweep FAIL" ; exit 1 ; fi ; echo "check-series-sweep PASS"

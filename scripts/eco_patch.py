@@ -181,6 +181,7 @@ class Cell:
         self.buffer = False
         self.inverter = False
         self.delay = False
+        self.area = 0.0
 
 
 def bus_bits(types, type_name):
@@ -199,6 +200,7 @@ def read_cells(path, macro):
     cells = {}
     for group in library.find("cell"):
         cell = Cell(group.args[0])
+        cell.area = float(group.attrs.get("area", 0) or 0)
         types = dict(library_types)
         types.update({item.args[0]: item for item in group.find("type")})
         pins = []
@@ -547,11 +549,34 @@ class Patcher:
         numbers = [int(match.group(1)) for name in old.instances for match in [re.fullmatch(r"eco_(\d+)", name)] if match]
         self.counter = max(numbers, default=0)
         self.functional = self.functional_cone()
+        self.forbidden = set()
+        self.pin_log = []
+        self.index_candidates(old_values)
+
+    def index_candidates(self, values):
+        self.old_values = values
         self.candidates = defaultdict(list)
-        for net, value in old_values.items():
-            if net in (CONST0, CONST1) or value in (0, mask) or net not in old.drivers:
+        for net, value in values.items():
+            if net in (CONST0, CONST1) or value in (0, self.mask) or net not in self.old.drivers:
                 continue
             self.candidates[value].append(net)
+        self.costs = {}
+
+    def pick(self, value):
+        # nets behind a substitution point would close a loop through it
+        nets = [net for net in self.candidates.get(value, ()) if net not in self.forbidden]
+        return min(nets, key=self.rank) if nets else None
+
+    def snapshot(self):
+        return (list(self.instances), list(self.nets), list(self.rewires), dict(self.memo), set(self.reused),
+                dict(self.costs), self.inverted, self.counter, set(self.used_names), len(self.pin_log))
+
+    def restore(self, state):
+        (self.instances, self.nets, self.rewires, self.memo, self.reused,
+         self.costs, self.inverted, self.counter, self.used_names, logged) = state
+        while len(self.pin_log) > logged:
+            pins, pin = self.pin_log.pop()
+            pins.pop(pin, None)
 
     def functional_cone(self):
         data, clocks = self.old.endpoints()
@@ -618,6 +643,7 @@ class Patcher:
         self.nets.append(name)
         self.rewires.append({"inst": instance, "pin": pin, "net": {"new": name}})
         pins[pin] = name
+        self.pin_log.append((pins, pin))
         return {"new": name}
 
     def resolve(self, net):
@@ -646,15 +672,15 @@ class Patcher:
             else:
                 result = None
                 value = self.new_values[net]
-                if self.trusted(value) and value in self.candidates:
-                    best = min(self.candidates[value], key=self.rank)
+                best = self.pick(value) if self.trusted(value) else None
+                if best is not None:
                     self.reused.add(best)
                     result = {"old": best}
                 if result is None and cell.buffer:
                     result = self.resolve(pins[cell.inputs[0]])
                 complement = self.mask ^ value
-                if result is None and self.trusted(value) and complement in self.candidates and self.copy_cost(net) > 1:
-                    best = min(self.candidates[complement], key=self.rank)
+                best = self.pick(complement) if result is None and self.trusted(value) else None
+                if best is not None and self.copy_cost(net) > 1:
                     self.reused.add(best)
                     result = self.add_inverter(best)
                 if result is None:
@@ -669,7 +695,7 @@ class Patcher:
         if self.new.cells[self.new.instances[driver[0]][0]].kind != "comb":
             return True
         value = self.new_values[net]
-        return self.trusted(value) and value in self.candidates
+        return self.trusted(value) and self.pick(value) is not None
 
     def trusted(self, value):
         # a net that is almost constant over the patterns is copied, not matched
@@ -753,6 +779,325 @@ class Patcher:
         return record
 
 
+# rectification points
+
+def levels_behind(design, net, depth):
+    # nets up to depth gates behind net, buffers not counted
+    found = {}
+    stack = [(net, 0)]
+    while stack:
+        item, level = stack.pop()
+        if item is None or item in (CONST0, CONST1) or found.get(item, depth + 1) <= level:
+            continue
+        found[item] = level
+        driver = design.drivers.get(item)
+        if not driver or driver[0] is None:
+            continue
+        master, pins = design.instances[driver[0]]
+        cell = design.cells[master]
+        if cell.kind != "comb":
+            continue
+        step = 0 if cell.buffer else 1
+        if level + step <= depth:
+            stack += [(pins[pin], level + step) for pin in cell.inputs if pin in pins]
+    return found
+
+
+class Rectifier:
+
+    def __init__(self, old, new, patcher, simulator, new_values, new_data, banned, depth=8, fanout_limit=6000, tries=4):
+        self.old = old
+        self.new = new
+        self.patcher = patcher
+        self.simulator = simulator
+        self.mask = simulator.mask
+        self.new_values = new_values
+        self.new_data = new_data
+        self.banned = banned
+        self.depth = depth
+        self.fanout_limit = fanout_limit
+        self.tries = tries
+        self.new_cones = {}
+        self.done = []
+        self.rebuild()
+
+    def rebuild(self):
+        edits = {"instances": self.patcher.instances, "rewire": self.patcher.rewires}
+        self.work = patched_design(self.old, edits)
+        self.values, _ = self.simulator.run(self.work)
+        self.patcher.index_candidates(self.values)
+        self.order = self.topological_levels()
+        data, clocks = self.work.endpoints()
+        self.changed = set()
+        for key, net in data.items():
+            target = self.new_data.get(key)
+            if target is not None and self.values[net] != self.new_values[target]:
+                self.changed.add(key)
+
+    def topological_levels(self):
+        work = self.work
+        level = {}
+        waiting = {}
+        ready = []
+        followers = defaultdict(list)
+        for name, (master, pins) in work.instances.items():
+            cell = work.cells[master]
+            if cell.kind != "comb":
+                continue
+            count = 0
+            for pin in cell.inputs:
+                driver = work.drivers.get(pins.get(pin))
+                if driver and driver[0] is not None and work.cells[work.instances[driver[0]][0]].kind == "comb":
+                    count += 1
+                    followers[driver[0]].append(name)
+            waiting[name] = count
+            if count == 0:
+                ready.append(name)
+        while ready:
+            name = ready.pop()
+            level.setdefault(name, 0)
+            for follower in followers[name]:
+                level[follower] = max(level.get(follower, 0), level[name] + 1)
+                waiting[follower] -= 1
+                if waiting[follower] == 0:
+                    ready.append(follower)
+        return level
+
+    def net_level(self, net):
+        driver = self.work.drivers.get(net)
+        if not driver or driver[0] is None:
+            return -1
+        return self.order.get(driver[0], -1)
+
+    def endpoint_of(self, instance, pin):
+        if instance is None:
+            return (None, pin), False
+        master, _ = self.work.instances[instance]
+        cell = self.work.cells[master]
+        if cell.kind not in ("seq", "macro") or pin in cell.scan_pins:
+            return None, False
+        return (instance, pin), pin in cell.clock_pins
+
+    def evaluate(self, net):
+        # flip the net at its old loads, so each pattern tells whether the
+        # substitute must keep the old value, must flip it, or may do either
+        work = self.work
+        values = self.values
+        mask = self.mask
+        starts = set()
+        direct = []
+        for instance, pin in work.loads.get(net, ()):
+            if instance is not None:
+                master, _ = work.instances[instance]
+                cell = work.cells[master]
+                if pin in cell.scan_pins or instance not in self.old.instances:
+                    continue
+                if cell.kind == "comb":
+                    starts.add(instance)
+                    continue
+            direct.append((instance, pin))
+        if not starts and not direct:
+            return None
+        cone = set()
+        stack = list(starts)
+        while stack:
+            name = stack.pop()
+            if name in cone:
+                continue
+            cone.add(name)
+            if len(cone) > self.fanout_limit:
+                return None
+            master, pins = work.instances[name]
+            for pin in work.cells[master].outputs:
+                for instance, _ in work.loads.get(pins.get(pin), ()):
+                    if instance is not None and work.cells[work.instances[instance][0]].kind == "comb":
+                        stack.append(instance)
+        flipped = mask ^ values[net]
+        changed = {}
+        for name in sorted(cone, key=lambda item: self.order.get(item, 0)):
+            master, pins = work.instances[name]
+            cell = work.cells[master]
+            rewired = name in starts
+            for pin in cell.outputs:
+                if pin not in pins:
+                    continue
+                variables, function = cell.functions[pin]
+                inputs = []
+                for variable in variables:
+                    item = pins.get(variable)
+                    if item == net and rewired:
+                        inputs.append(flipped)
+                    elif item in changed:
+                        inputs.append(changed[item])
+                    else:
+                        inputs.append(values.get(item if item is not None else f"{name}/{variable}", 0))
+                changed[pins[pin]] = function(inputs, mask)
+        keep = mask
+        flip = mask
+        fixed = []
+        touched = []
+        sinks = [(instance, pin, net, flipped) for instance, pin in direct]
+        for item, value in changed.items():
+            for instance, pin in work.loads.get(item, ()):
+                sinks.append((instance, pin, item, value))
+        for instance, pin, item, value in sinks:
+            key, clock = self.endpoint_of(instance, pin)
+            if key is None:
+                continue
+            before = values[item]
+            target = before
+            if not clock and key in self.new_data:
+                target = self.new_values[self.new_data[key]]
+            keep &= ~(before ^ target)
+            flip &= ~(value ^ target)
+            touched.append(key)
+            if before != target:
+                fixed.append(key)
+        if not fixed or (keep | flip) & mask != mask:
+            return None
+        care = (keep ^ flip) & mask
+        target = ((values[net] & keep) | (flipped & flip)) & care
+        outputs = {work.instances[name][1][pin] for name in cone
+                   for pin in work.cells[work.instances[name][0]].outputs if pin in work.instances[name][1]}
+        return {"net": net, "care": care, "target": target, "fixed": sorted(set(fixed), key=endpoint_text),
+                "touched": set(touched), "cone": cone, "outputs": outputs, "level": self.net_level(net)}
+
+    def new_cone(self, key):
+        if key not in self.new_cones:
+            self.new_cones[key] = levels_behind(self.new, self.new_data[key], self.depth)
+        return self.new_cones[key]
+
+    def closes_loop(self, found, references):
+        # the substitute may not read anything behind the loads it drives
+        work = self.work
+        seen = set()
+        stack = list(references)
+        while stack:
+            item = stack.pop()
+            if item in seen:
+                continue
+            seen.add(item)
+            if item in found["outputs"]:
+                return True
+            if self.net_level(item) <= found["level"]:
+                continue
+            driver = work.drivers.get(item)
+            if not driver or driver[0] is None:
+                continue
+            master, pins = work.instances[driver[0]]
+            cell = work.cells[master]
+            if driver[0] in found["cone"]:
+                return True
+            if cell.kind == "comb":
+                stack += [pins[pin] for pin in cell.inputs if pin in pins]
+        return False
+
+    def trial(self, found, candidate):
+        patcher = self.patcher
+        state = patcher.snapshot()
+        patcher.forbidden = found["outputs"]
+        patcher.costs = {}
+        made = len(patcher.instances)
+        made_nets = set(patcher.nets)
+        try:
+            reference = patcher.resolve(candidate)
+        finally:
+            patcher.forbidden = set()
+        records = patcher.instances[made:]
+        fresh = set(patcher.nets) - made_nets
+        references = [reference] + [item for record in records for item in record["pins"].values()]
+        nets = set()
+        for item in references:
+            if "old" in item:
+                nets.add(item["old"])
+            elif "new" in item and item["new"] not in fresh:
+                nets.add(item["new"])
+        loop = found["net"] in nets and reference.get("old") == found["net"] or self.closes_loop(found, nets)
+        after = patcher.snapshot()
+        patcher.restore(state)
+        if loop:
+            return None
+        return len(records), reference, after
+
+    def best_for(self, found):
+        care = found["care"]
+        target = found["target"]
+        candidates = {CONST0, CONST1}
+        for key in found["fixed"]:
+            if key in self.new_data:
+                candidates.update(self.new_cone(key))
+        valid = []
+        for candidate in candidates:
+            if (found["net"], candidate) in self.banned:
+                continue
+            value = self.mask if candidate == CONST1 else self.new_values.get(candidate, 0)
+            if (value ^ target) & care == 0:
+                valid.append((self.patcher.copy_cost(candidate) if candidate not in (CONST0, CONST1) else 0, candidate))
+        best = None
+        for cost, candidate in sorted(valid)[:self.tries]:
+            result = self.trial(found, candidate)
+            if result is not None and (best is None or result[0] < best[0]):
+                best = (result[0], candidate, result[1], result[2])
+        return best
+
+    def saving(self, fixed):
+        return sum(self.patcher.copy_cost(self.new_data[key]) for key in fixed if key in self.new_data)
+
+    def run(self, log):
+        while self.changed:
+            points = set()
+            for key in self.changed:
+                if key[0] is not None and key[0] not in self.old.instances:
+                    continue
+                points.update(levels_behind(self.work, self.endpoint_net(key), self.depth))
+            choice = None
+            for net in sorted(points):
+                if net in (CONST0, CONST1) or net not in self.old.drivers:
+                    continue
+                found = self.evaluate(net)
+                if found is None:
+                    continue
+                best = self.best_for(found)
+                if best is None:
+                    continue
+                cost = best[0]
+                if cost and cost >= self.saving(found["fixed"]):
+                    continue
+                # on a tie the point nearest the endpoints, as it frees the most old gates
+                score = (cost / len(found["fixed"]), -len(found["fixed"]), cost, -found["level"], net)
+                if choice is None or score < choice[0]:
+                    choice = (score, found, best)
+            if choice is None:
+                break
+            _, found, (cost, candidate, reference, after) = choice
+            self.apply(found, candidate, reference, after)
+            self.done.append({"net": found["net"], "substitute": candidate, "cells": cost,
+                              "fixed": [endpoint_text(key) for key in found["fixed"]],
+                              "touched": sorted(endpoint_text(key) for key in found["touched"])})
+            log.append(f"substitution: {found['net']} -> {candidate}, {cost} cells, fixes {len(found['fixed'])} endpoints")
+            log += [f"  fixed    {endpoint_text(key)}" for key in found["fixed"]]
+            self.rebuild()
+
+    def endpoint_net(self, key):
+        instance, pin = key
+        if instance is None:
+            return self.work.port_net(pin)
+        return self.work.instances[instance][1].get(pin)
+
+    def apply(self, found, candidate, reference, after):
+        patcher = self.patcher
+        patcher.restore(after)
+        for instance, pin in self.work.loads.get(found["net"], ()):
+            if instance is None:
+                patcher.rewires.append({"port": pin, "net": reference})
+                continue
+            master, _ = self.work.instances[instance]
+            if pin in self.work.cells[master].scan_pins or instance not in self.old.instances:
+                continue
+            patcher.rewires.append({"inst": instance, "pin": pin, "net": reference})
+
+
+
 def endpoint_json(key):
     instance, pin = key
     return {"port": pin} if instance is None else {"inst": instance, "pin": pin}
@@ -775,7 +1120,7 @@ def clock_like_for(new, new_values, new_clocks, register, old_clock_index):
     return min(candidates, key=lambda name: hierarchy_distance(register, name))
 
 
-def build_patch(old, new, simulator, report):
+def build_patch(old, new, simulator, report, banned=(), substitutions=None, rectify=True):
     started = time.time()
     old_values, old_undriven = simulator.run(old)
     new_values, new_undriven = simulator.run(new)
@@ -818,8 +1163,19 @@ def build_patch(old, new, simulator, report):
             clock_records.append({"register": key[0], "pin": key[1], "clock_like": like, "existing": True})
             patcher.rewires.append({**endpoint_json(key), "net": {"clock": like}})
 
+    substitution_log = []
+    remaining = {key for key, how in changed}
+    if rectify and changed:
+        started_rectify = time.time()
+        rectifier = Rectifier(old, new, patcher, simulator, new_values, new_data, set(banned))
+        rectifier.run(substitution_log)
+        remaining = rectifier.changed
+        if substitutions is not None:
+            substitutions += rectifier.done
+        substitution_log.append(f"substitutions: {len(rectifier.done)}, {len(remaining)} endpoints left for cone copies, "
+                                f"{time.time() - started_rectify:.1f} s")
     for key, how in changed:
-        if key[0] in added_instances:
+        if key[0] in added_instances or key not in remaining:
             continue
         patcher.rewires.append({**endpoint_json(key), "net": patcher.resolve(new_data[key])})
 
@@ -857,9 +1213,13 @@ def build_patch(old, new, simulator, report):
             report.append(f"  old only: {endpoint_text(key)}")
     for record in clock_records:
         report.append(f"clock of {record['register']} like {record['clock_like']}")
+    report += substitution_log
     report.append(f"added instances: {len(patcher.instances)} ({edits['summary']['added_logic']} logic)")
     for master, count in sorted(masters.items()):
-        report.append(f"  {count:5} {master}")
+        report.append(f"  {count:5} {master}  {count * old.cells[master].area:9.1f} um2")
+    logic_area = sum(old.cells[r["master"]].area for r in patcher.instances if r["kind"] == "logic")
+    register_area = sum(old.cells[r["master"]].area for r in patcher.instances if r["kind"] != "logic")
+    report.append(f"added area: {logic_area + register_area:.1f} um2 ({logic_area:.1f} logic, {register_area:.1f} registers)")
     report.append(f"reused nets of the old netlist: {len(patcher.reused)} ({patcher.inverted} through a new inverter)")
     report.append(f"new nets: {len(patcher.nets)}, rewires: {len(patcher.rewires)}")
     return edits, new_values, new_data, new_clocks
@@ -1259,6 +1619,7 @@ def main():
     parser.add_argument("--cec-seconds", type=int, default=600)
     parser.add_argument("--cec-conflicts", type=int, default=1000000)
     parser.add_argument("--cex-per-round", type=int, default=8)
+    parser.add_argument("--no-substitution", action="store_true", help="copy the cone of every changed endpoint")
     args = parser.parse_args()
     started = time.time()
 
@@ -1288,7 +1649,7 @@ def main():
     status = 0
 
     if args.check is not True and args.check:
-        edits, new_values, new_data, new_clocks = build_patch(old, new, simulator, report)
+        edits, new_values, new_data, new_clocks = build_patch(old, new, simulator, report, rectify=False)
         edits = json.load(open(args.check))
         report.append(f"checking the edit list {args.check}")
         outcome, text, found = prove(old, new, edits, holds, proof_dir, "given", args.cec_seconds, args.cec_conflicts)
@@ -1304,10 +1665,13 @@ def main():
         # counterexample goes back into the patterns until the proof holds
         pristine = {name: (master, dict(pins)) for name, (master, pins) in old.instances.items()}
         seen = set()
+        banned = set()
         for round_number in range(1, args.rounds + 1):
             old.instances = {name: (master, dict(pins)) for name, (master, pins) in pristine.items()}
             round_report = list(report)
-            edits, new_values, new_data, new_clocks = build_patch(old, new, simulator, round_report)
+            substitutions = []
+            edits, new_values, new_data, new_clocks = build_patch(old, new, simulator, round_report, banned, substitutions,
+                                                                  not args.no_substitution)
             changed = edits["summary"]["changed_endpoints"]
             outcome, text, found = prove(old, new, edits, holds, proof_dir, f"round{round_number}",
                                          args.cec_seconds, args.cec_conflicts, args.cex_per_round)
@@ -1333,6 +1697,12 @@ def main():
                 proof.append(f"FAIL no new counterexample for {failing}")
                 break
             seen |= keys
+            # a substitution with a refuted endpoint behind it is not tried again
+            failing_endpoints = {name for name, _ in found}
+            for item in substitutions:
+                if failing_endpoints & set(item["touched"]):
+                    banned.add((item["net"], item["substitute"]))
+                    proof.append(f"  refuted substitution {item['net']} -> {item['substitute']}")
             for index, (failing, vector) in enumerate(found):
                 for item in variations(vector, 15, f"{args.seed}:{round_number}:{index}"):
                     simulator.add_vector(item)

@@ -32,6 +32,26 @@ foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
 }
 
+# the database keeps brackets inside a name escaped, as the netlist's
+# escaped identifiers have them; a bare bracket reads as a bus index
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+proc find_net {name} {
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [$::block findNet $name]
+  }
+  return $net
+}
+
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
@@ -117,14 +137,14 @@ global_route -start_incremental
 
 # new nets, and a tie cell for each constant pin
 foreach name [dict get $patch nets] {
-  odb::dbNet_create $block $name
+  odb::dbNet_create $block [db_name $name]
 }
 set ::ties {}
 proc patch_net {ref {near NULL}} {
   if {[dict exists $ref new]} {
-    set net [$::block findNet [dict get $ref new]]
+    set net [find_net [dict get $ref new]]
   } elseif {[dict exists $ref old]} {
-    set net [$::block findNet [dict get $ref old]]
+    set net [find_net [dict get $ref old]]
   } elseif {[dict exists $ref const]} {
     set value [dict get $ref const]
     set name eco_tie_[llength $::ties]
@@ -154,7 +174,7 @@ set new_cells {}
 set new_registers {}
 set clock_like [dict create]
 foreach entry [dict get $patch clock] {
-  dict set clock_like [dict get $entry register] [dict get $entry clock_like]
+  dict set clock_like [db_name [dict get $entry register]] [dict get $entry clock_like]
 }
 foreach spec [dict get $patch instances] {
   set master [dict get $spec master]
@@ -165,7 +185,7 @@ foreach spec [dict get $patch instances] {
     }
     set master [dict get $scan_twins $master]
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] [dict get $spec name]]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name [dict get $spec name]]]
   if {$inst eq "NULL"} {
     error "eco: cannot create [dict get $spec name]"
   }
@@ -210,7 +230,7 @@ foreach entry [dict get $patch rewire] {
       error "eco: output [dict get $entry port] has no buffer to take its new logic"
     }
   } else {
-    set inst [$block findInst [dict get $entry inst]]
+    set inst [find_inst [dict get $entry inst]]
     if {$inst eq "NULL"} {
       error "eco: no endpoint [dict get $entry inst]"
     }
@@ -223,7 +243,7 @@ foreach entry [dict get $patch rewire] {
 # registers that the patch removes, then every gate left without loads
 set removed {}
 foreach name [dict get $patch removed_registers] {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
@@ -410,7 +430,7 @@ foreach inst $new_registers {
   if {![dict exists $clock_like $name]} {
     error "eco: register $name has no clock"
   }
-  set like [$block findInst [dict get $clock_like $name]]
+  set like [find_inst [dict get $clock_like $name]]
   set leaf_net [[$like findITerm CLK] getNet]
   set leaf [[driver_of $leaf_net] getInst]
   set parent [input_net $leaf]

@@ -25,4 +25,17 @@ grep -q '^proved equal by ABC cec after' "$work/wide.txt" \
     || { echo "FAIL the wide pair has no proof"; exit 1; }
 grep -q '"pin": "D"' "$work/wide.json" || { echo "FAIL the wide edit list does not rewire q/D"; exit 1; }
 echo "PASS the proof caught the wide decode that random patterns missed"
+
+# only the load enable of the bank changed, so one enable is copied and no mux
+run --old "$here/bank_old.v" --new "$here/bank_new.v" --hold scan_en=0 --out "$work/bank.json" --check \
+    --report "$work/bank.txt" || { echo "FAIL the bank pair was not proved"; exit 1; }
+grep -q '^substitution: load_buf -> .*, 2 cells, fixes 8 endpoints$' "$work/bank.txt" \
+    || { echo "FAIL the bank enable was not substituted"; exit 1; }
+grep -q '^added instances: 2 (2 logic)$' "$work/bank.txt" \
+    || { echo "FAIL the bank patch copies more than the enable"; exit 1; }
+if grep -q '"master": "sg13g2_mux2' "$work/bank.json"; then
+    echo "FAIL the bank patch copies the muxes"
+    exit 1
+fi
+echo "PASS the bank was fixed by substituting its enable"
 rm -rf "$work"
