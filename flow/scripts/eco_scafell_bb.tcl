@@ -471,6 +471,15 @@ dict for {key members} $leaf_groups {
     set ys [lmap inst $group {lindex [inst_centre $inst] 1}]
     set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 
+    # each register moves half way to its group's middle,
+    # since registers spread over 170 um made their leaf nets 20 to 30 ps
+    # slower than the tree's own leaves, whose sinks lie within about 40 um
+    lassign $point px py
+    foreach inst $group {
+      lassign [inst_centre $inst] x y
+      place_at $inst [list [expr {$x + 0.5 * ($px - $x)}] [expr {$y + 0.5 * ($py - $y)}]]
+    }
+
     # parent nets of the same level with room for one more leaf
     set candidates {}
     foreach net [level_nets $parent] {
@@ -739,6 +748,100 @@ proc tester_constraints {spef} {
 set ::start_cells $start_cells
 extract_corners $spef
 tester_constraints $spef
+
+proc lock_start {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# leaf delay: each new leaf driver takes the size of its family whose
+# registers' mean clock arrival at the slow corner comes closest to that of
+# the registers on the other leaves of its tree net, so that the new
+# registers fall inside the window of the old ones
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  set at [string first "($clock ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length "($clock ^) r "]}] end] %f:%f early late] != 2} {
+    error "eco: no $clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+proc leaf_sinks {leaf} {
+  set pins {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [signal_loads [$iterm getNet]] {
+        lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set clock_names {core clk_core hclk hclk smp clk_smp}
+set leaf_changed 0
+foreach leaf $new_leaves {
+  set parent [input_net $leaf]
+  set sink [[lindex [signal_loads [[lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]] 0] getInst]
+  if {![regexp {u_mux_(\w+)\.} [clock_root $sink] -> domain]} {
+    error "eco: no clock source above [$leaf getName]"
+  }
+  set clock [dict get $clock_names $domain]
+  set sibling_pins {}
+  foreach iterm [signal_loads $parent] {
+    set other [$iterm getInst]
+    if {$other ne $leaf && [lsearch $new_leaves $other] < 0} {
+      lappend sibling_pins {*}[leaf_sinks $other]
+    }
+  }
+  set target [mean_arrival $sibling_pins $clock]
+  set family [regsub {_\d+$} [[$leaf getMaster] getName] ""]
+  set start_master [$leaf getMaster]
+  set best {}
+  foreach size {2 4 8} {
+    set master [$db findMaster ${family}_$size]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $leaf swapMaster $master
+    set offset [expr {[mean_arrival [leaf_sinks $leaf] $clock] - $target}]
+    if {![llength $best] || abs($offset) < abs([lindex $best 0])} {
+      set best [list $offset $master]
+    }
+  }
+  $leaf swapMaster [lindex $best 1]
+  if {[lindex $best 1] ne $start_master} {
+    incr leaf_changed
+    foreach iterm [$leaf getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  eco_report "clock: [$leaf getName] [[lindex $best 1] getName], its registers [format %+.0f [expr {[lindex $best 0] * 1000}]] ps\
+against the mean of the other registers on [$parent getName] ([format %.3f $target] ns)"
+}
+if {$leaf_changed} {
+  global_route -start_incremental
+  set locked [lock_start]
+  detailed_placement -max_displacement {400 100}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  eco_route_touched $::env(REPORTS_DIR)/eco_leaf_drc.rpt
+  extract_corners $spef
+  tester_constraints $spef
+}
 for {set round 1} {$round <= 3} {incr round} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
@@ -759,16 +862,6 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # antennas on the rerouted nets; diodes find their own sites beside the
 # pins while the start cells stay locked
-proc lock_start {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
 for {set round 1} {$round <= 3} {incr round} {
   set faults [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_$round.log]
   eco_report "antennas, round $round: $faults nets"
