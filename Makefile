@@ -459,9 +459,11 @@ $(ECO_PATCH_JSON): $(ECO)/synth/scafell_bb.v $(PACKAGE_scafell_bb)/scafell_bb.v 
 
 # the layout stage, then the flow's final report and stream on its database
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_RESULTS)/eco_start.sdc $(ECO_PATCH_JSON) \
+  $(PACKAGE_scafell_bb)/scafell_bb_slow.spef \
   flow/scripts/eco_scafell_bb.tcl flow/scripts/extract.tcl flow/scafell_bb/config.mk
 	rm -f $@
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_scafell_bb.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PATCH=$(ECO)/patch/patch.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_scafell_bb.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PATCH=$(ECO)/patch/patch.tcl \
+	  ECO_START_SPEF=$(PACKAGE_scafell_bb)/scafell_bb_slow.spef
 	test -f $@
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc

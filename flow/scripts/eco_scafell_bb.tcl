@@ -93,6 +93,7 @@ proc touch {net} {
     dict set ::touched [$net getName] 1
   }
 }
+set ::added_loads [dict create]
 proc connect {iterm net} {
   touch [$iterm getNet]
   if {[$iterm getNet] ne "NULL"} {
@@ -100,6 +101,9 @@ proc connect {iterm net} {
   }
   $iterm connect $net
   touch $net
+  if {[$iterm isInputSignal]} {
+    dict lappend ::added_loads [$net getName] $iterm
+  }
 }
 
 # gates already without loads stay as they are; only those that the patch
@@ -130,6 +134,27 @@ proc dead_cells {} {
   return $dead
 }
 set dead_before [dead_cells]
+
+# setup slack of each old driver at the slow corner, on the extraction of
+# release 1.1's layout that its hand-off carries
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_START_SPEF)
+set start_slack [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+    if {$slack ne "" && $slack ne "INF"} {
+      dict set start_slack [$net getName] $slack
+    }
+  }
+}
+utl::info FLW 92 "eco: start slack of [dict size $start_slack] driven nets read"
 
 # fill goes, so that the new cells find room, and comes back at the end
 remove_fillers
@@ -573,6 +598,110 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr stitched
 }
 eco_report "scan: $stitched registers stitched"
+
+# an old net that the patch takes past the library's fanout limit of 8
+# keeps its own loads, and the new ones move to a clone of its driver with
+# the same inputs; a repair buffer on such a net had put some of the old
+# loads behind it, 0.26 ns on the top's worst path
+set clones 0
+foreach name [lsort [dict keys $::added_loads]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $start_nets $name] || [llength [signal_loads $net]] <= 8} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  set master [$source getMaster]
+  if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp|tie)} [$master getName]]} {
+    continue
+  }
+  set outputs [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  set inputs [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $outputs] != 1 || [lsearch -exact [lmap iterm $inputs {expr {[$iterm getNet] eq "NULL" || [llength [signal_loads [$iterm getNet]]] >= 8}}] 1] >= 0} {
+    continue
+  }
+  set moved {}
+  foreach iterm [dict get $::added_loads $name] {
+    if {[$iterm getNet] eq $net} {
+      lappend moved $iterm
+    }
+  }
+  if {![llength $moved]} {
+    continue
+  }
+  set clone [odb::dbInst_create $block $master eco_clone_$clones]
+  set clone_net [odb::dbNet_create $block eco_clone_${clones}_net]
+  foreach iterm $inputs {
+    connect [$clone findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
+  }
+  connect [$clone findITerm [[[lindex $outputs 0] getMTerm] getName]] $clone_net
+  set xs {}
+  set ys {}
+  foreach iterm $moved {
+    connect $iterm $clone_net
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [inst_centre $source] sx sy
+  place_at $clone [list [expr {($sx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}] \
+    [expr {($sy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]]
+  lappend new_cells $clone
+  incr clones
+}
+eco_report "fanout: $clones drivers cloned for new loads past 8"
+
+# an old driver whose new loads lie more than 30 um away, on a path within
+# 1.5 ns of the clock, or more than 100 um away, sees them through one
+# buffer beside it, so that the old paths through it see a pin instead of
+# the new wire
+set isolated 0
+foreach name [lsort [dict keys $::added_loads]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $start_nets $name] || [$net getSigType] ne "SIGNAL"
+      || [llength [signal_loads $net]] >= 8} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  if {![dict exists $start_cells [$source getName]]} {
+    continue
+  }
+  set critical [expr {[dict exists $start_slack $name] && [dict get $start_slack $name] <= 1.5}]
+  lassign [inst_centre $source] sx sy
+  set far {}
+  set farthest 0
+  foreach iterm [dict get $::added_loads $name] {
+    if {[$iterm getNet] eq $net} {
+      lassign [inst_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$distance > 30000} {
+        lappend far $iterm
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+  }
+  if {![llength $far] || (!$critical && $farthest <= 100000)} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco_isolation_$isolated]
+  set buffer_net [odb::dbNet_create $block eco_isolation_${isolated}_net]
+  connect [$buffer findITerm A] $net
+  connect [$buffer findITerm X] $buffer_net
+  foreach iterm $far {
+    connect $iterm $buffer_net
+  }
+  place_at $buffer [list $sx $sy]
+  lappend new_cells $buffer
+  incr isolated
+}
+eco_report "fanout: $isolated old drivers see their far new loads through a buffer"
 
 # chain order of the top's chains after stitching, from each scan input
 # through its buffers and inverters to the next register's scan input
