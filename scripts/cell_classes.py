@@ -20,6 +20,7 @@ RULES = [
     ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|delaybuf)_", name) is not None),
     ("ECO clock leaves", lambda name, master: re.fullmatch(r"eco_clock_leaf_\d+", name) is not None),
     ("ECO logic", lambda name, master: re.fullmatch(r"eco_\d+", name) is not None),
+    ("ECO clones, isolation", lambda name, master: re.fullmatch(r"eco_(clone|isolation)_\d+", name) is not None),
     ("hold buffers", lambda name, master: re.fullmatch(r"hold\d+", name) is not None),
     ("repair buffers", lambda name, master: re.fullmatch(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+",
                                                         name) is not None),
