@@ -370,26 +370,27 @@ views: views-bb_band route-scafell_bb
 	ls -l $(HANDOFF)/*
 
 # every level from a clean build to GDS, the ECO of release 1.2 on the routed
-# top, then sign-off of the partition, of release 1.1's top and of the ECO,
-# side by side, and the project's own checks on the 1.2 layout; each step
-# runs even when an earlier one fails, and the target fails if any did
+# top, then sign-off of the partition, and after it of release 1.1's top and
+# of the ECO side by side, since both judge the partition inside them by its
+# own passing run; then the project's own checks on the 1.2 layout; each
+# step runs even when an earlier one fails, and the target fails if any did
 
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
+SIGNOFF_SIDE_CORES ?= 6
 SIGNOFF_ECO := $(abspath $(BUILD))/signoff_eco
 
 .PHONY: signoff
 signoff: views eco
 	status=0 ; \
-	signoff run signoff/bb_band.toml --record -j $(SIGNOFF_CORES) > $(BUILD)/signoff_bb_band.log 2>&1 & band=$$! ; \
+	signoff run signoff/bb_band.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
+	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_SIDE_CORES) > $(BUILD)/signoff_scafell_bb.log 2>&1 & top=$$! ; \
 	sleep 60 ; \
-	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_CORES) > $(BUILD)/signoff_scafell_bb.log 2>&1 & top=$$! ; \
-	sleep 60 ; \
-	signoff run signoff/scafell_bb_eco.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO)/scafell_bb \
+	mkdir -p $(SIGNOFF_ECO) ; ln -sfn ../signoff/bb_band $(SIGNOFF_ECO)/bb_band ; \
+	signoff run signoff/scafell_bb_eco.toml --record -j $(SIGNOFF_SIDE_CORES) --out $(SIGNOFF_ECO)/scafell_bb \
 	  > $(BUILD)/signoff_scafell_bb_eco.log 2>&1 & eco=$$! ; \
-	wait $$band || status=1 ; \
 	wait $$top || status=1 ; \
 	wait $$eco || status=1 ; \
-	tail -n 3 $(BUILD)/signoff_bb_band.log $(BUILD)/signoff_scafell_bb.log $(BUILD)/signoff_scafell_bb_eco.log ; \
+	tail -n 3 $(BUILD)/signoff_scafell_bb.log $(BUILD)/signoff_scafell_bb_eco.log ; \
 	$(MAKE) --no-print-directory -k checks-eco || status=1 ; \
 	exit $$status
 

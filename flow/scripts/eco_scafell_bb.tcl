@@ -1,8 +1,3 @@
-# functional ECO on release 1.1's routed top: the patch computed from the old
-# and new netlists is applied with register names kept, the new cells are
-# placed and routed with every start cell locked, and only slew, load and
-# hold are repaired afterwards
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 
@@ -165,7 +160,7 @@ foreach name [dict get $patch nets] {
   odb::dbNet_create $block [db_name $name]
 }
 set ::ties {}
-proc patch_net {ref {near NULL}} {
+proc patch_net {ref} {
   if {[dict exists $ref new]} {
     set net [find_net [dict get $ref new]]
   } elseif {[dict exists $ref old]} {
