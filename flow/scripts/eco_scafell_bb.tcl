@@ -969,10 +969,12 @@ if {$leaf_changed} {
 for {set round 1} {$round <= 3} {incr round} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  eco_report "extracted, round $round: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $slew slew and $cap load faults"
-  if {$slew == 0 && $cap == 0 && $hold >= 0.0} {
+  eco_report "extracted, round $round: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
+$slew slew, $cap load and $fanout fanout faults"
+  if {$slew == 0 && $cap == 0 && $fanout == 0 && $hold >= 0.0} {
     break
   }
   global_route -start_incremental
