@@ -151,8 +151,28 @@ foreach net [$block getNets] {
 }
 utl::info FLW 92 "eco: start slack of [dict size $start_slack] driven nets read"
 
-# fill goes, so that the new cells find room, and comes back at the end
-remove_fillers
+# fill goes, so that the new cells find room, and comes back at the end;
+# remove_fillers would take the decap cells of the release with it
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+    dict unset start_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+utl::info FLW 93 "eco: $fill_removed fill cells removed"
+
+# every start cell stays where it is until the database is written; the
+# decap cells among them had moved by a site or two when the repair's
+# legalization found them unlocked
+set start_locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend start_locked [$inst getName]
+  }
+}
 global_route -start_incremental
 
 # new nets, and a tie cell for each constant pin
@@ -1004,6 +1024,12 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # fill, and the database for the final report and the stream
+foreach name $start_locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
