@@ -8,7 +8,8 @@ come from the first review of the plan, rows DR-10 to DR-15 from a second
 one, and rows DR-16 to DR-20 from the review of release 1.2's series-done
 event and its ECO. Test names are the testbench runs listed in the
 specification, section "Verification". Rows DR-16 to DR-20 name the release
-1.2 testbench and run 018, the ECO's sign-off run.
+1.2 testbench, which the patch in ``eco/`` makes, and the runs of the ECO:
+run 018 (the work) and run 019 (the release 1.2 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +148,12 @@ specification, section "Verification". Rows DR-16 to DR-20 name the release
        were written, and ``BAND_STATS`` held zeros.
      - A series ended before its first fetch has written no dump, and it
        raises no event and leaves ``BAND_STATS`` unchanged. A band's events
-       are then at least one pass (128 cycles) apart. As a guard, the toggle also waits
-       until its previous flip is three ``hclk`` periods old.
-     - the release 1.2 testbench (both cases, with the sample reset swept
-       over the cycles after the mark); assertion on the spacing of a
-       band's events
+       are then at least one pass (128 cycles) apart. As a guard, no done
+       toggle flips again for 8 core cycles, more than three ``hclk``
+       periods, after any flip.
+     - ``series_done`` (both cases); ``make check-series-sweep`` (both
+       cases with the sample reset 0 to 30 core cycles after the mark);
+       the testbench's assertion on the spacing of a band's events
    * - DR-17
      - serious
      - Hanging the new flip-flops on the nearest existing leaf buffer put
@@ -162,8 +164,8 @@ specification, section "Verification". Rows DR-16 to DR-20 name the release
      - The new flip-flops get leaf buffers of their own, at most 8 sinks
        each, matched to the leaf delay and listed under the clock tree's
        exceptions. Skew, the top-sink window and hold are measured again.
-     - run 018 (electrical, clocks, slack); ``make check-clocks`` on the
-       release 1.2 layout
+     - run 019 (electrical, clocks, slack); ``make check-clocks`` on the
+       release 1.2 layout; run 018 (leaf sizes and the top-sink window)
    * - DR-18
      - serious
      - Release 1.1 signed off at 446,221 um2 against its goal of
@@ -176,8 +178,8 @@ specification, section "Verification". Rows DR-16 to DR-20 name the release
        at most 452,200 um2 at the top in the ECO's own configuration.
        Release 1.1 keeps its goal. The four toggles share one peer-reset
        synchronizer on each side.
-     - run 018 (goals on cells added and cell area) and its table of added
-       cells by class
+     - run 019 (goals on cells added and cell area); run 018 and run 019
+       (added cells by class)
    * - DR-19
      - serious
      - Copying only the cones of added and changed registers missed the
@@ -188,9 +190,11 @@ specification, section "Verification". Rows DR-16 to DR-20 name the release
        and equivalence would fail on the outputs.
      - The changed endpoints (registers, output ports, macro inputs) are
        found by comparing the endpoints of the old and new netlists, and
-       each changed endpoint's cone is copied.
-     - run 018 (equivalence and RTL checks); reads of ``ID``, ``STATUS``
-       and ``IRQ_ENABLE`` in the release 1.2 testbench
+       each changed endpoint's cone is copied. Where one old net's new
+       logic restores a group of endpoints, only that logic is copied.
+     - the patch's proof by combinational equivalence (run 018); run 019
+       (equivalence and RTL checks); reads of ``ID``, ``STATUS`` and
+       ``IRQ_ENABLE`` in ``series_done``, ``access`` and ``scan_clock``
    * - DR-20
      - moderate
      - The release's route repair retunes the ``clk_core`` tap chain when a
@@ -201,5 +205,5 @@ specification, section "Verification". Rows DR-16 to DR-20 name the release
      - The ECO runs its own repair of slew, capacitance and hold only
        (``repair_design``, ``repair_timing -hold``), with every start cell
        locked, resized ones included, and leaves the tap chain alone.
-     - run 018 (frozen placement and clock tree checks, goal of no start
+     - run 019 (frozen placement and clock tree checks, goal of no start
        cell moved)
