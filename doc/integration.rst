@@ -5,8 +5,9 @@ Scafell-BB is delivered as one hard block, ``scafell_bb``, of
 4,328 x 2,164 um. It contains its own clock trees, its supply grid up to
 TopMetal2 and the four ``bb_band`` partitions. These notes list what the
 chip around it must provide and what the chip's own checks must cover. All
-measured figures are from the routed layouts of run 017 (release 1.1), with
-sign-off's parasitics.
+measured figures are from the routed layouts of run 019 (release 1.2), with
+sign-off's parasitics. Release 1.2 changes the top's layout only, and its
+partition is that of release 1.1.
 
 Clocks
 ------
@@ -24,34 +25,34 @@ Clocks
      - south edge, x = 64.8
      - Metal2
      - 117.6 MHz (8.503 ns)
-     - 3.205 / 1.332
-     - 3.451 / 1.465
+     - 3.207 / 1.333
+     - 3.462 / 1.465
    * - ``clk_smp``
      - west edge, y = 62.6
      - Metal3
      - 40.92 MHz (24.437 ns)
-     - 2.593 / 1.086
+     - 2.594 / 1.086
      - 2.746 / 1.222
    * - ``hclk``
      - north edge, x = 1,491.4
      - Metal2
      - 50 MHz (20 ns)
-     - 1.051 / 0.485
-     - 1.129 / 0.528
+     - 1.056 / 0.487
+     - 1.160 / 0.530
    * - ``test_clk``
      - south edge, x = 1,500.0
      - Metal2
      - 25 MHz (40 ns), scan only
-     - 2.894 / 1.193
-     - 3.213 / 1.375
+     - 2.899 / 1.194
+     - 3.224 / 1.375
 
 The mean register arrival is the mean over the clock's registers of the
 arrival midway between early and late, without the SRAM clock pins and
 clock gates. The constraints count every port budget from a register at
 that arrival, so it is the delay that the chip must give the clock of the
 logic on the other side of a port. The ADC's launch clock must therefore
-reach the ADC 2.593 ns (slow) and 1.086 ns (fast) after ``clk_smp`` reaches
-this block's pin, and the bus master's clock 1.051 ns and 0.485 ns after
+reach the ADC 2.594 ns (slow) and 1.086 ns (fast) after ``clk_smp`` reaches
+this block's pin, and the bus master's clock 1.056 ns and 0.487 ns after
 ``hclk``. The budgets themselves (``adc_data`` valid 1.0 to 11.0 ns after
 ``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are given in
 "Scafell-BB interface", section "Top ports". No functional data port is
@@ -124,8 +125,8 @@ Test
 The block has full scan with muxed scan flops in 20 chains, four in each
 partition and four in the top, and no chain crosses a functional clock
 domain. In scan mode every clock mux selects ``test_clk``, so every chain
-shifts on ``test_clk`` at 25 MHz. The longest chain has 1,491 flops, so a
-full load takes 1,491 cycles (59.6 us).
+shifts on ``test_clk`` at 25 MHz. The longest chain has 1,508 flops, so a
+full load takes 1,508 cycles (60.3 us).
 
 .. list-table:: Scan chains, lengths from the routed netlists
    :header-rows: 1
@@ -145,7 +146,7 @@ full load takes 1,491 cycles (59.6 us).
    * - ``scan_in[16]``, ``scan_in[17]``
      - top
      - ``clk_core``
-     - 1,490 and 1,491
+     - 1,490 and 1,508
    * - ``scan_in[18]``
      - top
      - ``clk_smp``
@@ -153,11 +154,13 @@ full load takes 1,491 cycles (59.6 us).
    * - ``scan_in[19]``
      - top
      - ``hclk``
-     - 1,017
+     - 1,043
 
 Each chain ends on the ``scan_out`` bit of the same number. The lengths
 were traced in the netlists and confirmed by a shift simulation of every
-chain (``make check-scan-scafell_bb``, run 017).
+chain (``make check-scan-scafell_bb``, run 019). The 17 new ``clk_core``
+registers of release 1.2 lengthen chain 17 from 1,491 flops in release 1.1
+(run 017), and its 26 new ``hclk`` registers chain 19 from 1,017.
 
 .. list-table:: Scan states
    :header-rows: 1
@@ -197,12 +200,12 @@ Power
 ``VDD`` and ``VSS`` are pins on TopMetal2, in straps 5 um wide at a pitch
 of 75.6 um that run across the whole width of the block and reach its west
 and east edges, with two 2.5 um straps along the south edge. ``VDD`` has 86
-pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to
-1.32 V. At full load (the ``workload`` run, typical corner) sign-off puts
-the block at 173.4 mW, about 145 mA a rail (run 017; 176.0 mW in release
-1.0).
+pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to 1.32
+V. At full load (the ``workload`` run, typical corner) sign-off puts the
+block at 173.6 mW, about 145 mA a rail (run 019, against 173.4 mW in
+release 1.1, run 017).
 
-.. list-table:: Static IR drop at full load, run 017
+.. list-table:: Static IR drop at full load, run 019
    :header-rows: 1
 
    * - level
@@ -217,28 +220,30 @@ the block at 173.4 mW, about 145 mA a rail (run 017; 176.0 mW in release
      - 2%
    * - top
      - its TopMetal2 pins
-     - 0.105% (1.25 mV)
+     - 0.105% (1.26 mV)
      - 0.101% (1.22 mV)
      - 1%
 
 The drops of the two levels add, so a cell in a partition sees at most
 0.18% (2.2 mV) below the block's pins. The block is allowed 3% a rail below
-its pins and uses 0.18% of it. The decap cells (about 298 pF in each
-partition and 361 pF in the top's column) are not part of this static
-figure. The rest of each rail's budget, from the
-chip's supply pads to these pins, is left to the chip's grid, which must be
-checked at the chip level with the block's full-load current.
+its pins and uses 0.18% of it. The decap cells (see Fill and density below)
+are not part of this static figure. The rest of each rail's budget, from
+the chip's supply pads to these pins, is left to the chip's grid, which
+must be checked at the chip level with the block's full-load current.
 
 Fill and density
 ----------------
 
 The block is delivered without metal fill. It contains filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``) and decap cells (``sg13g2_decap_4``
-and ``sg13g2_decap_8``, about 293 pF in each partition and 390 pF in the
-top's column), and the kit's density rules were not run at either level. The chip's fill and its density
-check must therefore cover the block's area as well. The block's LEF blocks
-every layer over its whole area, so the fill must be added to the merged
-GDS, with the block's layout in place.
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) and decap cells
+(``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the kit's density rules
+were not run at either level. Each partition holds about 298 pF of decap
+and the top's column about 361 pF (11,626 cells). The ECO of release 1.2
+keeps the top's decap cells where they are and replaces only the filler
+cells around its own. The chip's fill and its density check must therefore
+cover the block's area as well. The block's LEF blocks every layer over its
+whole area, so the fill must be added to the merged GDS, with the block's
+layout in place.
 
 Antenna protection
 ------------------
@@ -248,7 +253,7 @@ levels. The partition LEF carries no antenna values, so each partition has
 an ``sg13g2_antennanp`` diode beside the first gate behind each input and
 beside the driver of each output (567 diodes,
 ``flow/scripts/edge_antennas.tcl``), and the top has one beside every gate
-that a partition output drives (1,476 diodes,
+that a partition output drives (1,469 diodes,
 ``flow/scripts/band_antennas.tcl``). The block's own pins have no diode.
 Its LEF gives the gate area of every input pin (all but the unread
 ``htrans[0]``), the diffusion area of every output pin and the metal areas
@@ -301,8 +306,9 @@ Hand-off files
 
 ``make views`` builds the package of both levels into ``build/handoff``,
 one folder for the partition (``bb_band``) and one for the top
-(``scafell_bb``). Every file is written from the routed layouts of release 1.1,
-which run 017 built and signed off, and read back in the same run. ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
+(``scafell_bb``). Every file is written from the routed layouts of release
+1.1, which run 017 built and signed off, and read back in the same run.
+``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
 ``<corner>`` for ``slow`` (1.08 V, 125 °C), ``typ`` (1.20 V, 25 °C) or
 ``fast`` (1.32 V, −40 °C).
 
@@ -341,6 +347,35 @@ The top's netlist holds the four partitions as instances of ``bb_band``.
 A flat analysis reads ``bb_band.v`` beside it, and an analysis at the top
 reads the partition's timing models.
 
+Release 1.2
+~~~~~~~~~~~
+
+``make eco-views`` builds the package of release 1.2 into
+``build/handoff_eco``, with the same folders and file names as
+``build/handoff``. The top's files are written in the same way from the
+ECO's routed layout of the top, which run 019 built and signed off. The
+partition's files are copied from ``build/handoff/bb_band``, since the
+partition's layout is that of release 1.1.
+
+.. list-table:: Files of release 1.2 against those of release 1.1
+   :header-rows: 1
+
+   * - files
+     - in release 1.2
+   * - ``scafell_bb.gds``, ``scafell_bb.v``, ``scafell_bb_physical.v``
+     - new, from the ECO's layout
+   * - ``scafell_bb_<corner>.lib``, ``scafell_bb_<corner>.spef``
+     - new, from the ECO's layout
+   * - ``scafell_bb_func_<corner>.sdc``, ``scafell_bb_shift_<corner>.sdc``
+     - new, with the clock arrivals of the ECO's layout (see Constraints
+       below)
+   * - ``scafell_bb.lef``
+     - written from the ECO's layout, and the same as release 1.1's, since
+       the ECO moved no pin and changed no obstruction
+   * - every file of ``bb_band``
+     - release 1.1's, whose GDS and SPEF differ only in their dates when
+       built again
+
 Parasitics
 ~~~~~~~~~~
 
@@ -363,10 +398,10 @@ set as sign-off sets it:
    * - ``TopVia2``
      - 2.2 Ω
 
-The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF
-at the slow corner, 1 pF at the typical one and 0.88 pF at the fast one.
-On the layouts of runs 009, 015 and 017 the files agree with sign-off's own, line for line
-apart from the date.
+The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF at
+the slow corner, 1 pF at the typical one and 0.88 pF at the fast one. On
+the layouts of runs 009, 015, 017 and 019 the files agree with sign-off's
+own, line for line apart from the date.
 
 Constraints
 ~~~~~~~~~~~
@@ -395,43 +430,46 @@ the budget less the early one.
    * - ``bb_band`` func
      - ``clk_core``
      - 3,156
-     - 1.509 ns
-     - 0.649 ns
+     - 1.526 ns
+     - 0.677 ns
    * - ``bb_band`` func
      - ``clk_smp``
      - 314
-     - 1.027 ns
-     - 0.487 ns
+     - 0.991 ns
+     - 0.463 ns
    * - ``bb_band`` shift
      - ``test_clk``
      - 3,470
-     - 1.465 ns
-     - 0.634 ns
+     - 1.478 ns
+     - 0.658 ns
    * - ``scafell_bb`` func
      - ``clk_core``
-     - 2,981
-     - 3.458 ns
-     - 1.442 ns
+     - 2,998
+     - 3.207 ns
+     - 1.333 ns
    * - ``scafell_bb`` func
      - ``clk_smp``
      - 125
-     - 2.640 ns
-     - 1.130 ns
+     - 2.594 ns
+     - 1.086 ns
    * - ``scafell_bb`` func
      - ``hclk``
-     - 1,017
-     - 1.068 ns
-     - 0.495 ns
+     - 1,043
+     - 1.056 ns
+     - 0.487 ns
    * - ``scafell_bb`` shift
      - ``test_clk``
-     - 4,123
-     - 3.071 ns
-     - 1.274 ns
+     - 4,166
+     - 2.899 ns
+     - 1.194 ns
 
-The macros, the clock gates and the clock dividers are no registers in
-this sense. Two settings of the timer are not part of SDC and must be set
-to read the files as sign-off does: recovery and removal checks and gated
-clock checks are both enabled.
+The figures are those of the files of release 1.2. The top's files of
+release 1.1 count 2,981 ``clk_core``, 1,017 ``hclk`` and 4,123 ``test_clk``
+registers, at mean arrivals at most 5 ps earlier. The macros, the clock
+gates and the clock dividers are no registers in this sense. Two settings
+of the timer are not part of SDC and must be set to read the files as
+sign-off does: recovery and removal checks and gated clock checks are both
+enabled.
 
 Estimates
 ~~~~~~~~~

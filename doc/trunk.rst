@@ -93,18 +93,86 @@ corner, and ``clk_core`` skew at most 0.25 ns, against the specification's
 ``u_mux_smp`` beside ``u_mux_core``, and ``hclk`` enters at the north edge
 through ``u_mux_hclk``. Both get trees of their own from the tree builder.
 
+Leaves of release 1.2
+---------------------
+
+Release 1.2 adds 43 registers to the top's routed layout of release 1.1
+for the series-done events. They hang on seven leaf drivers of their own
+(``eco_clock_leaf_0`` to ``eco_clock_leaf_6``), three on the top's
+``clk_core`` tree (17 registers) and four on the ``hclk`` tree (26
+registers), so no leaf driver of release 1.1 takes a new sink. Each new
+driver is of the family of the existing leaves on its tree (buffers on
+``clk_core``, inverters on ``hclk``), drives at most 8 registers and hangs
+on a tree net one level up that had fewer than 8 sinks. Its size is the one
+of its family that brings the mean arrival of its registers at the slow
+corner closest to that of the registers on the other leaves of the same
+net. The trunk, the delayed tap and the leaves of release 1.1 are not
+changed.
+
+.. list-table:: Leaf drivers added in release 1.2, from the layout step of run 019, slow corner
+   :header-rows: 1
+
+   * - driver
+     - tree net
+     - cell
+     - registers
+     - other registers on the net (ns)
+     - its registers against them (ps)
+   * - ``eco_clock_leaf_3``
+     - ``clknet_11_28__f_clk_core_top``
+     - ``sg13g2_buf_8``
+     - 7
+     - 3.385
+     - -29
+   * - ``eco_clock_leaf_4``
+     - ``clknet_11_28__f_clk_core_top``
+     - ``sg13g2_buf_8``
+     - 6
+     - 3.391
+     - -28
+   * - ``eco_clock_leaf_6``
+     - ``clknet_11_21__f_clk_core_top``
+     - ``sg13g2_buf_4``
+     - 4
+     - 3.437
+     - +9
+   * - ``eco_clock_leaf_0``
+     - ``clknet_8_8__f_hclk_mux``
+     - ``sg13g2_inv_8``
+     - 6
+     - 1.133
+     - +15
+   * - ``eco_clock_leaf_1``
+     - ``clknet_8_12__f_hclk_mux``
+     - ``sg13g2_inv_8``
+     - 6
+     - 1.107
+     - +8
+   * - ``eco_clock_leaf_2``
+     - ``clknet_8_11__f_hclk_mux``
+     - ``sg13g2_inv_8``
+     - 6
+     - 1.098
+     - +4
+   * - ``eco_clock_leaf_5``
+     - ``clknet_8_7__f_hclk_mux``
+     - ``sg13g2_inv_8``
+     - 8
+     - 1.112
+     - +10
+
 Measured arrivals
 -----------------
 
 Every figure below comes from ``make check-clocks`` on the routed layouts
-of run 017 (release 1.1), with sign-off's parasitics of each corner and
+of run 019 (release 1.2), with sign-off's parasitics of each corner and
 the functional constraints. An arrival is the late arrival of the rising
 edge with the constraints' derates (5% on cells and nets). Sinks are
 register clock pins and SRAM clock pins (``A_CLK`` and ``B_CLK``), so the 15
 SRAM clock pins on ``clk_core`` and the 8 on ``clk_smp`` are included. The
 slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
-.. list-table:: clk_core at the partition ports and regional gates, run 017
+.. list-table:: clk_core at the partition ports and regional gates, run 019
    :header-rows: 1
 
    * - partition
@@ -134,7 +202,7 @@ slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
    * - ``u_band3``
      - northeast
      - 1.794
-     - 2.141
+     - 2.142
      - 0.757
      - 0.939
    * - spread
@@ -146,11 +214,10 @@ slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
 The trunk must deliver ``clk_core`` to the four ports within 150 ps of each
 other at either corner. It does so with 11 ps at the slow corner and 7 ps
-at the fast one (45 and 14 ps in release 1.0). Every regional gate sees the
-clock 0.348 ns after its port at the slow corner and 0.182 ns after it at
-the fast one.
+at the fast one. Every regional gate sees the clock 0.348 to 0.349 ns after
+its port at the slow corner and 0.182 to 0.183 ns after it at the fast one.
 
-.. list-table:: Insertion and skew of each domain, run 017
+.. list-table:: Insertion and skew of each domain, run 019
    :header-rows: 1
 
    * - clock
@@ -161,14 +228,14 @@ the fast one.
      - skew (ns)
      - skew target (ns)
    * - ``clk_core``
-     - 15,620
+     - 15,637
      - slow
-     - 3.451
+     - 3.462
      - 5.1
-     - 0.204
+     - 0.214
      - 0.6, 0.25 by design
    * - ``clk_core``
-     - 15,620
+     - 15,637
      - fast
      - 1.465
      - 5.1
@@ -189,26 +256,27 @@ the fast one.
      - 0.108
      - 0.6
    * - ``hclk``
-     - 1,017
+     - 1,043
      - slow
-     - 1.129
+     - 1.160
      - 2.7
-     - 0.053
+     - 0.083
      - 0.6
    * - ``hclk``
-     - 1,017
+     - 1,043
      - fast
-     - 0.528
+     - 0.530
      - 2.7
-     - 0.040
+     - 0.041
      - 0.6
 
 Insertion is the latest sink arrival, counted from the clock pin of the
 top, and skew is the latest less the earliest. Every figure meets its
-target. Release 1.0 had a ``clk_core`` skew of 0.456 ns slow and 0.164 ns
-fast.
+target. At the slow corner the registers added in release 1.2 change the
+``clk_core`` skew from 0.204 to 0.214 ns and the ``hclk`` skew from 0.053
+to 0.083 ns against release 1.1 (run 017).
 
-.. list-table:: Sink arrivals by part, flat from the top pins, run 017
+.. list-table:: Sink arrivals by part, flat from the top pins, run 019
    :header-rows: 1
 
    * - part
@@ -219,11 +287,11 @@ fast.
      - ``clk_smp``, slow (ns)
      - ``clk_smp``, fast (ns)
    * - top
-     - 2,984
-     - 3.251 to 3.451
-     - 1.337 to 1.447
+     - 3,001
+     - 3.251 to 3.462
+     - 1.337 to 1.456
      - 125
-     - 2.700 to 2.746
+     - 2.701 to 2.746
      - 1.113 to 1.173
    * - ``u_band0``
      - 3,159
@@ -237,11 +305,11 @@ fast.
      - 3.256 to 3.377
      - 1.399 to 1.463
      - 316
-     - 2.678 to 2.727
-     - 1.185 to 1.216
+     - 2.678 to 2.728
+     - 1.185 to 1.217
    * - ``u_band2``
      - 3,159
-     - 3.247 to 3.369
+     - 3.248 to 3.369
      - 1.393 to 1.458
      - 316
      - 2.635 to 2.684
@@ -254,15 +322,16 @@ fast.
      - 2.633 to 2.683
      - 1.163 to 1.195
 
-The middle of the top's own ``clk_core`` sinks lies 38 ps after the middle
-of the partitions' at the slow corner (3.351 against 3.313 ns) and 37 ps
-before it at the fast corner (1.392 against 1.429 ns), within the design's
-50 ps. In release 1.0 the top's sinks were 297 ps and 84 ps late. All
-``hclk`` sinks are in the top. The partition timed alone from its own
+The middle of the top's own ``clk_core`` sinks lies 43 ps after the middle
+of the partitions' at the slow corner (3.356 against 3.314 ns) and 33 ps
+before it at the fast corner (1.397 against 1.429 ns), within the design's
+50 ps. In release 1.1 (run 017) the top's own sinks lay at 3.251 to
+3.451 ns at the slow corner, with their middle 38 ps after the partitions'.
+All ``hclk`` sinks are in the top. The partition timed alone from its own
 ports gives a ``clk_core`` insertion of 1.651 ns with 0.121 ns of skew over
 3,159 sinks, and a ``clk_smp`` insertion of 1.051 ns with 0.050 ns over 316
 sinks, at the slow corner. At the fast corner these are 0.735 ns with
-0.065 ns and 0.495 ns with 0.031 ns (run 017).
+0.065 ns and 0.495 ns with 0.031 ns (run 019, as in run 017).
 
 Scan clock
 ----------
@@ -271,11 +340,11 @@ With ``scan_mode`` at 1 the clock muxes ``u_mux_core``, ``u_mux_smp`` and
 ``u_mux_hclk`` pass ``test_clk`` into the trees of the three functional
 clocks, so the test clock reaches every register through the tree of its
 own domain. The figures below are late arrivals of ``test_clk`` in shift
-mode on the layouts of run 017, from ``make report-shift-clocks``, which
+mode on the layouts of run 019, from ``make report-shift-clocks``, which
 finds the tree of each sink by tracing its clock pin back through buffers,
 inverters and latch gates to a partition clock port or a top clock mux.
 
-.. list-table:: test_clk in shift mode by part and tree, run 017
+.. list-table:: test_clk in shift mode by part and tree, run 019
    :header-rows: 1
 
    * - part
@@ -287,25 +356,25 @@ inverters and latch gates to a partition clock port or a top clock mux.
      - skew, fast (ns)
    * - top
      - ``clk_core``
-     - 2,984
-     - 3.016 to 3.216
-     - 0.200
-     - 1.247 to 1.358
-     - 0.110
+     - 3,001
+     - 3.017 to 3.226
+     - 0.209
+     - 1.247 to 1.367
+     - 0.119
    * - top
      - ``clk_smp``
      - 125
-     - 2.451 to 2.497
-     - 0.046
+     - 2.452 to 2.497
+     - 0.045
      - 1.018 to 1.078
      - 0.060
    * - top
      - ``hclk``
-     - 1,017
-     - 2.820 to 2.873
-     - 0.054
-     - 1.096 to 1.135
-     - 0.040
+     - 1,043
+     - 2.832 to 2.916
+     - 0.083
+     - 1.100 to 1.141
+     - 0.041
    * - each partition
      - ``clk_core``
      - 3,159
@@ -316,7 +385,7 @@ inverters and latch gates to a partition clock port or a top clock mux.
    * - each partition
      - ``clk_smp``
      - 316
-     - 2.385 to 2.479
+     - 2.385 to 2.480
      - 0.050
      - 1.068 to 1.126
      - 0.032
@@ -324,20 +393,20 @@ inverters and latch gates to a partition clock port or a top clock mux.
      - 
      - 3,475
      - 
-     - 0.706 to 0.760
+     - 0.707 to 0.761
      - 
      - 0.276 to 0.307
    * - all
      - all
-     - 18,026
-     - 2.385 to 3.216
-     - 0.832
+     - 18,069
+     - 2.385 to 3.226
+     - 0.841
      - 1.018 to 1.375
      - 0.357
 
 Each tree keeps its functional skew in shift mode. The spread over all
-sinks (0.832 ns slow, 0.357 ns fast, against 1.168 and 0.408 ns in release
-1.0) is the offset between the trees. Inside a partition the ``clk_core``
+sinks (0.841 ns slow, 0.357 ns fast) is the offset between the trees.
+Inside a partition the ``clk_core``
 sinks, behind the regional gate, come about 0.6 ns after the ``clk_smp``
 sinks at the slow corner.
 
@@ -351,7 +420,7 @@ balances the top's ``clk_core`` and ``clk_smp`` sinks to the partitions'
 scan chain inside one functional domain (Test). ``make check-clocks``
 therefore holds each functional tree to 0.6 ns and reports ``test_clk``
 without a target. At 25 MHz the offset costs nothing in setup (flat
-shift-mode setup +17.575 ns). Hold is covered by timing every shift-mode
+shift-mode setup +17.160 ns). Hold is covered by timing every shift-mode
 path at both corners, in sign-off and flat.
 
 No scan path crosses from one tree to another: every scan input is fed
@@ -361,7 +430,7 @@ latch is needed. The paths that see the offset between the trees are
 functional paths between domains and the tester's port paths, which the
 library's flops time in shift mode as in capture.
 
-.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 017, flat
+.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 019, flat
    :header-rows: 1
 
    * - paths
@@ -369,30 +438,30 @@ library's flops time in shift mode as in capture.
      - worst (ns)
    * - data, ``hclk`` tree to ``clk_core`` tree at the top
      - 76
-     - +0.039
+     - +0.048
    * - data within a partition's ``clk_smp`` tree
-     - 1,503
+     - 1,504
      - +0.050
    * - data within a partition's ``clk_core`` tree
      - 12,207
      - +0.061
    * - data within the top's ``clk_core`` tree
-     - 2,579
+     - 2,593
      - +0.076
    * - scan shift within the top's ``clk_core`` tree
-     - 2,979
+     - 2,996
      - +0.097
    * - data, ``clk_smp`` tree to ``clk_core`` tree at the top
      - 18
-     - +0.109
+     - +0.108
    * - scan shift within a partition's ``clk_core`` tree
      - 12,612
      - +0.123
    * - data, partition ``clk_core`` to the top's ``clk_core``
-     - 596
+     - 598
      - +0.256
 
-.. list-table:: Worst shift-mode hold slack, run 017
+.. list-table:: Worst shift-mode hold slack, run 019
    :header-rows: 1
 
    * - timing
@@ -406,11 +475,11 @@ library's flops time in shift mode as in capture.
    * - ``scafell_bb`` sign-off
      - +0.191
      - +0.118
-     - +0.039
+     - +0.048
    * - flat, ``make check-flat``
      - +0.180
      - 
-     - +0.041
+     - +0.050
 
 Gate-enable checks
 ------------------
@@ -421,10 +490,10 @@ the cycle after the grant. The check is timed flat across both levels by
 ``make check-gate-enable`` at both corners and in both modes. The launch
 arrival is the clock at the register and the capture arrival the clock at
 the gate, both of the setup check (hold uses the late capture arrival).
-The enable is launched about 1.8 ns after the gate's clock at the slow
+The enable is launched about 1.5 ns after the gate's clock at the slow
 corner, which the setup check pays and the hold check gains.
 
-.. list-table:: Regional gate enable timing, run 017
+.. list-table:: Regional gate enable timing, run 019
    :header-rows: 1
 
    * - partition
@@ -437,118 +506,118 @@ corner, which the setup check pays and the hold check gains.
    * - ``u_band0``
      - slow
      - func
-     - 3.417
+     - 3.448
      - 1.929
-     - +3.789
-     - +3.748
+     - +3.758
+     - +3.776
    * - ``u_band0``
      - slow
      - shift
-     - 3.179
+     - 3.211
      - 1.714
-     - +34.342
-     - +3.748
+     - +34.311
+     - +3.776
    * - ``u_band0``
      - fast
      - func
-     - 1.439
+     - 1.449
      - 0.845
-     - +6.653
-     - +1.286
+     - +6.643
+     - +1.295
    * - ``u_band0``
      - fast
      - shift
-     - 1.349
+     - 1.358
      - 0.763
-     - +37.206
-     - +1.286
+     - +37.196
+     - +1.295
    * - ``u_band1``
      - slow
      - func
-     - 3.410
+     - 3.412
      - 1.935
-     - +5.492
-     - +2.178
+     - +5.488
+     - +2.183
    * - ``u_band1``
      - slow
      - shift
-     - 3.172
+     - 3.175
      - 1.720
-     - +36.045
-     - +2.178
+     - +36.040
+     - +2.183
    * - ``u_band1``
      - fast
      - func
      - 1.436
      - 0.848
-     - +7.211
-     - +0.779
+     - +7.210
+     - +0.780
    * - ``u_band1``
      - fast
      - shift
-     - 1.345
+     - 1.346
      - 0.766
-     - +37.764
-     - +0.779
+     - +37.763
+     - +0.780
    * - ``u_band2``
      - slow
      - func
-     - 3.349
+     - 3.350
      - 1.927
-     - +4.492
-     - +3.113
+     - +4.472
+     - +3.131
    * - ``u_band2``
      - slow
      - shift
-     - 3.111
+     - 3.112
      - 1.712
-     - +35.045
-     - +3.113
+     - +35.025
+     - +3.131
    * - ``u_band2``
      - fast
      - func
-     - 1.395
+     - 1.396
      - 0.843
-     - +6.797
-     - +1.156
+     - +6.783
+     - +1.169
    * - ``u_band2``
      - fast
      - shift
      - 1.305
      - 0.761
-     - +37.350
-     - +1.156
+     - +37.336
+     - +1.169
    * - ``u_band3``
      - slow
      - func
-     - 3.424
-     - 1.937
-     - +4.835
-     - +2.721
+     - 3.423
+     - 1.938
+     - +4.833
+     - +2.724
    * - ``u_band3``
      - slow
      - shift
      - 3.186
      - 1.722
-     - +35.388
-     - +2.721
+     - +35.386
+     - +2.724
    * - ``u_band3``
      - fast
      - func
      - 1.440
      - 0.849
-     - +6.978
+     - +6.977
      - +0.973
    * - ``u_band3``
      - fast
      - shift
      - 1.349
      - 0.767
-     - +37.531
+     - +37.530
      - +0.973
 
-The worst setup slack is +3.789 ns (``u_band0``, slow, functional) and the
-worst hold slack +0.779 ns (``u_band1``, fast). In shift mode ``test_clk``
+The worst setup slack is +3.758 ns (``u_band0``, slow, functional) and the
+worst hold slack +0.780 ns (``u_band1``, fast). In shift mode ``test_clk``
 enters the same trees at the clock muxes, so hold equals that of the
 functional mode.
 
@@ -556,12 +625,11 @@ Idle power
 ----------
 
 With the sequencer idle (``CTRL.enable`` cleared after the last series) and
-the front ends still running, the standard cells draw 19.49 mW against
-165.00 mW at full load, which is 11.8% against a limit of 18%
-(``make check-idle-power``, run 017; 11.4% in release 1.0, whose full load
-was 171.52 mW). Of the idle figure, 5.17 mW is clock power.
+the front ends still running, the standard cells draw 19.61 mW against
+165.12 mW at full load, which is 11.9% against a limit of 18% (``make
+check-idle-power``, run 019). Of the idle figure, 5.22 mW is clock power.
 
-.. list-table:: Idle power measurement, run 017
+.. list-table:: Idle power measurement, run 019
    :header-rows: 1
 
    * - item
@@ -572,18 +640,18 @@ was 171.52 mW). Of the idle figure, 5.17 mW is clock power.
    * - full-load window
      - 52.003 us from 604.718 us, all four bands running passes back to back
    * - idle window
-     - 25.000 us from 976.338 us
+     - 25.000 us from 976.458 us
    * - corner
      - typical, 1.20 V and 25 C
    * - parasitics
      - sign-off's typical extraction of both levels
    * - registers annotated
-     - 18,003 of 18,003 in both windows: 16,467 on their output net and
+     - 18,046 of 18,046 in both windows: 16,510 on their output net and
        1,536 on their register name, 90 of them with inverted duty
    * - full load, sequential, combinational and clock
-     - 79.80, 59.44 and 25.76 mW
+     - 79.85, 59.45 and 25.82 mW
    * - idle, sequential, combinational and clock
-     - 11.63, 2.70 and 5.17 mW
+     - 11.68, 2.70 and 5.22 mW
 
 A register is matched on its register name where a buffer added in layout
 has renamed its output net, and a register that resets to 1 and is kept

@@ -269,3 +269,23 @@ the figure.
      - 0
      - 28,252 (449,280 um2) / 25,094 (446,221 um2)
      - 017-release-1.1.rst
+   * - 018, 2026-12-21
+     - scafell_bb
+     - release 1.2's ECO on release 1.1's routed top: patch proved, budget, clock leaves, old paths kept, fanout, decap
+     - +0.541 (sign-off, ``5136baf``)
+     - 0.000
+     - +0.045 (sign-off, ``5136baf``)
+     - 
+     - 0
+     - 25,354 (451,000 um2), 287 cells added (``6e5bcc5``)
+     - 018-eco-series-done.rst
+   * - 019, 2026-12-21
+     - both
+     - release 1.2: release 1.1 from a clean checkout of ``afb8ee2`` (partition and top signed off again), the ECO of ``65b920e`` and its sign-off, ``make checks-eco``
+     - +1.190 / +0.816 (sign-off)
+     - 0.000
+     - +0.036 / +0.048 (sign-off)
+     - 
+     - 0
+     - 28,252 (449,280 um2) / 25,390 (451,261 um2), 323 cells added
+     - 019-release-1.2.rst

@@ -39,3 +39,24 @@ scafell_bb,setup_slack_ns,0.933438
 scafell_bb,synth_cells,17519
 scafell_bb,timed_endpoints,20076
 scafell_bb,wire_length_um,3.92774e+06
+scafell_bb_eco,bench_bus_occupancy_pct,47
+scafell_bb_eco,bench_full_end_ns,656672
+scafell_bb_eco,bench_full_start_ns,604678
+scafell_bb_eco,bench_idle_end_ns,1.0014e+06
+scafell_bb_eco,bench_idle_start_ns,976398
+scafell_bb_eco,bench_passes_per_frame,173
+scafell_bb_eco,bench_turnaround_cycles,8
+scafell_bb_eco,cell_area_added_um2,5040.4
+scafell_bb_eco,cell_area_um2,451261
+scafell_bb_eco,core_area_um2,9.25872e+06
+scafell_bb_eco,die_area_um2,9.36579e+06
+scafell_bb_eco,excepted_endpoints,1502
+scafell_bb_eco,exceptions,22
+scafell_bb_eco,hold_slack_ns,0.047607
+scafell_bb_eco,max_delays_ns,52.94
+scafell_bb_eco,period_ns,8.503
+scafell_bb_eco,power_mw,173.641
+scafell_bb_eco,setup_slack_ns,0.815996
+scafell_bb_eco,synth_cells,17549
+scafell_bb_eco,timed_endpoints,20289
+scafell_bb_eco,wire_length_um,3.96409e+06
