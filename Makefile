@@ -42,7 +42,7 @@ BAND_ABSTRACT := $(BAND)/abstract
 
 all: place-bb_band abstract-bb_band place-scafell_bb check-floorplan
 
-ci: place-bb_band abstract-bb_band synth-scafell_bb check-floorplan-bb_band equiv-bb_band eco-source
+ci: place-bb_band abstract-bb_band synth-scafell_bb check-floorplan-bb_band equiv-bb_band
 	scripts/ci_signoff.sh
 
 # synthesis
@@ -369,192 +369,19 @@ views: views-bb_band route-scafell_bb
 	$(call hand_off,scafell_bb)
 	ls -l $(HANDOFF)/*
 
-# every level from a clean build to GDS, the ECO of release 1.2 on the routed
-# top, then sign-off of the partition, and after it of release 1.1's top and
-# of the ECO side by side, since both judge the partition inside them by its
-# own passing run; then the project's own checks on the 1.2 layout; each
-# step runs even when an earlier one fails, and the target fails if any did
+# every level from a clean build to GDS, then sign-off of the partition and
+# after it of the top, which judges the partition inside it by the
+# partition's passing run, then the project's own checks on their outputs;
+# each step runs even when an earlier one fails, and the target fails if any did
 
 SIGNOFF_CORES ?= 8
-SIGNOFF_SIDE_CORES ?= 6
-SIGNOFF_ECO := $(abspath $(BUILD))/signoff_eco
 
 .PHONY: signoff
-signoff: views eco
+signoff: views
 	status=0 ; \
 	signoff run signoff/bb_band.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
-	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_SIDE_CORES) > $(BUILD)/signoff_scafell_bb.log 2>&1 & top=$$! ; \
-	sleep 60 ; \
-	mkdir -p $(SIGNOFF_ECO) ; ln -sfn ../signoff/bb_band $(SIGNOFF_ECO)/bb_band ; \
-	signoff run signoff/scafell_bb_eco.toml --record -j $(SIGNOFF_SIDE_CORES) --out $(SIGNOFF_ECO)/scafell_bb \
-	  > $(BUILD)/signoff_scafell_bb_eco.log 2>&1 & eco=$$! ; \
-	wait $$top || status=1 ; \
-	wait $$eco || status=1 ; \
-	tail -n 3 $(BUILD)/signoff_scafell_bb.log $(BUILD)/signoff_scafell_bb_eco.log ; \
-	$(MAKE) --no-print-directory -k checks-eco || status=1 ; \
+	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
+	$(MAKE) --no-print-directory -k checks || status=1 ; \
 	exit $$status
 
-# release 1.2: series-done events, made as a functional ECO of release 1.1's
-# routed top; the frozen RTL, model and testbench are patched in a copy, and
-# the design file of the copy names its files from the project's root
-
-ECO := $(abspath $(BUILD))/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCH := eco/series_done.patch
-ECO_DESIGN := $(ECO)/design.json
-FROZEN_SOURCES := $(TOP_RTL) $(call design_files,design.json) model/bb_model_pkg.sv $(wildcard tb/*.sv) design.json
-
-.PHONY: eco-source eco-synth eco-layout eco-views eco-signoff checks-eco
-
-eco-source: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_PATCH) $(FROZEN_SOURCES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC)) > $@
-
-ECO_RTL = $(call design_files,$(ECO_DESIGN))
-ECO_RTL_COPY = $(addprefix $(ECO)/synth/rtl/,$(notdir $(ECO_RTL)))
-
-eco-synth: $(ECO)/synth/scafell_bb.v
-
-# the patched top with release 1.1's synthesis settings
-$(ECO)/synth/scafell_bb.v: $(ECO_DESIGN) $(TOP_SDC_ALL) tools/synth.tcl $(BAND_ABSTRACT)/bb_band_slow.lib
-	rm -rf $(@D)/rtl
-	mkdir -p $(@D)/rtl
-	cp $(ECO_RTL) $(@D)/rtl/
-	SYNTH_TOP=scafell_bb SYNTH_OUT_DIR=$(@D) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_BLACKBOX=bb_band \
-	SYNTH_STD_LIB=$(CELL_SLOW) SYNTH_MACRO_LIBS="$(call sram_slow,$(TOP_SRAMS)) $(BAND_ABSTRACT)/bb_band_slow.lib" \
-	SYNTH_CLOCK_GATING=1 SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=$(SDC_HELPERS) SYNTH_RTL="$(ECO_RTL_COPY)" \
-	$(call synthesize,scafell_bb,$(@D))
-	cp $@ $(ECO)/synth.v
-	cat $(@D)/cell_count.txt
-
-# the ECO's layout runs as a flow variant of its own, from a copy of release
-# 1.1's routed database
-ECO_RESULTS := $(ECO)/results/ihp-sg13g2/scafell_bb/eco
-ECO_REPORTS := $(ECO)/reports/ihp-sg13g2/scafell_bb/eco
-ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/scafell_bb/config.mk WORK_HOME=$(ECO) FLOW_VARIANT=eco \
-  SYNTH_NETLIST_FILES=$(ECO)/synth/scafell_bb.v SDC_FILE=$(abspath $(TOP_SDC)) \
-  BAND_ABSTRACT=$(BAND_ROUTED_VIEWS) BAND_GDS=$(BAND)/final.gds
-
-$(ECO_RESULTS)/eco_start.%: $(TOP_ROUTED_RESULTS)/6_final.%
-	mkdir -p $(@D)
-	cp $< $@
-
-# the patch: endpoints whose logic changed, found by simulating the routed
-# netlist and the new one from the same random states, and the new logic
-# they need, reusing what the routed netlist already computes
-ECO_PATCH_JSON := $(ECO)/patch/patch.json
-ECO_PATCH_ARGS = --old $(PACKAGE_scafell_bb)/scafell_bb.v --new $(ECO)/synth/scafell_bb.v \
-  --liberty $(CELL_SLOW) $(foreach lib,$(call sram_slow,$(TOP_SRAMS)) $(BAND_ABSTRACT)/bb_band_slow.lib,--macro-liberty $(lib)) \
-  --hold scan_en=0 --hold scan_mode=0
-
-$(ECO_PATCH_JSON): $(ECO)/synth/scafell_bb.v $(PACKAGE_scafell_bb)/scafell_bb.v scripts/eco_patch.py
-	mkdir -p $(@D)
-	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --out $@ --report $(@D)/patch.txt --check
-	python3 scripts/json_tcl.py $@ > $(@D)/patch.tcl
-	cat $(@D)/patch.txt
-
-# the layout stage, then the flow's final report and stream on its database
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_RESULTS)/eco_start.sdc $(ECO_PATCH_JSON) \
-  $(PACKAGE_scafell_bb)/scafell_bb_slow.spef \
-  flow/scripts/eco_scafell_bb.tcl flow/scripts/extract.tcl flow/scafell_bb/config.mk
-	rm -f $@
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_scafell_bb.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PATCH=$(ECO)/patch/patch.tcl \
-	  ECO_START_SPEF=$(PACKAGE_scafell_bb)/scafell_bb_slow.spef
-	test -f $@
-	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
-
-eco-layout: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_final.sdc do-6_report
-	$(ECO_FLOW) do-gds
-	$(MAKE) --no-print-directory $(ECO)/final.def $(ECO)/final.odb $(ECO)/final.gds
-	cat $(ECO_REPORTS)/eco.txt | grep -v "^removed\|^scan"
-
-$(ECO)/final.%: $(ECO_RESULTS)/6_final.%
-	cp $< $@
-
-# hand-off views of release 1.2: the top's GDS, LEF, Liberty, netlists, SPEF
-# and constraints from the ECO's layout, beside the partition's
-ECO_VIEWS := $(ECO)/views
-ECO_PACKAGE := $(ECO)/package
-ECO_VIEW_FILES := $(ECO_VIEWS)/scafell_bb.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/scafell_bb_$(corner).lib)
-HANDOFF_ECO := $(abspath $(BUILD))/handoff_eco
-
-eco_view = VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_PACKAGE)/scafell_bb_$(1).spef \
-  VIEW_SDC=$(abspath sdc/scafell_bb_func.sdc) VIEW_OUT=$(ECO_VIEWS) VIEW_DESIGN=scafell_bb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
-  $(call run_router,flow/scripts/views.tcl,$(ECO_VIEWS)/$(1).log)
-
-$(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/scafell_bb_func.sdc $(TOP_SDC_ALL) \
-  $(foreach corner,slow typ fast,$(ECO_PACKAGE)/scafell_bb_$(corner).spef)
-	mkdir -p $(ECO_VIEWS)
-	$(call eco_view,slow,$(CELL_SLOW) $(call sram_slow,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_slow.lib)
-	$(call eco_view,typ,$(CELL_TYP) $(call sram_typ,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_typ.lib)
-	$(call eco_view,fast,$(CELL_FAST) $(call sram_fast,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_fast.lib)
-
-$(ECO_PACKAGE)/scafell_bb.v $(ECO_PACKAGE)/scafell_bb_physical.v &: $(ECO_RESULTS)/6_final.odb flow/scripts/handoff_netlist.tcl
-	mkdir -p $(ECO_PACKAGE)
-	NETLIST_DB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(ECO_PACKAGE) NETLIST_DESIGN=scafell_bb \
-	$(call run_router,flow/scripts/handoff_netlist.tcl,$(ECO_PACKAGE)/netlist.log)
-
-$(ECO_PACKAGE)/scafell_bb_rc.spef: $(ECO)/final.def $(EXTRACT_LEFS_scafell_bb) flow/scripts/extract.tcl
-	mkdir -p $(ECO_PACKAGE)
-	EXTRACT_LEFS="$(EXTRACT_LEFS_scafell_bb)" EXTRACT_DEF=$< EXTRACT_RULES=$(RCX_RULES) EXTRACT_SPEF=$@ \
-	$(EXTRACT) flow/scripts/extract.tcl > $(ECO_PACKAGE)/extract.log 2>&1 || { tail -20 $(ECO_PACKAGE)/extract.log; exit 1; }
-
-define eco_package_corner
-$$(ECO_PACKAGE)/scafell_bb_$(1).spef: $$(ECO_PACKAGE)/scafell_bb_rc.spef
-	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance_unit_$(1)) PF/' $$< > $$@
-	grep -m1 '^\*C_UNIT $$(capacitance_unit_$(1)) PF' $$@
-endef
-
-define eco_package_sdc
-$$(ECO_PACKAGE)/scafell_bb_$(1)_$(2).sdc: $$(ECO_RESULTS)/6_final.odb $$(ECO_PACKAGE)/scafell_bb_$(2).spef \
-  $$(call PARTITION_LIB_scafell_bb,$(2)) sdc/scafell_bb_$(1).sdc $$(wildcard sdc/scafell_bb_functional.sdc) flow/scripts/handoff_sdc.tcl
-	HANDOFF_LIBS="$$(call level_libs,scafell_bb,$(2))" HANDOFF_DB=$$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$$(ECO_PACKAGE)/scafell_bb_$(2).spef \
-	HANDOFF_SDC=$$(abspath sdc/scafell_bb_$(1).sdc) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@ \
-	$$(call run_router,flow/scripts/handoff_sdc.tcl,$$(ECO_PACKAGE)/scafell_bb_$(1)_$(2).log)
-endef
-
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call eco_package_corner,$(corner))) \
-  $(foreach mode,func shift,$(eval $(call eco_package_sdc,$(mode),$(corner)))))
-
-ECO_PACKAGE_FILES := $(addprefix $(ECO_PACKAGE)/,$(call package_files,scafell_bb))
-
-.PHONY: eco eco-views
-eco: eco-layout eco-views
-
-eco-views: eco-layout
-	$(MAKE) --no-print-directory $(ECO_VIEW_FILES) $(ECO_PACKAGE_FILES)
-	rm -rf $(HANDOFF_ECO)
-	mkdir -p $(HANDOFF_ECO)/bb_band $(HANDOFF_ECO)/scafell_bb
-	cp $(HANDOFF)/bb_band/* $(HANDOFF_ECO)/bb_band/
-	cp $(ECO)/final.gds $(HANDOFF_ECO)/scafell_bb/scafell_bb.gds
-	cp $(ECO_VIEW_FILES) $(ECO_PACKAGE_FILES) $(HANDOFF_ECO)/scafell_bb/
-	ls -l $(HANDOFF_ECO)/*
-
-# the project's own checks on the 1.2 layout: the ECO's sign-off run beside
-# the partition's, the patched RTL and testbench, and the 1.2 hand-off
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
-
-.PHONY: checks-eco
-checks-eco:
-	mkdir -p $(SIGNOFF_ECO)
-	ln -sfn ../signoff/bb_band $(SIGNOFF_ECO)/bb_band
-	$(MAKE) --no-print-directory -k checks check-series-sweep CHECKS=$(abspath $(BUILD))/checks_eco SIGNOFF_OUT=$(SIGNOFF_ECO) CHECK_TOP_DIR=$(ECO) \
-	  TOP_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" HANDOFF=$(HANDOFF_ECO)
-
-# the README's picture of release 1.2, with the ECO's cells marked
-.PHONY: picture-eco
-picture-eco:
-	PICTURE_MARK=$(ECO_REPORTS)/eco_cells.txt PICTURE_MARK_LABEL="release 1.2 ECO" \
-	$(call picture,$(ECO)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,900,doc/images/scafell_bb_release_1_2.png,flow/scripts/picture_release.tcl)
-
-# the [frozen] exceptions of the ECO's sign-off configuration, from the stage's report
-.PHONY: eco-frozen
-eco-frozen:
-	python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco.txt $(ECO_PATCH_JSON)
+include scripts/eco.mk

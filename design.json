@@ -8,6 +8,8 @@
     "rtl/bb_band.sv",
     "rtl/bb_clock_gate.sv",
     "rtl/bb_clock_mux.sv",
+    "rtl/bb_event_rx.sv",
+    "rtl/bb_event_tx.sv",
     "rtl/bb_frame_timer.sv",
     "rtl/bb_front_end.sv",
     "rtl/bb_pass_engine.sv",
@@ -94,7 +96,8 @@
       "+test=reset_bus",
       "+test=settings",
       "+test=access",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=series_done"
     ]
   },
   "spec": "doc/plan.rst",

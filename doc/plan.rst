@@ -663,10 +663,11 @@ Release 1.2
 Release 1.2 adds the series-done event and the ``ID`` revision field
 (interface document, sections "hclk registers", "Series ends" and
 "Releases"). It is made as a functional ECO of release 1.1's routed top, and
-the partitions, their layouts, views and sign-off do not change. Release
-1.1's RTL, reference model and testbench stay in the repository as they
-are, so that the build still gives release 1.1's routed top. The change to
-them is a patch in ``eco/``, which the build applies to a copy. The ECO
+the partitions, their layouts, views and sign-off do not change. In
+release 1.2, release 1.1's RTL, reference model and testbench stayed in the
+repository as they were, so that the build still gave release 1.1's routed
+top, and the change to them was a patch, which the build applied to a copy.
+Release 1.2 rebuilds from its own commit (README, "Releases"). The ECO
 works on release 1.1's routed top database:
 
 1. The patched top RTL is synthesized with the release's settings.
@@ -713,3 +714,37 @@ rebuild.
      - at most 2,000
    * - release 1.1's targets at the top and flat
      - held
+
+Release 1.3
+-----------
+
+Release 1.3 is the block's next base-layer spin. Its function is release
+1.2's, now built from source at both levels by the normal flow, with one
+change: the ``ID`` revision field reads 2 and is built from tie-cell pairs
+that a metal-only change can re-strap. Both levels also get spare-cell
+clusters, so that a later fix can be made on the metal layers alone.
+
+RTL change
+~~~~~~~~~~
+
+The RTL freeze of release 1.1 stands, with two reasons to change the RTL:
+
+* Release 1.2's signed-off function. Release 1.2's patch of the RTL,
+  reference model, testbench and design file is applied to the sources as
+  it stands, and the testbench is the patch's output byte for byte; a
+  later test change is an addition with its reason. The four done-toggle
+  crossings stand in the top's sign-off configuration.
+* The revision field (interface document, "Releases").
+
+No other RTL change is made.
+
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+The functional ECO stage of release 1.2 (``scripts/eco.mk``, the ECO
+scripts in ``scripts/`` and ``flow/scripts/eco_scafell_bb.tcl``) stays for a
+later ECO on new base layers. It creates cells and legalizes them, so it
+cannot make a metal-only change: a one-gate fix made with it adds a cell
+and breaks a frozen table that keeps the base layers. Mapping a patch onto
+the nearest unused spare of each type, with no cell created, is planned
+with the first metal-only change.

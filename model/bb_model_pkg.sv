@@ -300,4 +300,148 @@ package bb_model_pkg;
     end
   endfunction
 
+  // bus registers
+
+  localparam logic [23:0] ID_MARK = 24'h5CAF01;
+  localparam logic [3:0]  ID_REVISION = 4'd1;
+  localparam logic [31:0] STATUS_BITS = 32'h0000_0FF1;
+  localparam logic [31:0] IRQ_ENABLE_BITS = 32'h0000_0FF1;
+
+  function automatic logic [31:0] id_value(input int taps);
+    return {ID_MARK, ID_REVISION, 4'(taps)};
+  endfunction
+
+  function automatic logic irq_level(input logic [31:0] status, input logic [31:0] enable);
+    return |(status & enable & IRQ_ENABLE_BITS);
+  endfunction
+
+  // end of a series
+
+  typedef enum int {SERIES_FINISHED, SERIES_CUT, SERIES_SAMPLE_RESET, SERIES_CORE_RESET} series_end_t;
+
+  // A series raises one done event if any of its passes dumped, and none otherwise.
+  // A core reset loses the passes in flight and their event.
+  function automatic int series_events(input series_end_t how, input int dumped);
+    if (how == SERIES_CORE_RESET)
+      return 0;
+    return (dumped > 0) ? 1 : 0;
+  endfunction
+
+  // Bounds of BAND_STATS.passes once a series has ended, from the passes that dumped.
+  // A cut counts passes complete at the cut, so up to two in flight may be missing.
+  // A series without a dump leaves the previous figure.
+  function automatic void series_stats(input series_end_t how, input int count, input int dumped, input int previous,
+                                       output int low, output int high);
+    case (how)
+      SERIES_FINISHED: begin
+        low = count;
+        high = count;
+      end
+      SERIES_CUT: begin
+        low = (dumped > 2) ? dumped - 2 : 0;
+        high = dumped;
+      end
+      SERIES_SAMPLE_RESET: begin
+        low = (dumped > 0) ? dumped : previous;
+        high = low;
+      end
+      default: begin
+        low = 0;
+        high = 0;
+      end
+    endcase
+  endfunction
+
+  // done events seen through STATUS
+
+  localparam real DONE_SPACING_CYCLES = 128.0;
+
+  // A done event of band b is raised in the core domain at some time e and sets STATUS
+  // between e + latency_low and e + latency_high. The bench only sees the bit at reads,
+  // so each event is known to have reached STATUS within a window. The class keeps those
+  // windows and judges spacing, counts and the value of each read.
+  class bb_done_model;
+
+    real     core_period;
+    real     latency_low;
+    real     latency_high;
+
+    // last time each band's bit was known clear, and whether it is owed a new event
+    realtime clear_time [4];
+    bit      known_clear [4];
+    realtime arrival_low [4][$];
+    realtime arrival_high [4][$];
+    int      seen [4];
+
+    function new(input real core_ns, input real bus_ns);
+      core_period = core_ns;
+
+      // three hclk stages and the edge, guard of up to eight core cycles, the register
+      latency_low = 2.0 * bus_ns;
+      latency_high = 12.0 * core_ns + 7.0 * bus_ns;
+      for (int band = 0; band < 4; band++) begin
+        clear_time[band] = 0;
+        known_clear[band] = 1;
+        seen[band] = 0;
+      end
+    endfunction
+
+    // a clearing write or a bus reset, whose effect lands at start or later
+    function void cleared(input logic [3:0] bands, input realtime start);
+      for (int band = 0; band < 4; band++)
+        if (bands[band]) begin
+          clear_time[band] = start;
+          known_clear[band] = 1;
+        end
+    endfunction
+
+    // A read of STATUS that ended at finish. Returns the bands whose bit shows an event
+    // not seen before, each with its window of arrival.
+    function logic [3:0] read(input logic [3:0] done, input realtime start, input realtime finish);
+      logic [3:0] fresh;
+
+      fresh = '0;
+      for (int band = 0; band < 4; band++) begin
+        if (done[band] && known_clear[band]) begin
+          fresh[band] = 1'b1;
+          arrival_low[band].push_back(clear_time[band]);
+          arrival_high[band].push_back(finish);
+          known_clear[band] = 0;
+          seen[band]++;
+        end else if (!done[band]) begin
+          known_clear[band] = 1;
+          clear_time[band] = start;
+        end
+      end
+      return fresh;
+    endfunction
+
+    // narrows the window of the last event of a band to a known arrival
+    function void arrived(input int band, input realtime low, input realtime high);
+      int last;
+
+      last = arrival_low[band].size() - 1;
+      if (last < 0)
+        return;
+      if (low > arrival_low[band][last])
+        arrival_low[band][last] = low;
+      if (high < arrival_high[band][last])
+        arrival_high[band][last] = high;
+    endfunction
+
+    // Two events of a band are at least 128 core cycles apart. The check fails only if
+    // every pair of raise times that fits both windows is closer than that.
+    function bit spacing_broken(input int band, output realtime apart);
+      int last;
+
+      last = arrival_low[band].size() - 1;
+      apart = 0;
+      if (last < 1)
+        return 0;
+      apart = (arrival_high[band][last] - latency_low) - (arrival_low[band][last - 1] - latency_high);
+      return apart < DONE_SPACING_CYCLES * core_period;
+    endfunction
+
+  endclass
+
 endpackage

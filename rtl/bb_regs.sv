@@ -12,6 +12,7 @@ module bb_regs (
   input  logic [16:0]      frame_data,
   input  logic             overrun_valid,
   input  logic [3:0]       overrun_mask,
+  input  logic [3:0]       done_valid,
   output logic             irq,
 
   output logic [3:0][31:0] fe_cfg_freq,
@@ -28,12 +29,14 @@ module bb_regs (
   localparam logic [6:2] ADDR_FRAME = 5'h03;
   localparam logic [6:2] ADDR_FE_UPDATE = 5'h04;
 
-  localparam logic [31:0] ID_VALUE = {24'h5CAF01, 4'h0, 4'(bb_pkg::TAPS)};
+  localparam logic [31:0] ID_VALUE = {24'h5CAF01, 4'h1, 4'(bb_pkg::TAPS)};
 
   logic        status_frame;
   logic [3:0]  status_overrun;
+  logic [3:0]  status_done;
   logic        enable_frame;
   logic [3:0]  enable_overrun;
+  logic [3:0]  enable_done;
   logic [15:0] frame_number;
   logic        frame_half;
   logic        frame_loaded;
@@ -53,9 +56,11 @@ module bb_regs (
     if (!rst_n) begin
       status_frame <= 1'b0;
       status_overrun <= '0;
+      status_done <= '0;
     end else begin
       status_frame <= (status_frame & ~(status_write & reg_wdata[0])) | frame_valid;
       status_overrun <= (status_overrun & ~({4{status_write}} & reg_wdata[7:4])) | (overrun_mask & {4{overrun_valid}});
+      status_done <= (status_done & ~({4{status_write}} & reg_wdata[11:8])) | done_valid;
     end
   end
 
@@ -63,9 +68,11 @@ module bb_regs (
     if (!rst_n) begin
       enable_frame <= 1'b0;
       enable_overrun <= '0;
+      enable_done <= '0;
     end else if (reg_write && reg_addr == ADDR_IRQ_ENABLE) begin
       enable_frame <= reg_wdata[0];
       enable_overrun <= reg_wdata[7:4];
+      enable_done <= reg_wdata[11:8];
     end
   end
 
@@ -73,7 +80,7 @@ module bb_regs (
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= (status_frame & enable_frame) | (|(status_overrun & enable_overrun));
+      irq <= (status_frame & enable_frame) | (|(status_overrun & enable_overrun)) | (|(status_done & enable_done));
     end
   end
 
@@ -211,8 +218,8 @@ module bb_regs (
     reg_rdata = 32'd0;
     case (reg_addr)
       ADDR_ID: reg_rdata = ID_VALUE;
-      ADDR_STATUS: reg_rdata = {24'd0, status_overrun, 3'd0, status_frame};
-      ADDR_IRQ_ENABLE: reg_rdata = {24'd0, enable_overrun, 3'd0, enable_frame};
+      ADDR_STATUS: reg_rdata = {20'd0, status_done, status_overrun, 3'd0, status_frame};
+      ADDR_IRQ_ENABLE: reg_rdata = {20'd0, enable_done, enable_overrun, 3'd0, enable_frame};
       ADDR_FRAME: reg_rdata = {frame_loaded, 14'd0, frame_half, frame_number};
       ADDR_FE_UPDATE: reg_rdata = {28'd0, update_pending};
       default: begin

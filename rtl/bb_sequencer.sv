@@ -9,6 +9,7 @@ module bb_sequencer (
 
   output logic                overrun_valid,
   output logic [3:0]          overrun_mask,
+  output logic [3:0]          series_done,
 
   output logic [3:0]          region_en,
   output logic [3:0]          pass_half,
@@ -851,6 +852,22 @@ module bb_sequencer (
     end
   end
 
+  // series ends
+  logic [3:0] dump_own;
+  logic [3:0] dump_cut_last;
+  logic [3:0] cut_drained;
+  logic [3:0] series_wrote;
+
+  // after a cut, the cut series' passes are the only slots left with the other series id
+  always_comb begin
+    for (int b = 0; b < BANDS; b++) begin
+      dump_own[b] = dump_take[b] && (slot_series[b][dump_slot[b]] == series_id[b]);
+      dump_cut_last[b] = dump_take[b] && (slot_series[b][dump_slot[b]] != series_id[b]) && !((dump_depth[b] > 3'd1) && (slot_series[b][dump_slot[b] + 2'd1] != series_id[b]));
+      cut_drained[b] = passes_open[b] == {8'd0, dump_own[b]};
+      series_wrote[b] = passes_done[b] != 9'd0;
+    end
+  end
+
   // series, passes and statistics
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -872,6 +889,7 @@ module bb_sequencer (
       code_length <= '0;
       overrun_valid <= 1'b0;
       overrun_mask <= 4'd0;
+      series_done <= 4'd0;
     end else begin
       overrun_valid <= |series_overrun;
       if (|series_overrun) begin
@@ -879,7 +897,10 @@ module bb_sequencer (
       end
 
       for (int b = 0; b < BANDS; b++) begin
-        if (series_cut[b] || series_finish[b]) begin
+        series_done[b] <= (series_finish[b] && series_wrote[b]) || (series_cut[b] && cut_drained[b]) || dump_cut_last[b];
+
+        // a series that a sample domain reset ends before its first fetch leaves the figures alone
+        if (series_cut[b] || (series_finish[b] && series_wrote[b])) begin
           stats_passes[b] <= passes_done[b];
           stats_interval[b] <= interval_max[b];
         end

@@ -138,6 +138,7 @@ module scafell_bb (
   // sequencer and its memories
   logic                overrun_valid;
   logic [3:0]          overrun_mask;
+  logic [3:0]          series_done;
   logic [3:0]          region_en;
   logic [3:0]          pass_half;
   logic [3:0]          pass_start;
@@ -192,6 +193,7 @@ module scafell_bb (
     .smp_in_reset(smp_in_reset),
     .overrun_valid(overrun_valid),
     .overrun_mask(overrun_mask),
+    .series_done(series_done),
     .region_en(region_en),
     .pass_half(pass_half),
     .pass_start(pass_start),
@@ -293,6 +295,27 @@ module scafell_bb (
     .peer_in_reset()
   );
 
+  // series done events to the bus domain
+  logic [3:0] done_toggle;
+  logic [3:0] regs_done_valid;
+
+  // a band's toggle flips at most every 8 clk_core cycles (68 ns), longer than three hclk periods
+  bb_event_tx #(.WIDTH(4), .GUARD(8)) u_done_tx (
+    .clk(core_clk),
+    .rst_n(core_rst),
+    .peer_rst_n(bus_rst),
+    .event_valid(series_done),
+    .toggle(done_toggle)
+  );
+
+  bb_event_rx #(.WIDTH(4)) u_done_rx (
+    .clk(bus_clk),
+    .rst_n(bus_rst),
+    .peer_rst_n(core_rst),
+    .toggle(done_toggle),
+    .event_valid(regs_done_valid)
+  );
+
   // bus slave, registers and bridge
   logic [6:2]  reg_addr;
   logic        reg_write;
@@ -355,6 +378,7 @@ module scafell_bb (
     .frame_data(regs_frame_data),
     .overrun_valid(regs_overrun_valid),
     .overrun_mask(regs_overrun_mask),
+    .done_valid(regs_done_valid),
     .irq(irq),
     .fe_cfg_freq(fe_cfg_freq),
     .fe_cfg_select(fe_cfg_select),

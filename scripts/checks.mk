@@ -9,7 +9,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: checks checks-input check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
-checks: check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
+checks: check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-series-sweep check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
   check-handoff check-handoff-ports report-shift-clocks
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
@@ -146,11 +146,11 @@ report-shift-clocks: checks-input
 	  sed "s/^/$$role /" $(CHECKS)/shift/$$role.txt; \
 	done
 
-# release 1.2: the series-done run with the sample-domain reset swept over
+# the series-done run with the sample-domain reset swept over
 # the core cycles after the frame mark (0 to 30), for a previous series cut with
 # passes in flight (cut_reset) and for one that ends at the mark (end_reset)
 SWEEP_CYCLES ?= $(shell seq 0 30)
-SWEEP_DESIGN ?= $(ECO_DESIGN)
+SWEEP_DESIGN ?= design.json
 
 .PHONY: check-series-sweep
 check-series-sweep:

@@ -6,9 +6,6 @@ cd "$(dirname "$0")/.."
 # design, bench, coverage and mutants
 signoff run signoff/scafell_bb.toml --only lock,design,bench,coverage,mutants -j 6
 
-# release 1.2: the patched design and its testbench
-signoff run signoff/scafell_bb_eco.toml --only lock,design,bench -j 6 --out build/signoff_eco/ci
-
 # constraints of both levels, on the placed layout where there is one
 # CI places the partition only, so the top reads the placed partition's views
 for level in bb_band scafell_bb; do

@@ -148,6 +148,12 @@ from = ["u_overrun_tx.held_data*"]
 reason = "overrun band mask, held from the toggle until the next overrun event"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_done_tx.toggle[0]", "u_done_tx.toggle[1]", "u_done_tx.toggle[2]", "u_done_tx.toggle[3]"]
+stages = 3
+reason = "series-done event toggles of bands 0 to 3 into hclk, one toggle a band and no held data"
+
+[[crossing]]
 scheme = "other"
 from = ["u_regs.g_band*.req_toggle*"]
 to = ["u_band*"]

@@ -12,7 +12,7 @@ module bb_tb_ahb_master (
   input  logic        hresp
 );
 
-  localparam int BLOCK = 64;
+  localparam int BLOCK = 200;
   localparam int WAIT_LIMIT = 4000;
 
   typedef struct {
