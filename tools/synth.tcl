@@ -26,6 +26,16 @@ foreach box [env_list SYNTH_BLACKBOX] {
 }
 read_rtl -top $top {*}[env_list SYNTH_RTL]
 
+# revision ties of the top
+# dont_touch on the flattened instance keeps all eight ties, the open ones
+# included, and stops the constants from folding into the read mux; the bit
+# nets are constant, so they keep their names only under dont_touch
+set revision [get_cells -quiet u_regs.u_revision]
+if {[llength $revision] > 0} {
+  set_dont_touch $revision
+  set_dont_touch [get_nets u_regs.u_revision.revision*]
+}
+
 # the SDC sources a helper from outside the project
 if {[env_list SYNTH_SDC_DIR] ne {}} {
   read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
