@@ -23,6 +23,7 @@
     "rtl/bb_pe_shadow.sv",
     "rtl/bb_regs.sv",
     "rtl/bb_reset_sync.sv",
+    "rtl/bb_revision.sv",
     "rtl/bb_sample_buffer.sv",
     "rtl/bb_sequencer.sv",
     "rtl/bb_settings_rx.sv",

@@ -274,8 +274,9 @@ hclk registers
      - meaning
    * - ``ID``
      - [7:4] ``revision``
-     - 1
-     - 0 in releases 1.0 and 1.1, 1 in release 1.2
+     - 2
+     - 0 in releases 1.0 and 1.1, 1 in release 1.2, 2 in release 1.3, read
+       from tie cells that a metal-only change can re-strap
    * - ``STATUS``
      - [0] ``frame``
      - 0
@@ -592,6 +593,9 @@ Releases
 
 Release 1.1 has the ports, registers and behaviour of release 1.0. Release
 1.2 adds the series-done event and changes one case of ``BAND_STATS``.
+Release 1.3 keeps the behaviour of release 1.2 and reads revision 2, which is
+now built from tie cells, so that a later metal-only change can set a new
+value.
 
 .. list-table::
    :header-rows: 1
@@ -599,16 +603,21 @@ Release 1.1 has the ports, registers and behaviour of release 1.0. Release
    * - behaviour
      - releases 1.0 and 1.1
      - release 1.2
+     - release 1.3
    * - ``ID.revision``
      - 0
      - 1
+     - 2
    * - ``STATUS[11:8]``, ``IRQ_ENABLE[11:8]``
      - reserved (read 0, writes ignored)
      - ``done`` and its enables
+     - as release 1.2
    * - done events, with their rows in "Resets" and "Where requests meet"
      - none
      - as described
+     - as release 1.2
    * - series ended by a sample-domain reset before its first context
        fetch
      - ``BAND_STATS[b]`` loaded with zero passes
      - ``BAND_STATS[b]`` unchanged
+     - as release 1.2

@@ -29,7 +29,8 @@ module bb_regs (
   localparam logic [6:2] ADDR_FRAME = 5'h03;
   localparam logic [6:2] ADDR_FE_UPDATE = 5'h04;
 
-  localparam logic [31:0] ID_VALUE = {24'h5CAF01, 4'h1, 4'(bb_pkg::TAPS)};
+  localparam logic [23:0] ID_MARK = 24'h5CAF01;
+  localparam logic [3:0] ID_REVISION = 4'd2;
 
   logic        status_frame;
   logic [3:0]  status_overrun;
@@ -48,6 +49,8 @@ module bb_regs (
   logic [3:0]       update_pending;
 
   logic smp_up;
+
+  logic [3:0] revision;
 
   // an event wins over a clearing write in the same cycle
   assign status_write = reg_write && reg_addr == ADDR_STATUS;
@@ -211,13 +214,18 @@ module bb_regs (
     assign update_pending[b] = outstanding | queued;
   end
 
+  // revision field from tie cells that a metal change can re-strap
+  bb_revision #(.VALUE(ID_REVISION)) u_revision (
+    .revision(revision)
+  );
+
   // read back
   assign band_slot = reg_addr[6:4] - 3'd2;
 
   always_comb begin
     reg_rdata = 32'd0;
     case (reg_addr)
-      ADDR_ID: reg_rdata = ID_VALUE;
+      ADDR_ID: reg_rdata = {ID_MARK, revision, 4'(bb_pkg::TAPS)};
       ADDR_STATUS: reg_rdata = {20'd0, status_done, status_overrun, 3'd0, status_frame};
       ADDR_IRQ_ENABLE: reg_rdata = {20'd0, enable_done, enable_overrun, 3'd0, enable_frame};
       ADDR_FRAME: reg_rdata = {frame_loaded, 14'd0, frame_half, frame_number};
