@@ -15,6 +15,9 @@ RULES = [
     ("macros", lambda name, master: master == "bb_band" or master.startswith("RM_IHPSG13_")),
     ("fill and physical", lambda name, master: re.match(r"sg13g2_(fill|decap)", master) is not None),
     ("antenna diodes", lambda name, master: master.startswith("sg13g2_antenna")),
+    ("spare ties", lambda name, master: name.startswith("spare_") and master in ("sg13g2_tiehi", "sg13g2_tielo")),
+    ("spare flops", lambda name, master: name.startswith("spare_") and master.startswith("sg13g2_sdf")),
+    ("spare logic", lambda name, master: name.startswith("spare_")),
     ("tie cells", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
     ("clock trunk", lambda name, master: re.fullmatch(r"(clk_core|test_clk)_\w+_buffer", name) is not None),
     ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|delaybuf)_", name) is not None),
@@ -99,6 +102,9 @@ def main():
     cells = [kind for kind in table if kind not in ("macros", "fill and physical")]
     print(f"{'placed cells':24} {sum(table[kind][0] for kind in cells):8} "
           f"{sum(table[kind][1] for kind in cells):12.0f}")
+    spares = [kind for kind in table if kind.startswith("spare ")]
+    print(f"{'placed cells, no spares':24} {sum(table[kind][0] for kind in cells if kind not in spares):8} "
+          f"{sum(table[kind][1] for kind in cells if kind not in spares):12.0f}")
 
 
 if __name__ == "__main__":

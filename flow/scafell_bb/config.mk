@@ -32,6 +32,8 @@ export LAYER_PARASITICS_FILE = $(SCRIPTS)/layer_rc.tcl
 export FASTROUTE_TCL = $(SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# the revision ties go under dont_touch before the floorplan's tie repair
+export PRE_FLOORPLAN_TCL = $(SCRIPTS)/revision_ties_scafell_bb.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(SCRIPTS)/pins_scafell_bb.tcl
 

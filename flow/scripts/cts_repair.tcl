@@ -16,7 +16,7 @@ while 1 {
   set dead {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [$inst isDoNotTouch]} {
+    if {![$master isCore] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
       continue
     }
     set outputs 0

@@ -1,4 +1,8 @@
 set scripts [file dirname [info script]]
+set spare_reach 250
+set spare_area_limit 6000
+set spare_port_strip 40
+source $scripts/spares.tcl
 source $scripts/scan_stitch.tcl
 
 # regional clock gate beside the clk_core pin, so that the gated tree starts at the port

@@ -58,7 +58,7 @@ proc tie_site {keepouts x y} {
 
 # tie nets and their loads
 # nets that are dont_touch, reach a port, carry a clock or feed a dont_touch
-# cell stay as they are
+# cell stay as they are, and so do the spare cells and their ties
 set outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set ties {}
 set aside 0
@@ -77,12 +77,13 @@ foreach inst [$block getInsts] {
   }
   set members {}
   set movable [expr {![$inst isDoNotTouch] && ![$net isDoNotTouch] && [llength [$net getBTerms]] == 0 &&
+    ![string match spare_* [$inst getName]] &&
     [$net getSigType] ni {CLOCK POWER GROUND ANALOG}}]
   foreach iterm [$net getITerms] {
     if {$iterm eq $output} {
       continue
     }
-    if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} {
+    if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch] || [string match spare_* [[$iterm getInst] getName]]} {
       set movable 0
     }
     lappend members $iterm
