@@ -7,10 +7,10 @@ ALL_SRAMS = $(BAND_SRAMS) $(TOP_SRAMS)
 COMMIT_TEST ?= writeback
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: checks checks-input check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
+.PHONY: checks checks-input check-spares check-revision check-revision-cases tie-loads cell-classes check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
 checks: check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-series-sweep check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
-  check-handoff check-handoff-ports report-shift-clocks
+  check-handoff check-handoff-ports report-shift-clocks tie-loads check-spares check-revision check-revision-cases cell-classes
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
 # file that is missing at that moment is reported as not measured
@@ -109,14 +109,43 @@ cell-classes:
 	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/cells/scafell_bb.txt
 	cat $(CHECKS)/cells/bb_band.txt $(CHECKS)/cells/scafell_bb.txt
 
-# tie cells of each routed level by kind of load
+# spare clusters of each routed level: contents, area, reach, ties and chains
+.PHONY: check-spares
+check-spares:
+	status=0 ; \
+	python3 scripts/check_spares.py --level bb_band --def $(BAND)/final.def --lef $(CHECK_LEFS_bb_band) \
+	  --reach 250 --area 6000 --utilization 53 || status=1 ; \
+	python3 scripts/check_spares.py --level scafell_bb --def $(CHECK_TOP_DIR)/final.def \
+	  --lef $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef \
+	  --reach 300 --area 8000 || status=1 ; \
+	exit $$status
+
+# tie cells of each routed level by kind of load; fails when a functional
+# load lies over 40 um from its tie, after both levels are reported
 .PHONY: tie-loads
 tie-loads:
 	mkdir -p $(CHECKS)/ties
-	python3 scripts/tie_loads.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/ties/bb_band.txt
+	status=0 ; \
+	python3 scripts/tie_loads.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/ties/bb_band.txt || status=1 ; \
 	python3 scripts/tie_loads.py $(CHECK_TOP_DIR)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
-	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/ties/scafell_bb.txt
-	cat $(CHECKS)/ties/bb_band.txt $(CHECKS)/ties/scafell_bb.txt
+	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/ties/scafell_bb.txt || status=1 ; \
+	for level in bb_band scafell_bb ; do echo "$$level" ; cat $(CHECKS)/ties/$$level.txt ; done ; \
+	exit $$status
+
+# revision field of the routed top, against the value that the testbench expects
+REVISION_VALUE = $(shell sed -n "s/.*ID_REVISION *= *\([^;]*\);.*/\1/p" model/bb_model_pkg.sv)
+
+.PHONY: check-revision
+check-revision:
+	python3 scripts/check_revision.py --value "$(REVISION_VALUE)" --def $(CHECK_TOP_DIR)/final.def --lef $(CELL_LEF)
+
+# the check itself, on the four pairs and their loads as a trial layout of the
+# top placed them, with bit 1 on its tiehi, and on a copy with bit 1 moved to its tielo
+.PHONY: check-revision-cases
+check-revision-cases:
+	python3 scripts/check_revision.py --value 2 --def tests/cases/revision_good.def --lef $(CELL_LEF)
+	if python3 scripts/check_revision.py --value 2 --def tests/cases/revision_swapped.def --lef $(CELL_LEF); then \
+	  echo "check_revision passed a swapped bit"; exit 1; fi
 
 # code state commits of the writeback run, counted at each cycle of the channel's turnaround
 check-commit-offsets:

@@ -3,15 +3,19 @@
 
 usage: tie_loads.py DEF LEF...
 
-Every load of a tie cell falls in the first kind whose rule it meets. A load
-that meets no rule, a tie cell without loads and a statement of the DEF that
-cannot be read are errors.
+Every load of a tie cell falls in the first kind whose rule it meets, and a
+load on a spare cell (named spare_*) is a spare load. A load that meets no
+rule, a tie cell without loads and a statement of the DEF that cannot be read
+are errors. The check fails when a functional load lies more than 40 um from
+its tie's output pin (Manhattan, from pin centre to pin centre).
 """
 
 import re
 import sys
 
 TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+BOUND = 40.0
+SPARE = "spare"
 
 SRAM = re.compile(r"RM_IHPSG13_\w+")
 FLOPS = re.compile(r"sg13g2_s?df\w+|sg13g2_dl\w+")
@@ -151,10 +155,11 @@ def main():
     except (ParseError, IndexError, ValueError, OSError) as error:
         sys.exit(f"tie_loads: cannot read the layout: {error}")
 
-    kinds = [kind for kind, _ in RULES] + [MIXED]
+    kinds = [SPARE] + [kind for kind, _ in RULES] + [MIXED]
     table = {kind: {"loads": 0, "ties": 0, "area": 0.0} for kind in kinds}
     fanouts = {}
-    farthest = 0.0
+    farthest = {"functional": (0.0, ""), SPARE: (0.0, "")}
+    over = []
     errors = []
     driven = set()
     for net, connections in nets:
@@ -183,7 +188,10 @@ def main():
                 errors.append(f"{net}: load {instance} {pin} is no cell pin")
                 continue
             load_master = components[instance][0]
-            kind = next((kind for kind, rule in RULES if rule(load_master, pin)), None)
+            if instance.startswith("spare_"):
+                kind = SPARE
+            else:
+                kind = next((kind for kind, rule in RULES if rule(load_master, pin)), None)
             if kind is None:
                 errors.append(f"{net}: no kind for {instance}/{pin} ({load_master})")
                 continue
@@ -194,7 +202,12 @@ def main():
             except ParseError as error:
                 errors.append(str(error))
                 continue
-            farthest = max(farthest, abs(x - origin[0]) + abs(y - origin[1]))
+            distance = abs(x - origin[0]) + abs(y - origin[1])
+            group = SPARE if kind == SPARE else "functional"
+            where = f"{instance}/{pin} from {tie}"
+            farthest[group] = max(farthest[group], (distance, where))
+            if group == "functional" and distance > BOUND:
+                over.append((distance, where))
         if not found:
             continue
         kind = found.pop() if len(found) == 1 else MIXED
@@ -218,7 +231,17 @@ def main():
     print(f"{'total':22} {sum(row['loads'] for row in table.values()):7} "
           f"{sum(row['ties'] for row in table.values()):6} {sum(row['area'] for row in table.values()):10.0f}")
     print("ties by fanout: " + ", ".join(f"{fanout}: {count}" for fanout, count in sorted(fanouts.items())))
-    print(f"farthest load from its tie: {farthest:.1f} um")
+    for group in ("functional", SPARE):
+        distance, where = farthest[group]
+        if where:
+            print(f"farthest {group} load from its tie: {distance:.1f} um ({where})")
+    for distance, where in sorted(over, reverse=True)[:10]:
+        print(f"over {BOUND:.0f} um: {distance:.1f} um ({where})")
+    if over:
+        loads = "1 functional load" if len(over) == 1 else f"{len(over)} functional loads"
+        print(f"FAIL: {loads} over {BOUND:.0f} um")
+        sys.exit(1)
+    print(f"ok: every functional load within {BOUND:.0f} um of its tie")
 
 
 if __name__ == "__main__":
