@@ -93,7 +93,7 @@ workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
-# area of release 1.1, under release 1.0's 455,950 um2
+# area of release 1.3: release 1.1's 450,000 um2 and the spare clusters' 6,000 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 450000
+max = 456000

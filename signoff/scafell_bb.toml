@@ -190,10 +190,11 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite transfer types: bit 1 alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
 
-# area and full-load power of release 1.1, under release 1.0's 462,282 um2 and 175.985 mW
+# area of release 1.3: release 1.2's 452,200 um2 and the spare clusters' 8,000 um2;
+# full-load power of release 1.0
 [[goal]]
 figure = "cell_area_um2"
-max = 450000
+max = 460200
 
 [[goal]]
 figure = "power_mw"
