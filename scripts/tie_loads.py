@@ -4,9 +4,11 @@
 usage: tie_loads.py DEF LEF...
 
 Every load of a tie cell falls in the first kind whose rule it meets, and a
-load on a spare cell (named spare_*) is a spare load. A load that meets no
-rule, a tie cell without loads and a statement of the DEF that cannot be read
-are errors. The check fails when a functional load lies more than 40 um from
+load on a spare cell (named spare_*) is a spare load. The revision field's
+ties (u_regs.u_revision.u_tie*) form a kind of their own, and only the open
+cell of each pair may be without loads. A load that meets no rule, any other
+tie cell without loads and a statement of the DEF that cannot be read are
+errors. The check fails when a functional load lies more than 40 um from
 its tie's output pin (Manhattan, from pin centre to pin centre).
 """
 
@@ -16,6 +18,8 @@ import sys
 TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 BOUND = 40.0
 SPARE = "spare"
+REVISION = "revision field"
+REVISION_TIE = re.compile(r"u_regs\.u_revision\.u_tie(hi|lo)_\d+")
 
 SRAM = re.compile(r"RM_IHPSG13_\w+")
 FLOPS = re.compile(r"sg13g2_s?df\w+|sg13g2_dl\w+")
@@ -155,13 +159,14 @@ def main():
     except (ParseError, IndexError, ValueError, OSError) as error:
         sys.exit(f"tie_loads: cannot read the layout: {error}")
 
-    kinds = [SPARE] + [kind for kind, _ in RULES] + [MIXED]
+    kinds = [SPARE, REVISION] + [kind for kind, _ in RULES] + [MIXED]
     table = {kind: {"loads": 0, "ties": 0, "area": 0.0} for kind in kinds}
     fanouts = {}
     farthest = {"functional": (0.0, ""), SPARE: (0.0, "")}
     over = []
     errors = []
     driven = set()
+    open_revision = []
     for net, connections in nets:
         drivers = [(instance, pin) for instance, pin in connections
                    if instance != "PIN" and components.get(instance, ("",))[0] in TIES]
@@ -175,7 +180,10 @@ def main():
         master = components[tie][0]
         loads = [connection for connection in connections if connection != drivers[0]]
         if not loads:
-            errors.append(f"{net}: tie cell {tie} without loads")
+            if REVISION_TIE.fullmatch(tie):
+                open_revision.append(tie)
+            else:
+                errors.append(f"{net}: tie cell {tie} without loads")
             continue
         try:
             origin = pin_location(components, sizes, pins, scale, tie, tie_pin)
@@ -190,6 +198,8 @@ def main():
             load_master = components[instance][0]
             if instance.startswith("spare_"):
                 kind = SPARE
+            elif REVISION_TIE.fullmatch(tie):
+                kind = REVISION
             else:
                 kind = next((kind for kind, rule in RULES if rule(load_master, pin)), None)
             if kind is None:
@@ -215,7 +225,8 @@ def main():
         table[kind]["area"] += sizes[master][0] * sizes[master][1]
         fanouts[len(loads)] = fanouts.get(len(loads), 0) + 1
 
-    unconnected = [name for name, (master, _) in components.items() if master in TIES and name not in driven]
+    unconnected = [name for name, (master, _) in components.items()
+                   if master in TIES and name not in driven and not REVISION_TIE.fullmatch(name)]
     errors += [f"tie cell {name} drives no net" for name in unconnected]
     if errors:
         for line in errors[:20]:
@@ -230,6 +241,8 @@ def main():
         print(f"{kind:22} {row['loads']:7} {row['ties']:6} {row['area']:10.0f}")
     print(f"{'total':22} {sum(row['loads'] for row in table.values()):7} "
           f"{sum(row['ties'] for row in table.values()):6} {sum(row['area'] for row in table.values()):10.0f}")
+    if open_revision:
+        print(f"open revision ties: {len(open_revision)}")
     print("ties by fanout: " + ", ".join(f"{fanout}: {count}" for fanout, count in sorted(fanouts.items())))
     for group in ("functional", SPARE):
         distance, where = farthest[group]

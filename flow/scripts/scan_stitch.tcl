@@ -52,6 +52,36 @@ proc serpentine {insts stripe} {
   return $ordered
 }
 
+# a spare flop goes where it lengthens its list's path the least, since the
+# clusters stand on their own grid and a stripe of the serpentine could
+# otherwise run from one cluster to the next across the core
+proc insert_nearest {order inst} {
+  lassign [$inst getLocation] x y
+  if {![llength $order]} {
+    return [list $inst]
+  }
+  set points [lmap item $order {$item getLocation}]
+  lassign [lindex $points 0] fx fy
+  set best_cost [expr {abs($x - $fx) + abs($y - $fy)}]
+  set best 0
+  lassign [lindex $points end] lx ly
+  set cost [expr {abs($x - $lx) + abs($y - $ly)}]
+  if {$cost < $best_cost} {
+    set best_cost $cost
+    set best [llength $order]
+  }
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] ax ay
+    lassign [lindex $points $index] bx by
+    set cost [expr {abs($x - $ax) + abs($y - $ay) + abs($x - $bx) + abs($y - $by) - abs($ax - $bx) - abs($ay - $by)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $index
+    }
+  }
+  return [linsert $order $best $inst]
+}
+
 # sort scan flops by domain
 set domains [lsort -unique $::env(SCAN_CHAINS)]
 foreach domain $domains {
@@ -60,6 +90,7 @@ foreach domain $domains {
   dict set syncs $domain {}
 }
 set unknown 0
+set spares {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
@@ -74,6 +105,8 @@ foreach inst [$block getInsts] {
   set name [string map {"\\" ""} [$inst getName]]
   if {[regexp {^(.*(?:_sync|u_rst_[a-z]+))\.stage\[(\d+)\]} $name -> group stage]} {
     dict set syncs $port $group $stage $inst
+  } elseif {[string match spare_* $name]} {
+    lappend spares [list $port $behind_gate $inst]
   } elseif {$behind_gate} {
     dict lappend gated $port $inst
   } else {
@@ -104,8 +137,20 @@ foreach domain $domains {
     }
   }
   set sync_count [llength $order]
-  lappend order {*}[serpentine [dict get $free $domain] $stripe]
-  lappend order {*}[serpentine [dict get $gated $domain] $stripe]
+  set free_order [serpentine [dict get $free $domain] $stripe]
+  set gated_order [serpentine [dict get $gated $domain] $stripe]
+  foreach spare $spares {
+    lassign $spare port behind_gate inst
+    if {$port ne $domain} {
+      continue
+    }
+    if {$behind_gate} {
+      set gated_order [insert_nearest $gated_order $inst]
+    } else {
+      set free_order [insert_nearest $free_order $inst]
+    }
+  }
+  lappend order {*}$free_order {*}$gated_order
   dict set orders $domain $order
   dict set sync_counts $domain $sync_count
 }

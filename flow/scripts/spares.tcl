@@ -80,7 +80,7 @@ set blocked $keepouts
 set die [$block getDieArea]
 set strip [expr {round([expr {[info exists spare_port_strip] ? $spare_port_strip : 0}] * $dbu)}]
 set edges {}
-set scan_pins {}
+set port_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -93,9 +93,7 @@ foreach bterm [$block getBTerms] {
       south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
     set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
     dict lappend edges $edge [expr {$edge in {west east} ? $y : $x}]
-    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
-      lappend scan_pins [list $x $y]
-    }
+    lappend port_pins [list $x $y]
   }
 }
 dict for {edge positions} [expr {$strip > 0 ? $edges : {}}] {
@@ -164,8 +162,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the scan stitching adds buffers beside the scan pins later on
-foreach pin $scan_pins {
+# the port buffers, the scan stitching's buffers and the hold repair's
+# buffers on port nets join beside the pins later on
+foreach pin $port_pins {
   lassign $pin x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax])}]

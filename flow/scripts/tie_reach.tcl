@@ -58,7 +58,8 @@ foreach inst [$block getInsts] {
 # spans of the rows
 # rows are cut at the macros, so a row's height holds several of them;
 # placed cells, macros with their halos and placement blockages take their
-# spans of every row they cover, and only a placed standard cell may be shifted
+# spans of every row they cover, and only a placed standard cell that is
+# neither a tie nor a tie's load may be shifted
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -76,6 +77,22 @@ proc take_span {xlo ylo xhi yhi inst} {
     }
   }
 }
+# tie cells and the loads of every tie stay where they are, so that a shift
+# takes no other load away from its tie
+set tie_bound {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $outputs $master]} {
+    continue
+  }
+  dict set tie_bound $inst 1
+  set net [[$inst findITerm [dict get $outputs $master]] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      dict set tie_bound [$iterm getInst] 1
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
   if {$status eq "NONE"} {
@@ -88,7 +105,7 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}] {}
   } else {
     take_span [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [expr {$status eq "PLACED" && [[$inst getMaster] isCore] ? $inst : ""}]
+      [expr {$status eq "PLACED" && [[$inst getMaster] isCore] && ![dict exists $tie_bound $inst] ? $inst : ""}]
   }
 }
 foreach blockage [$block getBlockages] {
