@@ -289,7 +289,7 @@ def main():
 
     # spare flops: clocked, and in a chain through SCD and Q, SCE on the scan enable
     def follow(net, forward, depth=0):
-        # through buffers to the next scan flop or port
+        # through buffers and inverters to the next scan flop or port
         if net is None or depth > 16:
             return None
         if forward:
@@ -299,7 +299,7 @@ def main():
                 master = components[instance][0]
                 if pin == "SCD" and master.startswith("sg13g2_sdf"):
                     return instance
-                if re.match(r"sg13g2_(buf|dlygate)", master):
+                if re.match(r"sg13g2_(buf_|dlygate|inv_)", master):
                     output = next((p for p, i in macros[master]["pins"].items() if i["direction"] == "OUTPUT"), None)
                     found = follow(pin_net.get((instance, output)), True, depth + 1)
                     if found:
@@ -314,7 +314,7 @@ def main():
         master = components[instance][0]
         if master.startswith("sg13g2_sdf") and pin == "Q":
             return instance
-        if re.match(r"sg13g2_(buf|dlygate)", master):
+        if re.match(r"sg13g2_(buf_|dlygate|inv_)", master):
             return follow(pin_net.get((instance, "A")), False, depth + 1)
         return None
 

@@ -7,10 +7,10 @@ ALL_SRAMS = $(BAND_SRAMS) $(TOP_SRAMS)
 COMMIT_TEST ?= writeback
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: checks checks-input check-spares check-revision check-revision-cases tie-loads cell-classes check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
+.PHONY: checks checks-input check-cases check-spares check-revision check-revision-cases tie-loads cell-classes check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
 checks: check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-series-sweep check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
-  check-handoff check-handoff-ports report-shift-clocks tie-loads check-spares check-revision check-revision-cases cell-classes
+  check-handoff check-handoff-ports report-shift-clocks tie-loads check-spares check-revision check-revision-cases check-cases cell-classes
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
 # file that is missing at that moment is reported as not measured
@@ -118,6 +118,18 @@ check-spares:
 	python3 scripts/check_spares.py --level scafell_bb --def $(CHECK_TOP_DIR)/final.def \
 	  --lef $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef \
 	  --reach 300 --area 8000 || status=1 ; \
+	exit $$status
+
+# the spare and tie checks on bad inputs cut from each routed level: each
+# must fail on every case and pass on the layout itself
+.PHONY: check-cases
+check-cases:
+	status=0 ; \
+	python3 scripts/check_cases.py --def $(BAND)/final.def --lef $(CHECK_LEFS_bb_band) --out $(CHECKS)/cases/bb_band \
+	  --reach 250 --area 6000 --utilization 53 || status=1 ; \
+	python3 scripts/check_cases.py --def $(CHECK_TOP_DIR)/final.def \
+	  --lef $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef \
+	  --out $(CHECKS)/cases/scafell_bb --reach 300 --area 8000 || status=1 ; \
 	exit $$status
 
 # tie cells of each routed level by kind of load; fails when a functional

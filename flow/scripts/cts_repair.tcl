@@ -1,3 +1,5 @@
+source [file dirname [info script]]/spare_flops.tcl
+
 # port delays count from the mean arrival of the built tree, so the
 # constraints are read again before repair
 set ::clock_tree_built 1

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/spare_flops.tcl
+
 # the tap's chain is sized on the built tree, then timing is repaired as in the partition
 source [file dirname [info script]]/clock_tap_scafell_bb.tcl
 set ::block [ord::get_db_block]

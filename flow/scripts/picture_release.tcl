@@ -91,6 +91,59 @@ if {[info exists ::env(PICTURE_MARK)]} {
   lappend ::labels [list [expr {$x + 60}] $y $::env(PICTURE_MARK_LABEL) "bottom left"]
 }
 
+# spare clusters and the revision pairs: each cell is a pixel or two at
+# this size, so each cluster and the pairs get a square of at least 30 um on
+# a net of their own, in memory only
+proc mark_boxes {block name boxes} {
+  set dbu [$block getDbUnitsPerMicron]
+  set net [odb::dbNet_create $block $name]
+  set wire [odb::dbSWire_create $net ROUTED]
+  set layer [[[ord::get_db] getTech] findLayer Metal4]
+  set half [expr {15 * $dbu}]
+  foreach box $boxes {
+    lassign $box xlo ylo xhi yhi
+    set cx [expr {($xlo + $xhi) / 2}]
+    set cy [expr {($ylo + $yhi) / 2}]
+    odb::dbSBox_create $wire $layer [expr {min($xlo, $cx - $half)}] [expr {min($ylo, $cy - $half)}] \
+      [expr {max($xhi, $cx + $half)}] [expr {max($yhi, $cy + $half)}] STRIPE
+  }
+  return $name
+}
+set clusters {}
+set pairs {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[regexp {^spare_(\d+)_} [$inst getName]  -> cluster]} {
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] xlo ylo xhi yhi
+      set corners [list [expr {min($xlo, [$box xMin])}] [expr {min($ylo, [$box yMin])}] \
+        [expr {max($xhi, [$box xMax])}] [expr {max($yhi, [$box yMax])}]]
+    }
+    dict set clusters $cluster $corners
+  } elseif {[string match {u_regs.u_revision.u_tie*} [$inst getName]]} {
+    if {[llength $pairs]} {
+      lassign $pairs xlo ylo xhi yhi
+      set corners [list [expr {min($xlo, [$box xMin])}] [expr {min($ylo, [$box yMin])}] \
+        [expr {max($xhi, [$box xMax])}] [expr {max($yhi, [$box yMax])}]]
+    }
+    set pairs $corners
+  }
+}
+set ::spare_marks {}
+if {[dict size $clusters]} {
+  set ::spare_marks [mark_boxes $block picture_spares [dict values $clusters]]
+  lassign [lindex [lsort -integer -index 1 [lsort -integer -index 0 [dict values $clusters]]] 0] x y
+  lappend ::labels [list [expr {$x / double($dbu) + 25}] [expr {$y / double($dbu) + 20}] \
+    "spare clusters ([dict size $clusters])" "bottom left"]
+}
+set ::revision_marks {}
+if {[llength $pairs]} {
+  set ::revision_marks [mark_boxes $block picture_revision [list $pairs]]
+  lassign $pairs x y
+  lappend ::labels [list [expr {$x / double($dbu) + 25}] [expr {$y / double($dbu)}] "revision pairs" "bottom left"]
+}
+
 set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 lappend ::labels [list [expr {[$pin xMin] / double($dbu) + 10}] 60 clk_core "bottom left"]
 
@@ -125,6 +178,13 @@ gui::show {
   }
   foreach name $::marked {
     gui::highlight_inst $name 0
+  }
+  # 0 green, 4 red
+  foreach name $::spare_marks {
+    gui::highlight_net $name 0
+  }
+  foreach name $::revision_marks {
+    gui::highlight_net $name 4
   }
   foreach label $::labels {
     lassign $label x y text anchor

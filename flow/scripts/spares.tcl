@@ -171,6 +171,26 @@ foreach pin $port_pins {
   lassign [spare_outside $core $blocked $x $y] x y
   dict set bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y]
 }
+# repair and hold buffers, the tie-reach step's ties and the clock tree's
+# buffers join where global placement left room, so the grid must reach the
+# free rows themselves: points every 5 um over the core, outside macros with
+# their halos and hard blockages
+set step [expr {5 * $dbu}]
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    set inside 0
+    foreach keepout $blocked {
+      lassign $keepout xlo ylo xhi yhi
+      if {$x > $xlo && $x < $xhi && $y > $ylo && $y < $yhi} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      dict set bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y]
+    }
+  }
+}
 set points [dict values $bins]
 set xs [lmap point $points {lindex $point 0}]
 set ys [lmap point $points {lindex $point 1}]
@@ -206,7 +226,8 @@ for {set i -$steps} {$i <= $steps} {incr i} {
   }
 }
 set offsets [lsort -integer -index 0 $offsets]
-proc spare_site {x y} {
+# with a box in p = x + y and q = x - y, only a centre inside it is taken
+proc spare_site {x y {box {}}} {
   upvar core core keepouts keepouts offsets offsets row_height row_height site_width site_width
   upvar cluster_width width cluster_height height
   foreach offset $offsets {
@@ -215,43 +236,123 @@ proc spare_site {x y} {
     set ylo [expr {[$core yMin] + $row * $row_height}]
     set column [expr {round(($x + $dx - $width / 2 - [$core xMin]) / double($site_width))}]
     set xlo [expr {[$core xMin] + $column * $site_width}]
+    set cx [expr {$xlo + $width / 2}]
+    set cy [expr {$ylo + $height / 2}]
+    if {[llength $box]} {
+      lassign $box p_low p_high q_low q_high
+      if {$cx + $cy < $p_low || $cx + $cy > $p_high || $cx - $cy < $q_low || $cx - $cy > $q_high} {
+        continue
+      }
+    }
     if {[spare_fits $core $keepouts [list $xlo $ylo [expr {$xlo + $width}] [expr {$ylo + $height}]]]} {
-      return [list [expr {$xlo + $width / 2}] [expr {$ylo + $height / 2}]]
+      return [list $cx $cy]
     }
   }
   return {}
 }
 
-# staggered grid: rows one radius apart, sites two radii apart along a row
-# and shifted by one radius from row to row, so that the diamonds of
-# Manhattan radius tile the plane; rows along x and along y and the phases
-# of the grid are tried, and the one that needs the fewest clusters is kept
-proc spare_grid {along_x u_phase v_phase} {
-  upvar reach reach x_low x_low x_high x_high y_low y_low y_high y_high points points
-  if {$along_x} {
-    lassign [list $x_low $x_high $y_low $y_high] u_low u_high v_low v_high
-  } else {
-    lassign [list $y_low $y_high $x_low $x_high] u_low u_high v_low v_high
+# staggered grid: in the coordinates p = x + y and q = x - y a Manhattan
+# radius r is a square of side 2r, so squares of the grid tile the plane
+# and each holds the points nearest its centre; in x and y the centres form
+# rows one radius apart, sites two radii apart along a row and shifted by
+# one radius from row to row; the phases are scored by the squares with
+# points in them and those of them that no legal place serves whole, since
+# a cluster may not stand in a macro's halo or beyond the core, and the best
+# four are completed
+proc spare_squares {p_phase q_phase} {
+  upvar reach reach points points
+  set side [expr {2 * $reach}]
+  set squares {}
+  foreach point $points {
+    lassign $point x y
+    set p [expr {$x + $y}]
+    set q [expr {$x - $y}]
+    set key [list [expr {int(floor(double($p - $p_phase) / $side + 0.5))}] \
+      [expr {int(floor(double($q - $q_phase) / $side + 0.5))}]]
+    if {[dict exists $squares $key]} {
+      lassign [dict get $squares $key] p_low p_high q_low q_high
+      dict set squares $key [list [expr {min($p_low, $p)}] [expr {max($p_high, $p)}] \
+        [expr {min($q_low, $q)}] [expr {max($q_high, $q)}]]
+    } else {
+      dict set squares $key [list $p $p $q $q]
+    }
   }
-  set sites {}
-  set j 0
-  for {set v [expr {$v_low - $v_phase}]} {$v < $v_high + $reach} {set v [expr {$v + $reach}]} {
-    set first [expr {$u_low - $u_phase - ($j % 2 ? $reach : 0)}]
-    for {set u $first} {$u < $u_high + $reach} {set u [expr {$u + 2 * $reach}]} {
-      set wanted_u [expr {min(max($u, $u_low), $u_high)}]
-      set wanted_v [expr {min(max($v, $v_low), $v_high)}]
-      if {$along_x} {
-        set site [uplevel 1 [list spare_site $wanted_u $wanted_v]]
-      } else {
-        set site [uplevel 1 [list spare_site $wanted_v $wanted_u]]
+  return $squares
+}
+
+# whether a legal place for a cluster lies in a box of p and q, tried on a
+# grid of 7 by 7 centres over the box
+proc spare_feasible {box} {
+  upvar core core keepouts keepouts row_height row_height site_width site_width
+  upvar cluster_width width cluster_height height
+  lassign $box p_low p_high q_low q_high
+  if {$p_low > $p_high || $q_low > $q_high} {
+    return 0
+  }
+  for {set i 0} {$i <= 6} {incr i} {
+    for {set j 0} {$j <= 6} {incr j} {
+      set p [expr {$p_low + ($p_high - $p_low) * $i / 6}]
+      set q [expr {$q_low + ($q_high - $q_low) * $j / 6}]
+      set x [expr {($p + $q) / 2}]
+      set y [expr {($p - $q) / 2}]
+      set row [expr {round(($y - $height / 2 - [$core yMin]) / double($row_height))}]
+      set ylo [expr {[$core yMin] + $row * $row_height}]
+      set column [expr {round(($x - $width / 2 - [$core xMin]) / double($site_width))}]
+      set xlo [expr {[$core xMin] + $column * $site_width}]
+      set cx [expr {$xlo + $width / 2}]
+      set cy [expr {$ylo + $height / 2}]
+      if {$cx + $cy < $p_low || $cx + $cy > $p_high || $cx - $cy < $q_low || $cx - $cy > $q_high} {
+        continue
       }
-      if {[llength $site] && $site ni $sites} {
-        lappend sites $site
+      if {[spare_fits $core $keepouts [list $xlo $ylo [expr {$xlo + $width}] [expr {$ylo + $height}]]]} {
+        return 1
       }
     }
-    incr j
   }
+  return 0
+}
 
+# squares whose points no legal place reaches all at once, each of which
+# will need a second cluster
+proc spare_blocked {squares} {
+  upvar reach reach
+  set blocked 0
+  dict for {key span} $squares {
+    lassign $span p_low p_high q_low q_high
+    set box [list [expr {$p_high - $reach}] [expr {$p_low + $reach}] [expr {$q_high - $reach}] [expr {$q_low + $reach}]]
+    if {![uplevel 1 [list spare_feasible $box]]} {
+      incr blocked
+    }
+  }
+  return $blocked
+}
+
+# a cluster in the middle of each square's points, or on the legal place
+# nearest it that still reaches them all, else on the nearest legal place
+proc spare_grid {squares} {
+  upvar reach reach
+  set sites {}
+  dict for {key span} $squares {
+    lassign $span p_low p_high q_low q_high
+    set p [expr {($p_low + $p_high) / 2}]
+    set q [expr {($q_low + $q_high) / 2}]
+    set box [list [expr {$p_high - $reach}] [expr {$p_low + $reach}] [expr {$q_high - $reach}] [expr {$q_low + $reach}]]
+    set site [uplevel 1 [list spare_site [expr {($p + $q) / 2}] [expr {($p - $q) / 2}] $box]]
+    if {![llength $site]} {
+      set site [uplevel 1 [list spare_site [expr {($p + $q) / 2}] [expr {($p - $q) / 2}]]]
+    }
+    if {[llength $site] && $site ni $sites} {
+      lappend sites $site
+    }
+  }
+  return $sites
+}
+
+# sites added for the points that the grid's sites left out of reach, where
+# a site had to leave its square's middle for a legal place, and sites that
+# no point needs dropped
+proc spare_complete {sites} {
+  upvar reach reach points points
   # sites for the points that the grid left out of reach
   while 1 {
     set far {}
@@ -450,18 +551,23 @@ proc spare_merge {sites} {
 # area bound would otherwise be passed
 foreach margin {20 15 10 5} {
   set reach [expr {round(($spare_reach - $margin) * $dbu)}]
-  set best {}
-  foreach along_x {1 0} {
-    for {set i 0} {$i < 8} {incr i} {
-      for {set j 0} {$j < 8} {incr j} {
-        set sites [spare_grid $along_x [expr {$i * $reach / 4}] [expr {$j * $reach / 8}]]
-        if {![llength $best] || [llength $sites] < [llength $best]} {
-          set best $sites
-        }
-      }
+  set phases {}
+  for {set i 0} {$i < 12} {incr i} {
+    for {set j 0} {$j < 12} {incr j} {
+      set p_phase [expr {$i * 2 * $reach / 12}]
+      set q_phase [expr {$j * 2 * $reach / 12}]
+      set squares [spare_squares $p_phase $q_phase]
+      lappend phases [list [expr {[dict size $squares] + [spare_blocked $squares]}] $p_phase $q_phase]
     }
   }
-  set best [spare_merge $best]
+  set best {}
+  foreach phase [lrange [lsort -integer -index 0 $phases] 0 3] {
+    lassign $phase _ p_phase q_phase
+    set sites [spare_merge [spare_complete [spare_grid [spare_squares $p_phase $q_phase]]]]
+    if {![llength $best] || [llength $sites] < [llength $best]} {
+      set best $sites
+    }
+  }
   set area [expr {[llength $best] * $cluster_area}]
   if {$area <= $area_limit} {
     break
@@ -530,7 +636,8 @@ foreach site $sites {
 
   # the flops take the clock and scan enable of the nearest functional
   # flop, since the port nets now feed only the port buffers; the tree
-  # builder stops on a dont_touch register, so they stay free of it
+  # builder stops on a dont_touch register, so they stay free of it until
+  # the tree is built (spare_flops.tcl holds them from then on)
   set nearest {}
   foreach flop $flops {
     lassign $flop x y clock enable
