@@ -59,8 +59,11 @@
       "rtl/bb_ahb_bridge.sv",
       "rtl/bb_ahb_slave.sv",
       "rtl/bb_clock_mux.sv",
+      "rtl/bb_event_rx.sv",
+      "rtl/bb_event_tx.sv",
       "rtl/bb_frame_timer.sv",
       "rtl/bb_regs.sv",
+      "rtl/bb_revision.sv",
       "rtl/bb_sequencer.sv",
       "rtl/bb_sram_1p_512x64.sv",
       "rtl/bb_toggle_rx.sv",
