@@ -261,10 +261,12 @@ pictures-routed:
 	$(call picture,$(BAND)/final.def,$(CHECK_LEFS_bb_band),450,doc/images/bb_band_routed.png)
 	$(call picture,$(TOP)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,700,doc/images/scafell_bb_routed.png)
 
-# the routed top for the README: partitions, memories, supply straps and the clk_core trunk
+# the routed top for the README: partitions, memories, supply straps, the clk_core trunk,
+# the spare clusters and the revision pairs
+RELEASE_PICTURE ?= doc/images/scafell_bb_release_1_3.png
 .PHONY: picture-release
 picture-release:
-	$(call picture,$(TOP)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,900,doc/images/scafell_bb_release.png,flow/scripts/picture_release.tcl)
+	$(call picture,$(TOP)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,900,$(RELEASE_PICTURE),flow/scripts/picture_release.tcl)
 
 # hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes
 
