@@ -139,6 +139,31 @@ proc spare_outside {core keepouts x y} {
   return [list $x $y]
 }
 
+# clock port behind a register's clock net, through buffers, inverters, the
+# clock gates and the clock muxes' functional input
+proc spare_clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_slgcp_* - sg13g2_lgcp_* { set pin CLK }
+      sg13g2_mux2_* { set pin A0 }
+      sg13g2_buf_* - sg13g2_inv_* { set pin A }
+      default { return "" }
+    }
+    set net [[$inst findITerm $pin] getNet]
+  }
+  return ""
+}
+
 # functional cells after global placement, binned by 5 um
 set core [$block getCoreArea]
 set bin [expr {5 * $dbu}]
@@ -158,7 +183,10 @@ foreach inst [$block getInsts] {
   set name [string map {"\\" ""} [$inst getName]]
   if {[string match sg13g2_sdf* [$master getName]] &&
       ![regexp {(_sync|u_rst_[a-z]+)\.stage\[} $name]} {
-    lappend flops [list $x $y [[$inst findITerm CLK] getNet] [[$inst findITerm SCE] getNet]]
+    set clock [[$inst findITerm CLK] getNet]
+    if {![info exists spare_clock_ports] || [spare_clock_port $clock] in $spare_clock_ports} {
+      lappend flops [list $x $y $clock [[$inst findITerm SCE] getNet]]
+    }
   }
 }
 
@@ -635,7 +663,8 @@ foreach site $sites {
   }
 
   # the flops take the clock and scan enable of the nearest functional
-  # flop, since the port nets now feed only the port buffers; the tree
+  # flop of the allowed clocks, since the port nets now feed only the port
+  # buffers; the tree
   # builder stops on a dont_touch register, so they stay free of it until
   # the tree is built (spare_flops.tcl holds them from then on)
   set nearest {}
