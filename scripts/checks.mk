@@ -209,9 +209,3 @@ check-series-sweep:
 	  done ; \
 	done ; \
 	if [ $$status -ne 0 ] ; then echo "check-series-sweep FAIL" ; exit 1 ; fi ; echo "check-series-sweep PASS"
-
-# sign-off figures of both levels from the last sign-off runs, for the run records
-.PHONY: signoff-csv
-signoff-csv:
-	python3 scripts/signoff_csv.py $(SIGNOFF_OUT)/bb_band/report.json $(SIGNOFF_OUT)/scafell_bb/report.json > runs/signoff.csv.new
-	mv runs/signoff.csv.new runs/signoff.csv
