@@ -5,11 +5,14 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the change made to
 the specification, and the test or run that covers it. Rows DR-1 to DR-9
 come from the first review of the plan, rows DR-10 to DR-15 from a second
-one, and rows DR-16 to DR-20 from the review of release 1.2's series-done
-event and its ECO. Test names are the testbench runs listed in the
-specification, section "Verification". Rows DR-16 to DR-20 name the release
-1.2 testbench, which the patch in ``eco/`` makes, and the runs of the ECO:
-run 018 (the work) and run 019 (the release 1.2 sign-off).
+one, rows DR-16 to DR-20 from the review of release 1.2's series-done
+event and its ECO, and rows DR-21 to DR-26 from the review of release 1.3's
+spare cells and revision field. Test names are the testbench runs listed in
+the specification, section "Verification". Rows DR-16 to DR-20 name the
+release 1.2 testbench, which release 1.2's patch made and which now stands
+in the sources, and the runs of the ECO: run 018 (the work) and run 019
+(the release 1.2 sign-off). Rows DR-21 to DR-26 name run 020, the release
+1.3 sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +210,79 @@ run 018 (the work) and run 019 (the release 1.2 sign-off).
        locked, resized ones included, and leaves the tap chain alone.
      - run 019 (frozen placement and clock tree checks, goal of no start
        cell moved)
+   * - DR-21
+     - serious
+     - Release 1.3 reads revision 2. Synthesis keeps no hierarchy and sets
+       no ``dont_touch``, so the constants fold into the read multiplexer
+       and the open ties go. Had they survived, tie sharing would regroup
+       each bit's load with functional loads and move its tie, and the
+       sweep after the clock tree would remove the four open ties, so a
+       later metal-only change to revision 3 would find no ``tiehi``
+       beside bit 4.
+     - The revision wrapper is ``dont_touch`` in synthesis, and its eight
+       tie cells and four bit nets are ``dont_touch`` from the floorplan on.
+     - ``make check-revision`` on the routed top of run 020, and ``make
+       check-revision-cases`` (a bit moved to its other cell fails it); the
+       reads of ``ID`` in the testbench against the reference model
+   * - DR-22
+     - moderate
+     - The done-toggle crossings were listed only in the ECO's
+       configuration, so once the patch is rolled in and that configuration
+       dropped, the top's crossings check finds four unlisted crossings.
+       CI would still apply the patch, which fails on applied hunks, and
+       run the ECO's sign-off.
+     - The crossings move into the top's configuration, and the ECO's steps
+       leave ``make ci`` and ``make signoff``, in the roll-in's commit.
+     - CI on the roll-in's commit; the top's crossings check in run 020
+   * - DR-23
+     - moderate
+     - The functional ECO scripts kept for the next fix create and
+       legalize cells, so a one-gate fix on release 1.3 would add a cell
+       and fail a frozen table that keeps the base layers. Nothing maps a
+       patch onto spare cells.
+     - The plan says that these scripts serve an ECO on new base layers
+       only. Mapping a patch onto the nearest unused spare of each type,
+       with no cell created, is planned with the first metal-only change.
+     - the first metal-only change's frozen base-layer check (not yet made)
+   * - DR-24
+     - moderate
+     - The tie target (every load within 40 um after legalization) is
+       missed by the flow as it was: tie sharing groups loads within 32 um
+       and legalization then moves them, which left 44.7 um in the
+       partition and 42.3 um at the top in release 1.1, and the clusters
+       take free sites before legalization.
+     - After legalization, a load left beyond 40 um gets a tie of its own
+       placed beside it. The step runs after global routing, the last
+       legalization before detailed routing, takes every load from 38 um
+       on, and repeats until none is left, since clearing a site can move a
+       neighbour away from its own tie.
+     - ``make tie-loads`` on both routed levels of run 020; ``make
+       check-cases`` (a load moved 100 um from its tie fails it)
+   * - DR-25
+     - moderate
+     - Each cluster's ``tiehi`` drives only the two spare flip-flops' reset
+       pins. The repair after the clock tree and the top's repair after
+       routing merge ties that are not ``dont_touch`` (the partition lost
+       2,731 ties this way in release 1.0), so both pins would move to a
+       functional tie and the cluster would lose its ``tiehi``.
+     - Every spare tie and its net is ``dont_touch``. The spare flip-flops
+       stay free of it while the tree is built, since the tree builder stops
+       on a ``dont_touch`` register. The repair after the tree upsized two
+       of them that drive long scan hops, and the repairs can pass over a
+       cell only by ``dont_touch``, so the spare flip-flops take it from
+       that repair on.
+     - spares counted by class and the check that no functional tie drives
+       a spare and no spare tie a functional load (``make cell-classes``,
+       ``make check-spares``), on both routed levels of run 020; ``make
+       check-cases`` (a functional load on a spare tie, a spare input on a
+       functional tie and a resized spare each fail it)
+   * - DR-26
+     - minor
+     - At the top, a rectangular grid meets the 300 um distance only with
+       5 x 7 = 35 clusters (9,272 um2), over the 8,000 um2 bound.
+     - The clusters stand on a staggered grid, which reaches the free rows
+       and not only the cells placed so far, since repair, hold and tree
+       cells join after the clusters.
+     - the spare distance figure of both routed levels
+       (``make check-spares``, run 020: 30 clusters and 286.9 um at the
+       top, 18 and 234.4 um in the partition)

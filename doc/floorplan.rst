@@ -318,6 +318,16 @@ the north end of the column) get trees of their own from their mux outputs.
 The tree builder is told exactly these three nets, so it leaves the trunk as
 it is.
 
+The top's spare flip-flops hang on the ``hclk`` tree. Their clusters stand
+up to 670 um from the nearest ``clk_core`` register, and on ``clk_core``
+they stretched the top's tree to 0.300 ns of skew and put its sinks 67 ps
+early against the partitions' at the fast corner (run 020, trial 6). The
+``hclk`` tree has no bound against the partitions, and with the 60 spares
+its insertion delay is 2.43 ns (bound 2.7 ns) and its skew 0.31 ns at the
+slow corner (run 020). The larger skew costs 589 hold buffers, which take
+the top over its cell area and power goals, so the clock of the top's
+spare flip-flops is still open.
+
 .. list-table:: Top clock latencies after routing, slow corner, no derate
    :header-rows: 1
 
@@ -362,44 +372,54 @@ clock traces back to, through buffers, the latch gate and the clock mux
 instances) lead the first chain of their clock, each synchronizer in stage
 order, so that a first stage feeds only its own second stage and no chain
 ends on one. The remaining flops follow in stripes of eight rows, run
-alternately from east to west and back, and each clock's order is cut into
+alternately from east to west and back. Spare flip-flops then join their
+clock's order where each lengthens the path the least, since a cluster can
+stand far from the registers of its clock. The partition's spare
+flip-flops take the clock of the nearest register, and the top's take
+``hclk`` (see "Clock trees"). Each clock's order is cut into
 chains of equal length. Each scan input gets a ``sg13g2_buf_2`` beside its
 pin, and the buffer that ties each scan output low in the netlist is moved
 to the end of its chain.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (run 020)
    :header-rows: 1
 
    * - level
      - ports
      - clock
      - flops each
+     - spare flops in them
      - leading synchronizer stages
    * - ``bb_band``
      - ``scan_in[2:0]``, ``scan_out[2:0]``
      - ``clk_core``
-     - 1,052
+     - 1,062
+     - 30
      - 2
    * - ``bb_band``
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk_smp``
-     - 314
+     - 320
+     - 6
      - 7
    * - ``scafell_bb``
      - ``scan_in[17:16]``, ``scan_out[17:16]``
      - ``clk_core``
-     - 1,490 and 1,491
-     - 14
+     - 1,499
+     - 0
+     - 16
    * - ``scafell_bb``
      - ``scan_in[18]``, ``scan_out[18]``
      - ``clk_smp``
      - 125
+     - 0
      - 6
    * - ``scafell_bb``
      - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
-     - 1,017
-     - 31
+     - 1,103
+     - 60
+     - 45
 
 ``scan_en`` is buffered by placement repair like any high-fanout net, to at
 most 8 loads per buffer.
@@ -547,6 +567,82 @@ The free rows of the partition are what is left of the core after the
 macros and their halos (1,044,414 um2). The placed cells fill 42.2% of
 them. Placement must not exceed 60% of the free rows at either level.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for later metal-only changes.
+A cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, two
+``sg13g2_sdfrbpq_1``, and its own ties: the 22 logic inputs and the two
+flip-flop data inputs take three ``sg13g2_tielo`` at the library's fanout of
+8, and the two reset inputs one ``sg13g2_tiehi``. These 17 cells take
+264.9 um2 in two rows, 37.44 um wide and 7.56 um tall together (the
+flip-flops and two ties in the lower row, the logic and two ties in the
+upper).
+
+``flow/scripts/spares.tcl`` places them after global placement. Each
+functional standard cell must lie within 250 um (Manhattan) of a cluster's
+centre in the partition and within 300 um at the top. The cells that join
+after global placement (port and scan buffers, repair and hold buffers, the
+clock tree, the tie-reach step's ties) stand wherever the rows have room,
+so the clusters must reach the free rows themselves and not only the cells
+that global placement left. The script therefore takes points every 5 um
+over the core outside the macros with their halos and the hard blockages
+(the top's channels), and the pin of every signal port.
+
+In the coordinates p = x + y and q = x - y a Manhattan radius r is a
+square of side 2r, so squares of a grid tile the plane. In x and y their
+centres form a staggered grid, with rows one radius apart and sites two
+radii apart along a row, shifted by one radius from row to row. The grid's
+radius is the bound less a margin, which covers the legalization of the
+clusters and the 5 um between points. The margin is 20 um first and falls
+to 15, 10 and 5 um while the clusters would pass the area bound.
+
+Each of 144 phases of the grid is scored by its squares that hold points,
+and a square whose points no legal place reaches at once counts twice. A
+cluster may not stand in a macro's halo, in the partition's port strip of
+40 um or beyond the core. The four best phases are completed and the one
+with the fewest clusters is kept. In each square the cluster stands in the
+middle of the square's points, or on the nearest legal place that still
+reaches them all. A point that is then out of reach gets a cluster where
+it reaches the most such points. Finally a cluster that no point needs is
+removed, and two clusters merge where one place reaches every point that
+depended on them.
+
+.. list-table:: Spare grid (run 020)
+   :header-rows: 1
+
+   * - figure
+     - ``bb_band``
+     - ``scafell_bb``
+   * - margin and grid radius
+     - 20 um, 230 um
+     - 15 um, 285 um
+   * - clusters (plan: about 22 and 30)
+     - 18
+     - 30
+   * - spare cells and area (bound 6,000 and 8,000 um2)
+     - 306 cells, 4,768 um2
+     - 510 cells, 7,947 um2
+   * - farthest functional cell from a cluster centre, routed (bound 250
+       and 300 um)
+     - 234.4 um
+     - 286.9 um
+   * - utilization with spares, routed (bound 53%)
+     - 52.82% (52.47% without)
+     - not judged
+
+At the top, the 20 um margin needs 32 clusters, over the area bound, so the
+grid takes the 15 um margin and 30 clusters over the column of
+1,440 x 2,149 um less the three memories and their halos. Without the phase
+scoring, up to seven squares of the best phase had their only legal place
+inside a memory's halo or past the column's edge, and 31 to 34 clusters
+were needed at every margin (run 020, trials 3 to 5).
+The partition has fewer clusters than planned, because its four memories
+take a large share of the core and the grid needs to reach only the free
+rows.
+
 Timing
 ~~~~~~
 
@@ -603,65 +699,93 @@ the placed partition views.
    :header-rows: 1
 
    * - class
+     - ``bb_band``, run 020
      - ``bb_band``, run 017
-     - ``bb_band``, run 015
+     - ``scafell_bb``, run 020
      - ``scafell_bb``, run 017
-     - ``scafell_bb``, run 015
    * - synthesis logic
+     - 22,520 (403,267)
      - 22,508 (403,152)
-     - 23,000 (406,429)
+     - 16,171 (373,282)
      - 15,933 (369,120)
-     - 16,211 (370,415)
    * - repair buffers
+     - 2,657 (18,033)
      - 2,632 (17,975)
-     - 2,731 (18,443)
+     - 4,884 (35,366)
      - 5,160 (38,563)
-     - 4,867 (35,869)
    * - hold buffers
+     - 462 (5,661)
      - 471 (5,764)
-     - 424 (5,059)
+     - 1,370 (20,278)
      - 813 (10,716)
-     - 2,073 (25,971)
    * - clock tree
+     - 671 (9,772)
      - 753 (9,473)
-     - 799 (10,395)
+     - 1,071 (16,458)
      - 871 (12,630)
-     - 819 (13,294)
    * - clock trunk and tap
      - 0
      - 0
+     - 24 (470)
      - 23 (483)
-     - 26 (461)
    * - antenna diodes
      - 567 (3,086)
      - 567 (3,086)
-     - 1,477 (8,040)
+     - 1,479 (8,050)
      - 1,477 (8,040)
    * - tie cells
+     - 598 (4,340)
      - 583 (4,231)
-     - 1,097 (7,962)
+     - 574 (4,166)
      - 560 (4,064)
-     - 962 (6,982)
    * - scan and port buffers
+     - 565 (4,122)
      - 565 (4,124)
-     - 565 (4,119)
+     - 144 (1,481)
      - 146 (1,486)
-     - 146 (1,250)
    * - gates rebuilt by the placer's repair
+     - 169 (1,432)
      - 173 (1,473)
-     - 47 (457)
+     - 23 (234)
      - 111 (1,119)
-     - 0
+   * - spare logic
+     - 198 (1,960)
+     - 
+     - 330 (3,266)
+     - 
+   * - spare flip-flops
+     - 36 (2,286)
+     - 
+     - 60 (3,810)
+     - 
+   * - spare ties
+     - 72 (523)
+     - 
+     - 120 (871)
+     - 
    * - placed cells
+     - 28,515 (454,482)
      - 28,252 (449,280)
-     - 29,230 (455,950)
+     - 26,250 (467,732)
      - 25,094 (446,221)
-     - 26,581 (462,282)
+   * - placed cells without spares
+     - 28,209 (449,714)
+     - 28,252 (449,280)
+     - 25,740 (459,785)
+     - 25,094 (446,221)
 
-Release 1.1 recovers 6,670 um2 in each partition and 16,061 um2 at the top.
-The top's hold buffers fell by 1,260 once its clock tap was centred, the
-tie cells by about half at both levels once they were shared, and the
-partition's logic by 3,277 um2 from synthesis's area goal (run 016).
+Release 1.3 (run 020) adds the spare clusters to both levels and builds
+release 1.2's function from source. Without its spares the partition has
+449,714 um2, 434 um2 more than in release 1.1. Most of it is the clock
+tree (299 um2), which now also reaches the spare flip-flops, and the
+tie-reach step's ties (109 um2). The top without its spares has 459,785
+um2, 8,524 um2 more than release 1.2's 451,261 um2 and over the 452,200
+um2 of release 1.3's goal. Against the first complete layout with the
+spare flip-flops on the clock of their nearest register (447,743 um2, run
+020, trial 6), the spare flip-flops on ``hclk`` cost 589 hold buffers
+(10,048 um2) and 2,326 um2 of clock tree (see "Clock trees"). Release 1.1
+had recovered 6,670 um2 in each partition and 16,061 um2 at the top against
+release 1.0 (run 016).
 Repair buffers are mostly fanout repair against the library's limit of 8
 and stay as the design needs them.
 

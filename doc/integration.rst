@@ -5,14 +5,16 @@ Scafell-BB is delivered as one hard block, ``scafell_bb``, of
 4,328 x 2,164 um. It contains its own clock trees, its supply grid up to
 TopMetal2 and the four ``bb_band`` partitions. These notes list what the
 chip around it must provide and what the chip's own checks must cover. All
-measured figures are from the routed layouts of run 019 (release 1.2), with
-sign-off's parasitics. Release 1.2 changes the top's layout only, and its
-partition is that of release 1.1.
+measured figures are from the routed layouts of run 020 (the release 1.3
+layout), with sign-off's parasitics, unless another run is named. Release
+1.3 builds both levels from source. Its layout is not signed off yet,
+because the top misses its cell area and power goals (run 020), so the
+signed-off package is still release 1.2's.
 
 Clocks
 ------
 
-.. list-table:: Clock pins
+.. list-table:: Clock pins, run 020
    :header-rows: 1
 
    * - pin
@@ -25,37 +27,39 @@ Clocks
      - south edge, x = 64.8
      - Metal2
      - 117.6 MHz (8.503 ns)
-     - 3.207 / 1.333
-     - 3.462 / 1.465
+     - 3.110 / 1.280
+     - 3.384 / 1.415
    * - ``clk_smp``
      - west edge, y = 62.6
      - Metal3
      - 40.92 MHz (24.437 ns)
-     - 2.594 / 1.086
-     - 2.746 / 1.222
+     - 2.506 / 1.086
+     - 2.670 / 1.237
    * - ``hclk``
      - north edge, x = 1,491.4
      - Metal2
      - 50 MHz (20 ns)
-     - 1.056 / 0.487
-     - 1.160 / 0.530
+     - 2.201 / 0.948
+     - 2.428 / 1.019
    * - ``test_clk``
      - south edge, x = 1,500.0
      - Metal2
      - 25 MHz (40 ns), scan only
-     - 2.899 / 1.194
-     - 3.224 / 1.375
+     - 3.106 / 1.271
+     - 4.115 / 1.613
 
 The mean register arrival is the mean over the clock's registers of the
 arrival midway between early and late, without the SRAM clock pins and
 clock gates. The constraints count every port budget from a register at
 that arrival, so it is the delay that the chip must give the clock of the
 logic on the other side of a port. The ADC's launch clock must therefore
-reach the ADC 2.594 ns (slow) and 1.086 ns (fast) after ``clk_smp`` reaches
-this block's pin, and the bus master's clock 1.056 ns and 0.487 ns after
-``hclk``. The budgets themselves (``adc_data`` valid 1.0 to 11.0 ns after
-``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are given in
-"Scafell-BB interface", section "Top ports". No functional data port is
+reach the ADC 2.506 ns (slow) and 1.086 ns (fast) after ``clk_smp`` reaches
+this block's pin, and the bus master's clock 2.201 ns and 0.948 ns after
+``hclk``. The ``hclk`` figures are about twice those of release 1.2, because
+the top's ``hclk`` tree now also reaches its spare flip-flops (see
+Constraints below). The budgets themselves (``adc_data`` valid 1.0 to 11.0
+ns after ``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are
+given in "Scafell-BB interface", section "Top ports". No functional data port is
 timed on ``clk_core``, so ``clk_core`` needs no balance with the chip. The
 ``test_clk`` figures are those of shift mode and are the reference of the
 tester's timing (see Test below).
@@ -67,9 +71,9 @@ on it. The constraints allow a setup uncertainty of 0.256 ns on
 chip delivers must stay within these.
 
 Inside the block, ``clk_core`` runs on a hand-placed trunk from its pin to
-the four partition ports. The trunk reaches the ports at 1.782 to 1.794 ns
-at the slow corner and 0.750 to 0.757 ns at the fast one, which is a match
-of 11 ps and 7 ps against the 150 ps allowed. Every domain meets its
+the four partition ports. The trunk reaches the ports at 1.758 to 1.797 ns
+at the slow corner and 0.710 to 0.732 ns at the fast one, which is a match
+of 39 ps and 22 ps against the 150 ps allowed. Every domain meets its
 insertion target (5.1, 4.6 and 2.7 ns) and the skew limit of 0.6 ns at both
 corners. The figures of each partition are given in "Clock trunk plan",
 section "Measured arrivals".
@@ -125,10 +129,11 @@ Test
 The block has full scan with muxed scan flops in 20 chains, four in each
 partition and four in the top, and no chain crosses a functional clock
 domain. In scan mode every clock mux selects ``test_clk``, so every chain
-shifts on ``test_clk`` at 25 MHz. The longest chain has 1,508 flops, so a
-full load takes 1,508 cycles (60.3 us).
+shifts on ``test_clk`` at 25 MHz. The longest chain has 1,499 flops, so a
+full load takes 1,499 cycles (60.0 us). The spare flip-flops are in the
+chains of their clocks.
 
-.. list-table:: Scan chains, lengths from the routed netlists
+.. list-table:: Scan chains, lengths from the routed netlists (run 020)
    :header-rows: 1
 
    * - ports
@@ -138,15 +143,15 @@ full load takes 1,508 cycles (60.3 us).
    * - ``scan_in[4p]`` to ``scan_in[4p+2]``
      - partition p (``u_band<p>``)
      - ``clk_core``
-     - 1,052
+     - 1,062
    * - ``scan_in[4p+3]``
      - partition p (``u_band<p>``)
      - ``clk_smp``
-     - 314
+     - 320
    * - ``scan_in[16]``, ``scan_in[17]``
      - top
      - ``clk_core``
-     - 1,490 and 1,508
+     - 1,499 and 1,499
    * - ``scan_in[18]``
      - top
      - ``clk_smp``
@@ -154,13 +159,13 @@ full load takes 1,508 cycles (60.3 us).
    * - ``scan_in[19]``
      - top
      - ``hclk``
-     - 1,043
+     - 1,103
 
 Each chain ends on the ``scan_out`` bit of the same number. The lengths
 were traced in the netlists and confirmed by a shift simulation of every
-chain (``make check-scan-scafell_bb``, run 019). The 17 new ``clk_core``
-registers of release 1.2 lengthen chain 17 from 1,491 flops in release 1.1
-(run 017), and its 26 new ``hclk`` registers chain 19 from 1,017.
+chain (``make check-scan-scafell_bb``, run 020). Against release 1.2 (run
+019) each partition's chains hold its 36 spare flip-flops (30 on
+``clk_core``, 6 on ``clk_smp``), and the top's ``hclk`` chain its 60.
 
 .. list-table:: Scan states
    :header-rows: 1
@@ -202,10 +207,11 @@ of 75.6 um that run across the whole width of the block and reach its west
 and east edges, with two 2.5 um straps along the south edge. ``VDD`` has 86
 pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to 1.32
 V. At full load (the ``workload`` run, typical corner) sign-off puts the
-block at 173.6 mW, about 145 mA a rail (run 019, against 173.4 mW in
-release 1.1, run 017).
+block at 176.3 mW, about 147 mA a rail (run 020, against 173.6 mW in
+release 1.2, run 019). This is over the release's goal of 175.985 mW (see
+the README's open items).
 
-.. list-table:: Static IR drop at full load, run 019
+.. list-table:: Static IR drop at full load, run 020
    :header-rows: 1
 
    * - level
@@ -215,17 +221,17 @@ release 1.1, run 017).
      - limit
    * - partition
      - its TopMetal1 pins
-     - 0.076% (0.91 mV)
-     - 0.065% (0.78 mV)
+     - 0.090% (1.07 mV)
+     - 0.074% (0.88 mV)
      - 2%
    * - top
      - its TopMetal2 pins
-     - 0.105% (1.26 mV)
-     - 0.101% (1.22 mV)
+     - 0.074% (0.89 mV)
+     - 0.086% (1.03 mV)
      - 1%
 
 The drops of the two levels add, so a cell in a partition sees at most
-0.18% (2.2 mV) below the block's pins. The block is allowed 3% a rail below
+0.18% (2.1 mV) below the block's pins. The block is allowed 3% a rail below
 its pins and uses 0.18% of it. The decap cells (see Fill and density below)
 are not part of this static figure. The rest of each rail's budget, from
 the chip's supply pads to these pins, is left to the chip's grid, which
@@ -237,10 +243,11 @@ Fill and density
 The block is delivered without metal fill. It contains filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and decap cells
 (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the kit's density rules
-were not run at either level. Each partition holds about 298 pF of decap
-and the top's column about 361 pF (11,626 cells). The ECO of release 1.2
-keeps the top's decap cells where they are and replaces only the filler
-cells around its own. The chip's fill and its density check must therefore
+were not run at either level. Each partition holds about 307 pF of decap
+(10,156 cells) and the top's column about 469 pF (15,040 cells). In release
+1.3 the flow inserts the decap cells at both levels before detailed routing
+and the filler cells after it, as described in "Scafell-BB floorplan",
+section "Routing". The chip's fill and its density check must therefore
 cover the block's area as well. The block's LEF blocks every layer over its
 whole area, so the fill must be added to the merged GDS, with the block's
 layout in place.
@@ -253,7 +260,7 @@ levels. The partition LEF carries no antenna values, so each partition has
 an ``sg13g2_antennanp`` diode beside the first gate behind each input and
 beside the driver of each output (567 diodes,
 ``flow/scripts/edge_antennas.tcl``), and the top has one beside every gate
-that a partition output drives (1,469 diodes,
+that a partition output drives (1,471 diodes,
 ``flow/scripts/band_antennas.tcl``). The block's own pins have no diode.
 Its LEF gives the gate area of every input pin (all but the unread
 ``htrans[0]``), the diffusion area of every output pin and the metal areas
@@ -301,13 +308,119 @@ central column (x = 1,444 to 2,884 um). The partitions keep 40 um from the
 block edge and from each other, and the SRAMs have 20 um halos
 (``flow/scripts/macros_scafell_bb.tcl``).
 
+Spare cells and the revision field
+----------------------------------
+
+Both levels carry spare cells for a later change in the metal layers
+alone, and the ``ID`` register's revision field is built so that such a
+change can set it. A metal-only change may rewire spare cells, their tie
+nets and the revision bit nets, and may not add, remove, move or resize a
+cell. A change that needs more than the spares offer is a change of the
+base layers, made by the functional ECO flow (``make eco``), which creates
+and legalizes cells.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Each cluster holds the cells in the table, named
+``spare_<cluster>_<cell>_<index>`` (for example ``spare_07_nand2_1_1``), and
+its own ties, ``spare_<cluster>_tielo_<index>`` and
+``spare_<cluster>_tiehi_0``, whose nets are ``spare_<cluster>_low_<index>``
+and ``spare_<cluster>_high_0``. In the block's netlists the partition's
+spares are ``u_band<p>.spare_...``, four copies of the partition's set.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs and outputs as built
+   * - ``sg13g2_inv_2``
+     - 2
+     - input on the cluster's ``tielo``, output open
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs on the cluster's ``tielo``, output open
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - inputs on the cluster's ``tielo``, output open
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D`` on the cluster's ``tielo``, ``RESET_B`` on its ``tiehi``,
+       ``CLK`` on a leaf of a clock tree of the region that the cluster
+       stands in (in the partition the clock of the nearest register, at
+       the top ``hclk``), ``SCE`` on ``scan_en``'s tree, ``SCD`` and ``Q`` in a scan
+       chain of that clock
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - the cluster's own inputs only, at most 8 loads each
+
+.. list-table:: Spares of each level (run 020)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells and area
+     - spare flip-flops by clock
+     - farthest functional cell from a cluster centre
+   * - ``bb_band``, in each partition
+     - 18
+     - 306 cells, 4,768 um2
+     - 30 on ``clk_core`` (behind the regional gate), 6 on ``clk_smp``
+     - 234.4 um (bound 250 um)
+   * - ``scafell_bb``, the top's column
+     - 30
+     - 510 cells, 7,947 um2
+     - 60 on ``hclk``
+     - 286.9 um (bound 300 um)
+
+The block holds 102 clusters in all (4 x 18 + 30). ``make check-spares``
+lists them with their contents, ties and chains, and fails on a missing or
+resized spare, a spare tie with a functional load or a spare input on a
+functional tie, a spare flip-flop outside a chain, and a distance, area or
+utilization bound that is missed. The combinational spares, the spare ties
+and their nets are ``dont_touch`` in the layout database, and so are the
+spare flip-flops from the repair after the clock tree on (the tree builder
+stops on a ``dont_touch`` register, so they are free of it while the tree
+is built).
+
+The spare flip-flops are part of the scan chains, so the chain lengths in
+"Test" include them, and a fix that uses one keeps its ``SCD`` and ``Q``
+in the chain: the new function takes ``D``, ``RESET_B`` and, if it needs
+one, another clock leaf; ``Q`` may drive new loads besides the chain. A
+spare ``sg13g2_buf_4`` can drive a new leaf for a spare flip-flop whose
+clock must change.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[7:4]`` reads 2 in release 1.3. Each bit comes from its own pair of
+tie cells in the top, ``u_regs.u_revision.u_tiehi_<n>`` and
+``u_regs.u_revision.u_tielo_<n>`` for bit 4 + n, which stand side by side
+in one row near the bus slave's read multiplexer: eight abutting cells from
+(2,204.64, 1,799.28) um over 15.36 um, in bit order, ``tiehi`` first. The
+bit's net ``u_regs.u_revision.revision[<n>]`` joins the cell of the
+release's value (bit 5 on its ``tiehi``, bits 4, 6 and 7 on their
+``tielo``) and has one load, the read multiplexer. The other cell of each
+pair is open. No other load shares these cells, and they and the bit nets
+are ``dont_touch`` in the layout database.
+
+A metal-only change flips a bit by cutting the bit net's Metal1 or Metal2
+connection at the tie's output pin and joining it to the output pin of the
+other cell of the pair, which abuts it, on the same layers; no cell
+moves. The reference model's ``ID_REVISION`` then gives the new value, and
+``make check-revision`` checks the routed top against it: four abutting
+pairs, each bit's net on the cell of its value, one load on it and nothing
+on the open cell.
+
 Hand-off files
 --------------
 
 ``make views`` builds the package of both levels into ``build/handoff``,
 one folder for the partition (``bb_band``) and one for the top
 (``scafell_bb``). Every file is written from the routed layouts of release
-1.1, which run 017 built and signed off, and read back in the same run.
+1.3, which run 020 built from source at both levels.
 ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
 ``<corner>`` for ``slow`` (1.08 V, 125 °C), ``typ`` (1.20 V, 25 °C) or
 ``fast`` (1.32 V, −40 °C).
@@ -347,34 +460,27 @@ The top's netlist holds the four partitions as instances of ``bb_band``.
 A flat analysis reads ``bb_band.v`` beside it, and an analysis at the top
 reads the partition's timing models.
 
+Release 1.3
+~~~~~~~~~~~
+
+``make views`` builds the package of release 1.3 from source at both
+levels, so every file of both levels is new against release 1.2. The
+function is that of release 1.2. The GDS files and the netlists of both
+levels now contain the spare clusters, 18 in each partition and 30 in the
+top, and those of the top also contain the four tie pairs of the revision
+field (see Spare cells and the revision field). The spare flip-flops add
+registers to the constraints of both levels. The top's 60 spare flip-flops
+are on ``hclk``, which makes its tree deeper and its mean arrival later
+(see Constraints below).
+
 Release 1.2
 ~~~~~~~~~~~
 
-``make eco-views`` builds the package of release 1.2 into
-``build/handoff_eco``, with the same folders and file names as
-``build/handoff``. The top's files are written in the same way from the
-ECO's routed layout of the top, which run 019 built and signed off. The
-partition's files are copied from ``build/handoff/bb_band``, since the
-partition's layout is that of release 1.1.
-
-.. list-table:: Files of release 1.2 against those of release 1.1
-   :header-rows: 1
-
-   * - files
-     - in release 1.2
-   * - ``scafell_bb.gds``, ``scafell_bb.v``, ``scafell_bb_physical.v``
-     - new, from the ECO's layout
-   * - ``scafell_bb_<corner>.lib``, ``scafell_bb_<corner>.spef``
-     - new, from the ECO's layout
-   * - ``scafell_bb_func_<corner>.sdc``, ``scafell_bb_shift_<corner>.sdc``
-     - new, with the clock arrivals of the ECO's layout (see Constraints
-       below)
-   * - ``scafell_bb.lef``
-     - written from the ECO's layout, and the same as release 1.1's, since
-       the ECO moved no pin and changed no obstruction
-   * - every file of ``bb_band``
-     - release 1.1's, whose GDS and SPEF differ only in their dates when
-       built again
+The package of release 1.2 was built by ``make eco-views`` into
+``build/handoff_eco``, with the same folders and file names. The top's
+files were written from the ECO's routed layout of the top (run 019). The
+partition's files were copied from release 1.1's package, since the
+partition's layout was that of release 1.1.
 
 Parasitics
 ~~~~~~~~~~
@@ -400,8 +506,8 @@ set as sign-off sets it:
 
 The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF at
 the slow corner, 1 pF at the typical one and 0.88 pF at the fast one. On
-the layouts of runs 009, 015, 017 and 019 the files agree with sign-off's
-own, line for line apart from the date.
+the layouts of runs 009, 015, 017, 019 and 020 the files agree with
+sign-off's own, line for line apart from the date.
 
 Constraints
 ~~~~~~~~~~~
@@ -419,7 +525,7 @@ early one for min delays, of inputs and outputs alike, so a max input
 delay is the budget plus the late mean arrival, and a min output delay is
 the budget less the early one.
 
-.. list-table::
+.. list-table:: Registers and mean clock arrivals in the constraints, run 020
    :header-rows: 1
 
    * - level and mode
@@ -429,44 +535,47 @@ the budget less the early one.
      - mean arrival, fast
    * - ``bb_band`` func
      - ``clk_core``
-     - 3,156
-     - 1.526 ns
-     - 0.677 ns
+     - 3,186
+     - 1.427 ns
+     - 0.620 ns
    * - ``bb_band`` func
      - ``clk_smp``
-     - 314
-     - 0.991 ns
-     - 0.463 ns
+     - 320
+     - 0.990 ns
+     - 0.468 ns
    * - ``bb_band`` shift
      - ``test_clk``
-     - 3,470
-     - 1.478 ns
-     - 0.658 ns
+     - 3,506
+     - 1.387 ns
+     - 0.606 ns
    * - ``scafell_bb`` func
      - ``clk_core``
      - 2,998
-     - 3.207 ns
-     - 1.333 ns
+     - 3.110 ns
+     - 1.280 ns
    * - ``scafell_bb`` func
      - ``clk_smp``
      - 125
-     - 2.594 ns
+     - 2.506 ns
      - 1.086 ns
    * - ``scafell_bb`` func
      - ``hclk``
-     - 1,043
-     - 1.056 ns
-     - 0.487 ns
+     - 1,103
+     - 2.201 ns
+     - 0.948 ns
    * - ``scafell_bb`` shift
      - ``test_clk``
-     - 4,166
-     - 2.899 ns
-     - 1.194 ns
+     - 4,226
+     - 3.106 ns
+     - 1.271 ns
 
-The figures are those of the files of release 1.2. The top's files of
-release 1.1 count 2,981 ``clk_core``, 1,017 ``hclk`` and 4,123 ``test_clk``
-registers, at mean arrivals at most 5 ps earlier. The macros, the clock
-gates and the clock dividers are no registers in this sense. Two settings
+The figures are those of the files of release 1.3. Against release 1.2
+(run 019) the partition's files count 30 more ``clk_core``, 6 more
+``clk_smp`` and 36 more ``test_clk`` registers, and the top's 60 more
+``hclk`` and ``test_clk`` registers, which are the spare flip-flops. The
+top's mean ``hclk`` arrival was 1.056 ns (slow) and 0.487 ns (fast) in
+release 1.2. The macros, the clock gates and the clock dividers are no
+registers in this sense. Two settings
 of the timer are not part of SDC and must be set to read the files as
 sign-off does: recovery and removal checks and gated clock checks are both
 enabled.

@@ -738,6 +738,19 @@ The RTL freeze of release 1.1 stands, with two reasons to change the RTL:
 
 No other RTL change is made.
 
+Spare cells and the revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry spare-cell clusters, placed so that every functional
+cell lies within 250 um of one in the partition and within 300 um at the
+top, and the revision field's bits come from tie-cell pairs at the bus
+slave's read multiplexer. The floorplan document (section "Spare cells")
+derives the grid, and the integration notes (section "Spare cells and the
+revision field") list the spares and say how a metal-only change uses
+them and re-straps a revision bit. The partition's spare flip-flops take
+the clock of the nearest register and the top's take ``hclk``, whose tree
+has no bound against the partitions' ``clk_core``.
+
 Functional ECOs
 ~~~~~~~~~~~~~~~
 

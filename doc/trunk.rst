@@ -93,86 +93,41 @@ corner, and ``clk_core`` skew at most 0.25 ns, against the specification's
 ``u_mux_smp`` beside ``u_mux_core``, and ``hclk`` enters at the north edge
 through ``u_mux_hclk``. Both get trees of their own from the tree builder.
 
-Leaves of release 1.2
----------------------
+Release 1.2's leaves and the spare flip-flops
+---------------------------------------------
 
-Release 1.2 adds 43 registers to the top's routed layout of release 1.1
-for the series-done events. They hang on seven leaf drivers of their own
-(``eco_clock_leaf_0`` to ``eco_clock_leaf_6``), three on the top's
-``clk_core`` tree (17 registers) and four on the ``hclk`` tree (26
-registers), so no leaf driver of release 1.1 takes a new sink. Each new
-driver is of the family of the existing leaves on its tree (buffers on
-``clk_core``, inverters on ``hclk``), drives at most 8 registers and hangs
-on a tree net one level up that had fewer than 8 sinks. Its size is the one
-of its family that brings the mean arrival of its registers at the slow
-corner closest to that of the registers on the other leaves of the same
-net. The trunk, the delayed tap and the leaves of release 1.1 are not
-changed.
+The 43 registers that release 1.2 added for the series-done events are
+synthesized with the rest of the top in release 1.3 and hang on the trees
+that the tree builder makes. The seven leaf drivers of the ECO
+(``eco_clock_leaf_0`` to ``eco_clock_leaf_6``) are no longer present, and
+their figures remain in the record of run 019.
 
-.. list-table:: Leaf drivers added in release 1.2, from the layout step of run 019, slow corner
-   :header-rows: 1
-
-   * - driver
-     - tree net
-     - cell
-     - registers
-     - other registers on the net (ns)
-     - its registers against them (ps)
-   * - ``eco_clock_leaf_3``
-     - ``clknet_11_28__f_clk_core_top``
-     - ``sg13g2_buf_8``
-     - 7
-     - 3.385
-     - -29
-   * - ``eco_clock_leaf_4``
-     - ``clknet_11_28__f_clk_core_top``
-     - ``sg13g2_buf_8``
-     - 6
-     - 3.391
-     - -28
-   * - ``eco_clock_leaf_6``
-     - ``clknet_11_21__f_clk_core_top``
-     - ``sg13g2_buf_4``
-     - 4
-     - 3.437
-     - +9
-   * - ``eco_clock_leaf_0``
-     - ``clknet_8_8__f_hclk_mux``
-     - ``sg13g2_inv_8``
-     - 6
-     - 1.133
-     - +15
-   * - ``eco_clock_leaf_1``
-     - ``clknet_8_12__f_hclk_mux``
-     - ``sg13g2_inv_8``
-     - 6
-     - 1.107
-     - +8
-   * - ``eco_clock_leaf_2``
-     - ``clknet_8_11__f_hclk_mux``
-     - ``sg13g2_inv_8``
-     - 6
-     - 1.098
-     - +4
-   * - ``eco_clock_leaf_5``
-     - ``clknet_8_7__f_hclk_mux``
-     - ``sg13g2_inv_8``
-     - 8
-     - 1.112
-     - +10
+Each partition contains 18 spare clusters with 36 spare flip-flops, of
+which 30 are on ``clk_core`` behind the regional gate and 6 on ``clk_smp``.
+The top contains 30 clusters with 60 spare flip-flops, all on ``hclk``.
+When the top's spares were placed on the clock of the nearest register, 40
+of them sat on ``clk_core`` in clusters 500 to 670 um from any ``clk_core``
+register. The top's ``clk_core`` tree then spread over 0.300 ns at the slow
+corner (3.103 to 3.403 ns), and its sinks lay 67 ps early against the
+partitions' at the fast corner, beyond the design's 0.25 ns and 50 ps
+(*Run 020: release 1.3*, Trial layouts, trial 6). ``hclk`` has no bound
+against the partitions, and with all 60 spares on it ``make check-clocks``
+passes in run 020, with an ``hclk`` insertion of 2.428 ns (bound 2.7 ns) and
+a skew of 0.307 ns at the slow corner.
 
 Measured arrivals
 -----------------
 
 Every figure below comes from ``make check-clocks`` on the routed layouts
-of run 019 (release 1.2), with sign-off's parasitics of each corner and
+of run 020 (release 1.3), with sign-off's parasitics of each corner and
 the functional constraints. An arrival is the late arrival of the rising
 edge with the constraints' derates (5% on cells and nets). Sinks are
 register clock pins and SRAM clock pins (``A_CLK`` and ``B_CLK``), so the 15
 SRAM clock pins on ``clk_core`` and the 8 on ``clk_smp`` are included. The
-slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+spare flip-flops are included as well. The slow corner is 1.08 V and 125 C,
+the fast corner 1.32 V and -40 C.
 
-.. list-table:: clk_core at the partition ports and regional gates, run 019
+.. list-table:: clk_core at the partition ports and regional gates, run 020
    :header-rows: 1
 
    * - partition
@@ -183,41 +138,41 @@ slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
      - gate, fast (ns)
    * - ``u_band0``
      - southwest
-     - 1.783
-     - 2.132
-     - 0.751
-     - 0.934
+     - 1.797
+     - 2.096
+     - 0.732
+     - 0.871
    * - ``u_band1``
      - northwest
-     - 1.791
-     - 2.139
-     - 0.755
-     - 0.937
+     - 1.794
+     - 2.092
+     - 0.729
+     - 0.868
    * - ``u_band2``
      - southeast
-     - 1.782
-     - 2.130
-     - 0.750
-     - 0.932
+     - 1.758
+     - 2.057
+     - 0.710
+     - 0.850
    * - ``u_band3``
      - northeast
-     - 1.794
-     - 2.142
-     - 0.757
-     - 0.939
+     - 1.772
+     - 2.071
+     - 0.718
+     - 0.858
    * - spread
      - 
-     - 11 ps
-     - 11 ps
-     - 7 ps
-     - 7 ps
+     - 39 ps
+     - 39 ps
+     - 22 ps
+     - 22 ps
 
 The trunk must deliver ``clk_core`` to the four ports within 150 ps of each
-other at either corner. It does so with 11 ps at the slow corner and 7 ps
-at the fast one. Every regional gate sees the clock 0.348 to 0.349 ns after
-its port at the slow corner and 0.182 to 0.183 ns after it at the fast one.
+other at either corner. It does so with 39 ps at the slow corner and 22 ps
+at the fast one. Every regional gate sees the clock 0.299 ns after its port
+at the slow corner and 0.139 ns after it at the fast one.
 
-.. list-table:: Insertion and skew of each domain, run 019
+.. list-table:: Insertion and skew of each domain, run 020
    :header-rows: 1
 
    * - clock
@@ -228,55 +183,55 @@ its port at the slow corner and 0.182 to 0.183 ns after it at the fast one.
      - skew (ns)
      - skew target (ns)
    * - ``clk_core``
-     - 15,637
+     - 15,757
      - slow
-     - 3.462
+     - 3.384
      - 5.1
-     - 0.214
+     - 0.239
      - 0.6, 0.25 by design
    * - ``clk_core``
-     - 15,637
+     - 15,757
      - fast
-     - 1.465
+     - 1.415
      - 5.1
-     - 0.128
+     - 0.121
      - 0.6, 0.25 by design
    * - ``clk_smp``
-     - 1,389
+     - 1,413
      - slow
-     - 2.746
+     - 2.670
      - 4.6
-     - 0.113
+     - 0.073
      - 0.6
    * - ``clk_smp``
-     - 1,389
+     - 1,413
      - fast
-     - 1.222
+     - 1.237
      - 4.6
-     - 0.108
+     - 0.106
      - 0.6
    * - ``hclk``
-     - 1,043
+     - 1,103
      - slow
-     - 1.160
+     - 2.428
      - 2.7
-     - 0.083
+     - 0.307
      - 0.6
    * - ``hclk``
-     - 1,043
+     - 1,103
      - fast
-     - 0.530
+     - 1.019
      - 2.7
-     - 0.041
+     - 0.121
      - 0.6
 
 Insertion is the latest sink arrival, counted from the clock pin of the
 top, and skew is the latest less the earliest. Every figure meets its
-target. At the slow corner the registers added in release 1.2 change the
-``clk_core`` skew from 0.204 to 0.214 ns and the ``hclk`` skew from 0.053
-to 0.083 ns against release 1.1 (run 017).
+target. The ``hclk`` insertion at the slow corner rose from 1.160 ns in
+release 1.2 (run 019) to 2.428 ns because of the spare flip-flops, which
+are both the latest and the earliest ``hclk`` sinks at that corner.
 
-.. list-table:: Sink arrivals by part, flat from the top pins, run 019
+.. list-table:: Sink arrivals by part, flat from the top pins, run 020
    :header-rows: 1
 
    * - part
@@ -288,50 +243,48 @@ to 0.083 ns against release 1.1 (run 017).
      - ``clk_smp``, fast (ns)
    * - top
      - 3,001
-     - 3.251 to 3.462
-     - 1.337 to 1.456
+     - 3.171 to 3.384
+     - 1.293 to 1.398
      - 125
-     - 2.701 to 2.746
-     - 1.113 to 1.173
+     - 2.620 to 2.637
+     - 1.131 to 1.148
    * - ``u_band0``
-     - 3,159
-     - 3.249 to 3.370
-     - 1.396 to 1.461
-     - 316
-     - 2.678 to 2.727
-     - 1.190 to 1.222
+     - 3,189
+     - 3.185 to 3.351
+     - 1.333 to 1.415
+     - 322
+     - 2.596 to 2.649
+     - 1.175 to 1.207
    * - ``u_band1``
-     - 3,159
-     - 3.256 to 3.377
-     - 1.399 to 1.463
-     - 316
-     - 2.678 to 2.728
-     - 1.185 to 1.217
+     - 3,189
+     - 3.181 to 3.347
+     - 1.330 to 1.411
+     - 322
+     - 2.617 to 2.670
+     - 1.196 to 1.228
    * - ``u_band2``
-     - 3,159
-     - 3.248 to 3.369
-     - 1.393 to 1.458
-     - 316
-     - 2.635 to 2.684
-     - 1.163 to 1.195
+     - 3,189
+     - 3.146 to 3.312
+     - 1.312 to 1.393
+     - 322
+     - 2.613 to 2.666
+     - 1.205 to 1.237
    * - ``u_band3``
-     - 3,159
-     - 3.259 to 3.380
-     - 1.400 to 1.465
-     - 316
-     - 2.633 to 2.683
-     - 1.163 to 1.195
+     - 3,189
+     - 3.160 to 3.326
+     - 1.320 to 1.401
+     - 322
+     - 2.607 to 2.660
+     - 1.203 to 1.235
 
-The middle of the top's own ``clk_core`` sinks lies 43 ps after the middle
-of the partitions' at the slow corner (3.356 against 3.314 ns) and 33 ps
-before it at the fast corner (1.397 against 1.429 ns), within the design's
-50 ps. In release 1.1 (run 017) the top's own sinks lay at 3.251 to
-3.451 ns at the slow corner, with their middle 38 ps after the partitions'.
-All ``hclk`` sinks are in the top. The partition timed alone from its own
-ports gives a ``clk_core`` insertion of 1.651 ns with 0.121 ns of skew over
-3,159 sinks, and a ``clk_smp`` insertion of 1.051 ns with 0.050 ns over 316
-sinks, at the slow corner. At the fast corner these are 0.735 ns with
-0.065 ns and 0.495 ns with 0.031 ns (run 019, as in run 017).
+The middle of the top's own ``clk_core`` sinks lies 29 ps after the middle
+of the partitions' at the slow corner (3.277 against 3.248 ns) and 17 ps
+before it at the fast corner (1.346 against 1.363 ns), within the design's
+50 ps. All ``hclk`` sinks are in the top. The partition timed alone from its
+own ports gives a ``clk_core`` insertion of 1.601 ns with 0.166 ns of skew
+over 3,189 sinks, and a ``clk_smp`` insertion of 1.059 ns with 0.053 ns over
+322 sinks, at the slow corner. At the fast corner these are 0.703 ns with
+0.081 ns and 0.500 ns with 0.032 ns (run 020).
 
 Scan clock
 ----------
@@ -340,11 +293,11 @@ With ``scan_mode`` at 1 the clock muxes ``u_mux_core``, ``u_mux_smp`` and
 ``u_mux_hclk`` pass ``test_clk`` into the trees of the three functional
 clocks, so the test clock reaches every register through the tree of its
 own domain. The figures below are late arrivals of ``test_clk`` in shift
-mode on the layouts of run 019, from ``make report-shift-clocks``, which
+mode on the layouts of run 020, from ``make report-shift-clocks``, which
 finds the tree of each sink by tracing its clock pin back through buffers,
 inverters and latch gates to a partition clock port or a top clock mux.
 
-.. list-table:: test_clk in shift mode by part and tree, run 019
+.. list-table:: test_clk in shift mode by part and tree, run 020
    :header-rows: 1
 
    * - part
@@ -357,58 +310,58 @@ inverters and latch gates to a partition clock port or a top clock mux.
    * - top
      - ``clk_core``
      - 3,001
-     - 3.017 to 3.226
-     - 0.209
-     - 1.247 to 1.367
-     - 0.119
+     - 2.938 to 3.152
+     - 0.213
+     - 1.204 to 1.309
+     - 0.105
    * - top
      - ``clk_smp``
      - 125
-     - 2.452 to 2.497
-     - 0.045
-     - 1.018 to 1.078
-     - 0.060
+     - 2.281 to 2.298
+     - 0.017
+     - 1.002 to 1.018
+     - 0.016
    * - top
      - ``hclk``
-     - 1,043
-     - 2.832 to 2.916
-     - 0.083
-     - 1.100 to 1.141
-     - 0.041
+     - 1,103
+     - 3.809 to 4.116
+     - 0.307
+     - 1.492 to 1.613
+     - 0.121
    * - each partition
      - ``clk_core``
-     - 3,159
-     - 3.013 to 3.145
-     - 0.121
-     - 1.304 to 1.375
-     - 0.065
+     - 3,189
+     - 2.914 to 3.119
+     - 0.166 to 0.167
+     - 1.223 to 1.325
+     - 0.081
    * - each partition
      - ``clk_smp``
-     - 316
-     - 2.385 to 2.480
-     - 0.050
-     - 1.068 to 1.126
+     - 322
+     - 2.259 to 2.332
+     - 0.053
+     - 1.046 to 1.108
      - 0.032
    * - a partition, both trees
      - 
-     - 3,475
+     - 3,511
      - 
-     - 0.707 to 0.761
+     - 0.804 to 0.861
      - 
-     - 0.276 to 0.307
+     - 0.228 to 0.279
    * - all
      - all
-     - 18,069
-     - 2.385 to 3.226
-     - 0.841
-     - 1.018 to 1.375
-     - 0.357
+     - 18,273
+     - 2.259 to 4.116
+     - 1.858
+     - 1.002 to 1.613
+     - 0.611
 
 Each tree keeps its functional skew in shift mode. The spread over all
-sinks (0.841 ns slow, 0.357 ns fast) is the offset between the trees.
-Inside a partition the ``clk_core``
-sinks, behind the regional gate, come about 0.6 ns after the ``clk_smp``
-sinks at the slow corner.
+sinks (1.858 ns slow, 0.611 ns fast) is the offset between the trees, and
+the ``hclk`` tree with the top's spare flip-flops comes last. Inside a
+partition the ``clk_core`` sinks, behind the regional gate, come about
+0.7 ns after the ``clk_smp`` sinks at the slow corner.
 
 The design reads the 0.6 ns skew target per functional clock domain. The
 requirements ask for "0.6 ns within each domain, across all partitions"
@@ -420,7 +373,7 @@ balances the top's ``clk_core`` and ``clk_smp`` sinks to the partitions'
 scan chain inside one functional domain (Test). ``make check-clocks``
 therefore holds each functional tree to 0.6 ns and reports ``test_clk``
 without a target. At 25 MHz the offset costs nothing in setup (flat
-shift-mode setup +17.160 ns). Hold is covered by timing every shift-mode
+shift-mode setup +17.336 ns). Hold is covered by timing every shift-mode
 path at both corners, in sign-off and flat.
 
 No scan path crosses from one tree to another: every scan input is fed
@@ -430,56 +383,55 @@ latch is needed. The paths that see the offset between the trees are
 functional paths between domains and the tester's port paths, which the
 library's flops time in shift mode as in capture.
 
-.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 019, flat
+.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 020, flat
    :header-rows: 1
 
    * - paths
      - endpoints
      - worst (ns)
-   * - data, ``hclk`` tree to ``clk_core`` tree at the top
-     - 76
-     - +0.048
    * - data within a partition's ``clk_smp`` tree
-     - 1,504
-     - +0.050
-   * - data within a partition's ``clk_core`` tree
-     - 12,207
-     - +0.061
+     - 1,508
+     - +0.043
    * - data within the top's ``clk_core`` tree
-     - 2,593
-     - +0.076
+     - 2,587
+     - +0.078
+   * - data within a partition's ``clk_core`` tree
+     - 12,208
+     - +0.083
    * - scan shift within the top's ``clk_core`` tree
      - 2,996
-     - +0.097
+     - +0.093
+   * - scan shift within a partition's ``clk_core`` tree
+     - 12,732
+     - +0.105
+   * - scan shift within the top's ``hclk`` tree
+     - 1,102
+     - +0.110
+   * - data within the top's ``hclk`` tree
+     - 479
+     - +0.112
    * - data, ``clk_smp`` tree to ``clk_core`` tree at the top
      - 18
-     - +0.108
-   * - scan shift within a partition's ``clk_core`` tree
-     - 12,612
-     - +0.123
+     - +0.133
    * - data, partition ``clk_core`` to the top's ``clk_core``
-     - 598
-     - +0.256
+     - 671
+     - +0.238
+   * - data, ``hclk`` tree to ``clk_core`` tree at the top
+     - 9
+     - +0.347
 
-.. list-table:: Worst shift-mode hold slack, run 019
+.. list-table:: Worst shift-mode hold slack, run 020
    :header-rows: 1
 
    * - timing
      - slow (ns)
-     - typical (ns)
      - fast (ns)
-   * - ``bb_band`` sign-off
-     - +0.180
-     - +0.123
-     - +0.050
-   * - ``scafell_bb`` sign-off
-     - +0.191
-     - +0.118
-     - +0.048
    * - flat, ``make check-flat``
-     - +0.180
-     - 
-     - +0.050
+     - +0.161
+     - +0.043
+
+The shift-mode hold figures of the ``bb_band`` and ``scafell_bb`` sign-off
+were not measured in run 020's checks.
 
 Gate-enable checks
 ------------------
@@ -490,10 +442,10 @@ the cycle after the grant. The check is timed flat across both levels by
 ``make check-gate-enable`` at both corners and in both modes. The launch
 arrival is the clock at the register and the capture arrival the clock at
 the gate, both of the setup check (hold uses the late capture arrival).
-The enable is launched about 1.5 ns after the gate's clock at the slow
+The enable is launched about 1.4 ns after the gate's clock at the slow
 corner, which the setup check pays and the hold check gains.
 
-.. list-table:: Regional gate enable timing, run 019
+.. list-table:: Regional gate enable timing, run 020
    :header-rows: 1
 
    * - partition
@@ -506,118 +458,118 @@ corner, which the setup check pays and the hold check gains.
    * - ``u_band0``
      - slow
      - func
-     - 3.448
-     - 1.929
-     - +3.758
-     - +3.776
+     - 3.320
+     - 1.897
+     - +4.526
+     - +2.942
    * - ``u_band0``
      - slow
      - shift
-     - 3.211
-     - 1.714
-     - +34.311
-     - +3.776
+     - 3.084
+     - 1.683
+     - +35.079
+     - +2.942
    * - ``u_band0``
      - fast
      - func
-     - 1.449
-     - 0.845
-     - +6.643
-     - +1.295
+     - 1.367
+     - 0.788
+     - +6.887
+     - +1.041
    * - ``u_band0``
      - fast
      - shift
-     - 1.358
-     - 0.763
-     - +37.196
-     - +1.295
+     - 1.277
+     - 0.707
+     - +37.440
+     - +1.041
    * - ``u_band1``
      - slow
      - func
-     - 3.412
-     - 1.935
-     - +5.488
-     - +2.183
+     - 3.305
+     - 1.893
+     - +5.383
+     - +2.252
    * - ``u_band1``
      - slow
      - shift
-     - 3.175
-     - 1.720
-     - +36.040
-     - +2.183
+     - 3.069
+     - 1.680
+     - +35.935
+     - +2.252
    * - ``u_band1``
      - fast
      - func
-     - 1.436
-     - 0.848
-     - +7.210
-     - +0.780
+     - 1.363
+     - 0.786
+     - +7.179
+     - +0.805
    * - ``u_band1``
      - fast
      - shift
-     - 1.346
-     - 0.766
-     - +37.763
-     - +0.780
+     - 1.273
+     - 0.704
+     - +37.732
+     - +0.805
    * - ``u_band2``
      - slow
      - func
-     - 3.350
-     - 1.927
-     - +4.472
-     - +3.131
+     - 3.340
+     - 1.861
+     - +3.293
+     - +4.097
    * - ``u_band2``
      - slow
      - shift
-     - 3.112
-     - 1.712
-     - +35.025
-     - +3.131
+     - 3.104
+     - 1.648
+     - +33.846
+     - +4.097
    * - ``u_band2``
      - fast
      - func
-     - 1.396
-     - 0.843
-     - +6.783
-     - +1.169
+     - 1.378
+     - 0.769
+     - +6.386
+     - +1.511
    * - ``u_band2``
      - fast
      - shift
-     - 1.305
-     - 0.761
-     - +37.336
-     - +1.169
+     - 1.288
+     - 0.687
+     - +36.939
+     - +1.511
    * - ``u_band3``
      - slow
      - func
-     - 3.423
-     - 1.938
-     - +4.833
-     - +2.724
+     - 3.249
+     - 1.874
+     - +4.088
+     - +3.410
    * - ``u_band3``
      - slow
      - shift
-     - 3.186
-     - 1.722
-     - +35.386
-     - +2.724
+     - 3.012
+     - 1.660
+     - +34.641
+     - +3.410
    * - ``u_band3``
      - fast
      - func
-     - 1.440
-     - 0.849
-     - +6.977
-     - +0.973
+     - 1.333
+     - 0.776
+     - +6.770
+     - +1.173
    * - ``u_band3``
      - fast
      - shift
-     - 1.349
-     - 0.767
-     - +37.530
-     - +0.973
+     - 1.243
+     - 0.695
+     - +37.323
+     - +1.173
 
-The worst setup slack is +3.758 ns (``u_band0``, slow, functional) and the
-worst hold slack +0.780 ns (``u_band1``, fast). In shift mode ``test_clk``
+The worst setup slack is +3.293 ns (``u_band2``, slow, functional) and the
+worst hold slack +0.805 ns (``u_band1``, fast). In shift mode ``test_clk``
 enters the same trees at the clock muxes, so hold equals that of the
 functional mode.
 
@@ -625,11 +577,11 @@ Idle power
 ----------
 
 With the sequencer idle (``CTRL.enable`` cleared after the last series) and
-the front ends still running, the standard cells draw 19.61 mW against
-165.12 mW at full load, which is 11.9% against a limit of 18% (``make
-check-idle-power``, run 019). Of the idle figure, 5.22 mW is clock power.
+the front ends still running, the standard cells draw 20.32 mW against
+167.88 mW at full load, which is 12.1% against a limit of 18% (``make
+check-idle-power``, run 020). Of the idle figure, 5.65 mW is clock power.
 
-.. list-table:: Idle power measurement, run 019
+.. list-table:: Idle power measurement, run 020
    :header-rows: 1
 
    * - item
@@ -646,16 +598,22 @@ check-idle-power``, run 019). Of the idle figure, 5.22 mW is clock power.
    * - parasitics
      - sign-off's typical extraction of both levels
    * - registers annotated
-     - 18,046 of 18,046 in both windows: 16,510 on their output net and
+     - 18,046 of 18,250 in both windows: 16,510 on their output net and
        1,536 on their register name, 90 of them with inverted duty
+   * - without a simulated signal
+     - the 204 spare flip-flops, at the mean full-load rate of the annotated
+       registers
    * - full load, sequential, combinational and clock
-     - 79.85, 59.45 and 25.82 mW
+     - 80.46, 60.12 and 27.30 mW
    * - idle, sequential, combinational and clock
-     - 11.68, 2.70 and 5.22 mW
+     - 11.91, 2.75 and 5.65 mW
+   * - idle with the spare flip-flops at zero
+     - 20.21 mW, 12.0% of full load
 
 A register is matched on its register name where a buffer added in layout
 has renamed its output net, and a register that resets to 1 and is kept
-inverted by synthesis takes the inverted duty. No register is left without
-a simulated signal, so the figure needs no bound. The gated trees get the
-toggle rate that the duty of each regional gate's enable allows in the
-window. The SRAMs are left out of both figures.
+inverted by synthesis takes the inverted duty. The spare flip-flops have no
+simulated signal, so the ratio is bounded by a second idle run with them at
+zero, which gives 12.0% to 12.1%. The gated trees get the toggle rate that
+the duty of each regional gate's enable allows in the window. The SRAMs are
+left out of both figures.
