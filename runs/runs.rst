@@ -289,3 +289,13 @@ the figure.
      - 0
      - 28,252 (449,280 um2) / 25,390 (451,261 um2), 323 cells added
      - 019-release-1.2.rst
+   * - 020, 2026-12-21
+     - both
+     - release 1.3 layout from a clean checkout of ``4920a80``, ``make signoff``: both levels from source with spare clusters, the revision pairs and tie reach; sign-off PASS of the partition, FAIL of the top on its cell area (467,732 um2) and power (176.30 mW) goals, every other check and ``make checks`` pass (trials 1 to 8 around it)
+     - +1.180 / +0.963 (sign-off)
+     - 0.000
+     - +0.041 / +0.052 (sign-off)
+     - 
+     - 0
+     - 28,515 (454,482 um2) / 26,250 (467,732 um2), spares 4,768 / 7,947 um2
+     - 020-release-1.3.rst
