@@ -325,8 +325,12 @@ early against the partitions' at the fast corner (run 020, trial 6). The
 ``hclk`` tree has no bound against the partitions, and with the 60 spares
 its insertion delay is 2.43 ns (bound 2.7 ns) and its skew 0.31 ns at the
 slow corner (run 020). The larger skew costs 589 hold buffers, which take
-the top over its cell area and power goals, so the clock of the top's
-spare flip-flops is still open.
+the top over its cell area and power goals. The flow therefore puts them
+on ``clk_smp`` (``164915f``), whose tree at the top is small. On that trial
+layout the ``clk_smp`` tree reaches 3.296 ns of insertion delay (bound
+4.6 ns) with 0.290 ns of skew (bound 0.6 ns), ``clk_core`` keeps 0.247 ns
+of skew and its window (+42 and -39 ps), and the top has 456,449 um2 of
+cells (run 020, trial 8).
 
 .. list-table:: Top clock latencies after routing, slow corner, no derate
    :header-rows: 1

@@ -372,7 +372,7 @@ spares are ``u_band<p>.spare_...``, four copies of the partition's set.
    * - ``scafell_bb``, the top's column
      - 30
      - 510 cells, 7,947 um2
-     - 60 on ``hclk``
+     - 60 on ``hclk`` (on ``clk_smp`` in the flow at ``164915f``)
      - 286.9 um (bound 300 um)
 
 The block holds 102 clusters in all (4 x 18 + 30). ``make check-spares``

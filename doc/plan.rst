@@ -748,8 +748,9 @@ slave's read multiplexer. The floorplan document (section "Spare cells")
 derives the grid, and the integration notes (section "Spare cells and the
 revision field") list the spares and say how a metal-only change uses
 them and re-straps a revision bit. The partition's spare flip-flops take
-the clock of the nearest register and the top's take ``hclk``, whose tree
-has no bound against the partitions' ``clk_core``.
+the clock of the nearest register and the top's take ``clk_smp``, since on
+``clk_core`` they upset the balance against the partitions and on ``hclk``
+its wider tree cost hold buffers over the area and power goals.
 
 Functional ECOs
 ~~~~~~~~~~~~~~~

@@ -113,7 +113,13 @@ partitions' at the fast corner, beyond the design's 0.25 ns and 50 ps
 (*Run 020: release 1.3*, Trial layouts, trial 6). ``hclk`` has no bound
 against the partitions, and with all 60 spares on it ``make check-clocks``
 passes in run 020, with an ``hclk`` insertion of 2.428 ns (bound 2.7 ns) and
-a skew of 0.307 ns at the slow corner.
+a skew of 0.307 ns at the slow corner. The wider ``hclk`` tree cost 589 hold buffers,
+which took the top over its cell area and power goals, so the flow at
+``164915f`` puts the top's spares on ``clk_smp``. On that trial layout
+``make check-clocks`` passes with ``clk_core`` skew of 0.247 ns, the top's
+sinks +42 and -39 ps from the partitions', and ``clk_smp`` at 3.296 ns of
+insertion delay and 0.290 ns of skew (run 020, trial 8). The tables below
+are those of run 020's layout, with the spares on ``hclk``.
 
 Measured arrivals
 -----------------

@@ -8,7 +8,9 @@ functional load within 40 um. One ``make signoff`` on a clean checkout of
 ``4920a80`` with an empty build folder gave ``SIGNOFF PASS`` for the
 partition and ``SIGNOFF FAIL`` for the top, which passed every check but
 two goals, cell area and power. Release 1.3 is therefore not signed off.
-This record gives the trial layouts that led to ``4920a80``, the sign-off
+Trial 8 after it moves the top's spare flip-flops to ``clk_smp`` and brings
+the top within both goals on its own checks, which awaits a whole sign-off
+run. This record gives the trial layouts that led to ``4920a80``, the sign-off
 run, its figures against release 1.2 (run 019), the cause of the two
 misses and what is weak or open.
 
@@ -95,7 +97,19 @@ checks``.
        check-clocks`` passes on the sign-off extraction of the layout
        (top ``clk_core`` sinks 0.213 ns, the window +29 ps slow and -17 ps
        fast, ``hclk`` 0.307 ns of skew and 2.428 ns of insertion delay)
-     - the release run
+     - the sign-off run below
+   * - 8
+     - ``164915f``: the top's spare flops on ``clk_smp``, after the sign-off
+       run below
+     - partition unchanged. Top: 456,449 um2 of cells (448,502 without
+       spares), 778 hold buffers; ``make check-clocks`` passes
+       (``clk_core`` skew 0.247 ns, window +42 / -39 ps, ``clk_smp`` 3.296
+       ns of insertion and 0.290 ns of skew); the top's own full-load power
+       27.073 mW, which with the partitions' share of run 020 (148.665 mW,
+       176.300 less the same figure of run 020's top, 27.635 mW) gives
+       175.74 mW; setup +0.958 ns and hold +0.077 ns (sign-off's slack
+       check); spares, tie loads and revision pairs pass
+     - the next sign-off run
 
 The grid of trials 3 to 5 was checked against a model in Python of the
 same points: squares of the best phase alone numbered 30 at a radius of
@@ -195,8 +209,6 @@ their chains end on ``hclk`` registers against 21 in trial 6. The clock
 trees grow by 2,326 um2. The top's cell area rises from 455,690 to 467,732
 um2 and the block's full-load power to 176.30 mW. Without the spares the
 top would have 459,785 um2, over the goal's 452,200 um2 as well.
-
-
 
 Before and after
 ----------------
