@@ -299,3 +299,13 @@ the figure.
      - 0
      - 28,515 (454,482 um2) / 26,250 (467,732 um2), spares 4,768 / 7,947 um2
      - 020-release-1.3.rst
+   * - 021, 2026-12-21
+     - both
+     - release 1.3 from a clean checkout of ``f531e65`` (layout of ``164915f``, the top's spare flip-flops on ``clk_smp``), ``make signoff``: sign-off PASS at both levels with the cell area (454,482 / 456,449 um2) and power (175.74 mW) goals, ``make checks`` pass
+     - +1.180 / +0.958 (sign-off)
+     - 0.000
+     - +0.041 / +0.077 (sign-off)
+     - 
+     - 0
+     - 28,515 (454,482 um2) / 25,635 (456,449 um2), spares 4,768 / 7,947 um2
+     - 021-release-1.3-signoff.rst

@@ -26,19 +26,19 @@ scafell_bb,bench_idle_end_ns,1.0014e+06
 scafell_bb,bench_idle_start_ns,976398
 scafell_bb,bench_passes_per_frame,173
 scafell_bb,bench_turnaround_cycles,8
-scafell_bb,cell_area_um2,467732
+scafell_bb,cell_area_um2,456449
 scafell_bb,core_area_um2,9.25872e+06
 scafell_bb,die_area_um2,9.36579e+06
 scafell_bb,excepted_endpoints,1502
 scafell_bb,exceptions,22
-scafell_bb,hold_slack_ns,0.051583
+scafell_bb,hold_slack_ns,0.076622
 scafell_bb,max_delays_ns,52.94
 scafell_bb,period_ns,8.503
-scafell_bb,power_mw,176.3
-scafell_bb,setup_slack_ns,0.96265
+scafell_bb,power_mw,175.737
+scafell_bb,setup_slack_ns,0.957682
 scafell_bb,synth_cells,17646
 scafell_bb,timed_endpoints,20409
-scafell_bb,wire_length_um,3.90678e+06
+scafell_bb,wire_length_um,3.89931e+06
 scafell_bb_eco,bench_bus_occupancy_pct,47
 scafell_bb_eco,bench_full_end_ns,656672
 scafell_bb_eco,bench_full_start_ns,604678
