@@ -11,8 +11,9 @@ spare cells and revision field. Test names are the testbench runs listed in
 the specification, section "Verification". Rows DR-16 to DR-20 name the
 release 1.2 testbench, which release 1.2's patch made and which now stands
 in the sources, and the runs of the ECO: run 018 (the work) and run 019
-(the release 1.2 sign-off). Rows DR-21 to DR-26 name run 020, the release
-1.3 sign-off.
+(the release 1.2 sign-off). Rows DR-21 to DR-26 name run 021, the release
+1.3 sign-off, and run 020, the sign-off run before it, whose top missed
+its cell area and power goals.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +222,7 @@ in the sources, and the runs of the ECO: run 018 (the work) and run 019
        beside bit 4.
      - The revision wrapper is ``dont_touch`` in synthesis, and its eight
        tie cells and four bit nets are ``dont_touch`` from the floorplan on.
-     - ``make check-revision`` on the routed top of run 020, and ``make
+     - ``make check-revision`` on the routed tops of runs 020 and 021, and ``make
        check-revision-cases`` (a bit moved to its other cell fails it); the
        reads of ``ID`` in the testbench against the reference model
    * - DR-22
@@ -233,7 +234,8 @@ in the sources, and the runs of the ECO: run 018 (the work) and run 019
        run the ECO's sign-off.
      - The crossings move into the top's configuration, and the ECO's steps
        leave ``make ci`` and ``make signoff``, in the roll-in's commit.
-     - CI on the roll-in's commit; the top's crossings check in run 020
+     - CI on the roll-in's commit; the top's crossings check in runs 020 and
+       021
    * - DR-23
      - moderate
      - The functional ECO scripts kept for the next fix create and
@@ -256,7 +258,7 @@ in the sources, and the runs of the ECO: run 018 (the work) and run 019
        legalization before detailed routing, takes every load from 38 um
        on, and repeats until none is left, since clearing a site can move a
        neighbour away from its own tie.
-     - ``make tie-loads`` on both routed levels of run 020; ``make
+     - ``make tie-loads`` on both routed levels of runs 020 and 021; ``make
        check-cases`` (a load moved 100 um from its tie fails it)
    * - DR-25
      - moderate
@@ -273,7 +275,7 @@ in the sources, and the runs of the ECO: run 018 (the work) and run 019
        that repair on.
      - spares counted by class and the check that no functional tie drives
        a spare and no spare tie a functional load (``make cell-classes``,
-       ``make check-spares``), on both routed levels of run 020; ``make
+       ``make check-spares``), on both routed levels of runs 020 and 021; ``make
        check-cases`` (a functional load on a spare tie, a spare input on a
        functional tie and a resized spare each fail it)
    * - DR-26
@@ -284,5 +286,5 @@ in the sources, and the runs of the ECO: run 018 (the work) and run 019
        and not only the cells placed so far, since repair, hold and tree
        cells join after the clusters.
      - the spare distance figure of both routed levels
-       (``make check-spares``, run 020: 30 clusters and 286.9 um at the
+       (``make check-spares``, run 021: 30 clusters and 287.7 um at the
        top, 18 and 234.4 um in the partition)

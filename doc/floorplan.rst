@@ -318,19 +318,17 @@ the north end of the column) get trees of their own from their mux outputs.
 The tree builder is told exactly these three nets, so it leaves the trunk as
 it is.
 
-The top's spare flip-flops hang on the ``hclk`` tree. Their clusters stand
-up to 670 um from the nearest ``clk_core`` register, and on ``clk_core``
-they stretched the top's tree to 0.300 ns of skew and put its sinks 67 ps
-early against the partitions' at the fast corner (run 020, trial 6). The
-``hclk`` tree has no bound against the partitions, and with the 60 spares
-its insertion delay is 2.43 ns (bound 2.7 ns) and its skew 0.31 ns at the
-slow corner (run 020). The larger skew costs 589 hold buffers, which take
-the top over its cell area and power goals. The flow therefore puts them
-on ``clk_smp`` (``164915f``), whose tree at the top is small. On that trial
-layout the ``clk_smp`` tree reaches 3.296 ns of insertion delay (bound
-4.6 ns) with 0.290 ns of skew (bound 0.6 ns), ``clk_core`` keeps 0.247 ns
-of skew and its window (+42 and -39 ps), and the top has 456,449 um2 of
-cells (run 020, trial 8).
+The top's spare flip-flops hang on the ``clk_smp`` tree. Their clusters
+stand up to 670 um from the nearest ``clk_core`` register, and on
+``clk_core`` they stretched the top's tree to 0.300 ns of skew and put its
+sinks 67 ps early against the partitions' at the fast corner (run 020,
+trial 6). On ``hclk`` (run 020) the tree reached 2.43 ns of insertion delay
+(bound 2.7 ns) and 0.31 ns of skew at the slow corner, and the larger skew
+cost 589 hold buffers, which took the top over its cell area and power
+goals. On ``clk_smp``, whose tree at the top is small, the tree reaches
+3.296 ns of insertion delay (bound 4.6 ns) with 0.290 ns of skew (bound
+0.6 ns) at the slow corner, ``clk_core`` keeps 0.247 ns of skew and its
+window (+42 and -39 ps), and the top has 456,449 um2 of cells (run 021).
 
 .. list-table:: Top clock latencies after routing, slow corner, no derate
    :header-rows: 1
@@ -380,12 +378,12 @@ alternately from east to west and back. Spare flip-flops then join their
 clock's order where each lengthens the path the least, since a cluster can
 stand far from the registers of its clock. The partition's spare
 flip-flops take the clock of the nearest register, and the top's take
-``hclk`` (see "Clock trees"). Each clock's order is cut into
+``clk_smp`` (see "Clock trees"). Each clock's order is cut into
 chains of equal length. Each scan input gets a ``sg13g2_buf_2`` beside its
 pin, and the buffer that ties each scan output low in the netlist is moved
 to the end of its chain.
 
-.. list-table:: Scan chains (run 020)
+.. list-table:: Scan chains (run 021)
    :header-rows: 1
 
    * - level
@@ -415,14 +413,14 @@ to the end of its chain.
    * - ``scafell_bb``
      - ``scan_in[18]``, ``scan_out[18]``
      - ``clk_smp``
-     - 125
-     - 0
+     - 185
+     - 60
      - 6
    * - ``scafell_bb``
      - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
-     - 1,103
-     - 60
+     - 1,043
+     - 0
      - 45
 
 ``scan_en`` is buffered by placement repair like any high-fanout net, to at
@@ -614,7 +612,7 @@ it reaches the most such points. Finally a cluster that no point needs is
 removed, and two clusters merge where one place reaches every point that
 depended on them.
 
-.. list-table:: Spare grid (run 020)
+.. list-table:: Spare grid (run 021)
    :header-rows: 1
 
    * - figure
@@ -632,7 +630,7 @@ depended on them.
    * - farthest functional cell from a cluster centre, routed (bound 250
        and 300 um)
      - 234.4 um
-     - 286.9 um
+     - 287.7 um
    * - utilization with spares, routed (bound 53%)
      - 52.82% (52.47% without)
      - not judged
@@ -703,54 +701,54 @@ the placed partition views.
    :header-rows: 1
 
    * - class
-     - ``bb_band``, run 020
+     - ``bb_band``, run 021
      - ``bb_band``, run 017
-     - ``scafell_bb``, run 020
+     - ``scafell_bb``, run 021
      - ``scafell_bb``, run 017
    * - synthesis logic
      - 22,520 (403,267)
      - 22,508 (403,152)
-     - 16,171 (373,282)
+     - 16,163 (373,623)
      - 15,933 (369,120)
    * - repair buffers
      - 2,657 (18,033)
      - 2,632 (17,975)
-     - 4,884 (35,366)
+     - 4,946 (35,727)
      - 5,160 (38,563)
    * - hold buffers
      - 462 (5,661)
      - 471 (5,764)
-     - 1,370 (20,278)
+     - 778 (9,966)
      - 813 (10,716)
    * - clock tree
      - 671 (9,772)
      - 753 (9,473)
-     - 1,071 (16,458)
+     - 1,013 (14,987)
      - 871 (12,630)
    * - clock trunk and tap
      - 0
      - 0
-     - 24 (470)
+     - 22 (441)
      - 23 (483)
    * - antenna diodes
      - 567 (3,086)
      - 567 (3,086)
-     - 1,479 (8,050)
+     - 1,478 (8,045)
      - 1,477 (8,040)
    * - tie cells
      - 598 (4,340)
      - 583 (4,231)
-     - 574 (4,166)
+     - 579 (4,202)
      - 560 (4,064)
    * - scan and port buffers
      - 565 (4,122)
      - 565 (4,124)
-     - 144 (1,481)
+     - 146 (1,510)
      - 146 (1,486)
    * - gates rebuilt by the placer's repair
      - 169 (1,432)
      - 173 (1,473)
-     - 23 (234)
+     - 0
      - 111 (1,119)
    * - spare logic
      - 198 (1,960)
@@ -770,24 +768,27 @@ the placed partition views.
    * - placed cells
      - 28,515 (454,482)
      - 28,252 (449,280)
-     - 26,250 (467,732)
+     - 25,635 (456,449)
      - 25,094 (446,221)
    * - placed cells without spares
      - 28,209 (449,714)
      - 28,252 (449,280)
-     - 25,740 (459,785)
+     - 25,125 (448,502)
      - 25,094 (446,221)
 
-Release 1.3 (run 020) adds the spare clusters to both levels and builds
+Release 1.3 (run 021) adds the spare clusters to both levels and builds
 release 1.2's function from source. Without its spares the partition has
 449,714 um2, 434 um2 more than in release 1.1. Most of it is the clock
 tree (299 um2), which now also reaches the spare flip-flops, and the
-tie-reach step's ties (109 um2). The top without its spares has 459,785
-um2, 8,524 um2 more than release 1.2's 451,261 um2 and over the 452,200
-um2 of release 1.3's goal. Against the first complete layout with the
-spare flip-flops on the clock of their nearest register (447,743 um2, run
-020, trial 6), the spare flip-flops on ``hclk`` cost 589 hold buffers
-(10,048 um2) and 2,326 um2 of clock tree (see "Clock trees"). Release 1.1
+tie-reach step's ties (109 um2). The top without its spares has 448,502
+um2, 2,759 um2 less than release 1.2's 451,261 um2, within the 452,200
+um2 of release 1.3's goal; with them it has 456,449 um2 against 460,200
+um2. In run 020 the top's spare flip-flops were on ``hclk``, which cost
+589 hold buffers (10,048 um2) and 2,326 um2 of clock tree against the
+first complete layout with them on the clock of their nearest register
+(run 020, trial 6) and took the top to 467,732 um2 (459,785 um2 without
+spares). On ``clk_smp`` the top has 778 hold buffers (9,966 um2) against
+1,370 in run 020 and 813 in release 1.1 (see "Clock trees"). Release 1.1
 had recovered 6,670 um2 in each partition and 16,061 um2 at the top against
 release 1.0 (run 016).
 Repair buffers are mostly fanout repair against the library's limit of 8

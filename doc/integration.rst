@@ -5,16 +5,14 @@ Scafell-BB is delivered as one hard block, ``scafell_bb``, of
 4,328 x 2,164 um. It contains its own clock trees, its supply grid up to
 TopMetal2 and the four ``bb_band`` partitions. These notes list what the
 chip around it must provide and what the chip's own checks must cover. All
-measured figures are from the routed layouts of run 020 (the release 1.3
-layout), with sign-off's parasitics, unless another run is named. Release
-1.3 builds both levels from source. Its layout is not signed off yet,
-because the top misses its cell area and power goals (run 020), so the
-signed-off package is still release 1.2's.
+measured figures are from the routed layouts of run 021 (the release 1.3
+sign-off run), with sign-off's parasitics, unless another run is named.
+Release 1.3 builds both levels from source.
 
 Clocks
 ------
 
-.. list-table:: Clock pins, run 020
+.. list-table:: Clock pins, run 021
    :header-rows: 1
 
    * - pin
@@ -27,36 +25,37 @@ Clocks
      - south edge, x = 64.8
      - Metal2
      - 117.6 MHz (8.503 ns)
-     - 3.110 / 1.280
-     - 3.384 / 1.415
+     - 3.175 / 1.293
+     - 3.407 / 1.421
    * - ``clk_smp``
      - west edge, y = 62.6
      - Metal3
      - 40.92 MHz (24.437 ns)
-     - 2.506 / 1.086
-     - 2.670 / 1.237
+     - 3.017 / 1.283
+     - 3.296 / 1.446
    * - ``hclk``
      - north edge, x = 1,491.4
      - Metal2
      - 50 MHz (20 ns)
-     - 2.201 / 0.948
-     - 2.428 / 1.019
+     - 1.494 / 0.593
+     - 1.597 / 0.637
    * - ``test_clk``
      - south edge, x = 1,500.0
      - Metal2
      - 25 MHz (40 ns), scan only
-     - 3.106 / 1.271
-     - 4.115 / 1.613
+     - 2.973 / 1.193
+     - 3.275 / 1.330
 
 The mean register arrival is the mean over the clock's registers of the
 arrival midway between early and late, without the SRAM clock pins and
 clock gates. The constraints count every port budget from a register at
 that arrival, so it is the delay that the chip must give the clock of the
 logic on the other side of a port. The ADC's launch clock must therefore
-reach the ADC 2.506 ns (slow) and 1.086 ns (fast) after ``clk_smp`` reaches
-this block's pin, and the bus master's clock 2.201 ns and 0.948 ns after
-``hclk``. The ``hclk`` figures are about twice those of release 1.2, because
-the top's ``hclk`` tree now also reaches its spare flip-flops (see
+reach the ADC 3.017 ns (slow) and 1.283 ns (fast) after ``clk_smp`` reaches
+this block's pin, and the bus master's clock 1.494 ns and 0.593 ns after
+``hclk``. The ``clk_smp`` figures are 0.42 ns (slow) and 0.20 ns (fast)
+later than release 1.2's (2.594 and 1.086 ns, run 019), because the
+``clk_smp`` tree now also reaches the top's spare flip-flops (see
 Constraints below). The budgets themselves (``adc_data`` valid 1.0 to 11.0
 ns after ``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are
 given in "Scafell-BB interface", section "Top ports". No functional data port is
@@ -71,9 +70,9 @@ on it. The constraints allow a setup uncertainty of 0.256 ns on
 chip delivers must stay within these.
 
 Inside the block, ``clk_core`` runs on a hand-placed trunk from its pin to
-the four partition ports. The trunk reaches the ports at 1.758 to 1.797 ns
-at the slow corner and 0.710 to 0.732 ns at the fast one, which is a match
-of 39 ps and 22 ps against the 150 ps allowed. Every domain meets its
+the four partition ports. The trunk reaches the ports at 1.773 to 1.798 ns
+at the slow corner and 0.726 to 0.738 ns at the fast one, which is a match
+of 25 ps and 12 ps against the 150 ps allowed. Every domain meets its
 insertion target (5.1, 4.6 and 2.7 ns) and the skew limit of 0.6 ns at both
 corners. The figures of each partition are given in "Clock trunk plan",
 section "Measured arrivals".
@@ -133,7 +132,7 @@ shifts on ``test_clk`` at 25 MHz. The longest chain has 1,499 flops, so a
 full load takes 1,499 cycles (60.0 us). The spare flip-flops are in the
 chains of their clocks.
 
-.. list-table:: Scan chains, lengths from the routed netlists (run 020)
+.. list-table:: Scan chains, lengths from the routed netlists (run 021)
    :header-rows: 1
 
    * - ports
@@ -155,17 +154,17 @@ chains of their clocks.
    * - ``scan_in[18]``
      - top
      - ``clk_smp``
-     - 125
+     - 185
    * - ``scan_in[19]``
      - top
      - ``hclk``
-     - 1,103
+     - 1,043
 
 Each chain ends on the ``scan_out`` bit of the same number. The lengths
 were traced in the netlists and confirmed by a shift simulation of every
-chain (``make check-scan-scafell_bb``, run 020). Against release 1.2 (run
+chain (``make check-scan-scafell_bb``, run 021). Against release 1.2 (run
 019) each partition's chains hold its 36 spare flip-flops (30 on
-``clk_core``, 6 on ``clk_smp``), and the top's ``hclk`` chain its 60.
+``clk_core``, 6 on ``clk_smp``), and the top's ``clk_smp`` chain its 60.
 
 .. list-table:: Scan states
    :header-rows: 1
@@ -207,11 +206,10 @@ of 75.6 um that run across the whole width of the block and reach its west
 and east edges, with two 2.5 um straps along the south edge. ``VDD`` has 86
 pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to 1.32
 V. At full load (the ``workload`` run, typical corner) sign-off puts the
-block at 176.3 mW, about 147 mA a rail (run 020, against 173.6 mW in
-release 1.2, run 019). This is over the release's goal of 175.985 mW (see
-the README's open items).
+block at 175.74 mW, about 146 mA a rail (run 021, against 173.64 mW in
+release 1.2, run 019), within the release's goal of 175.985 mW.
 
-.. list-table:: Static IR drop at full load, run 020
+.. list-table:: Static IR drop at full load, run 021
    :header-rows: 1
 
    * - level
@@ -226,13 +224,13 @@ the README's open items).
      - 2%
    * - top
      - its TopMetal2 pins
-     - 0.074% (0.89 mV)
-     - 0.086% (1.03 mV)
+     - 0.100% (1.19 mV)
+     - 0.103% (1.24 mV)
      - 1%
 
 The drops of the two levels add, so a cell in a partition sees at most
-0.18% (2.1 mV) below the block's pins. The block is allowed 3% a rail below
-its pins and uses 0.18% of it. The decap cells (see Fill and density below)
+0.19% (2.3 mV) below the block's pins. The block is allowed 3% a rail below
+its pins and uses 0.19% of it. The decap cells (see Fill and density below)
 are not part of this static figure. The rest of each rail's budget, from
 the chip's supply pads to these pins, is left to the chip's grid, which
 must be checked at the chip level with the block's full-load current.
@@ -350,13 +348,13 @@ spares are ``u_band<p>.spare_...``, four copies of the partition's set.
      - ``D`` on the cluster's ``tielo``, ``RESET_B`` on its ``tiehi``,
        ``CLK`` on a leaf of a clock tree of the region that the cluster
        stands in (in the partition the clock of the nearest register, at
-       the top ``hclk``), ``SCE`` on ``scan_en``'s tree, ``SCD`` and ``Q`` in a scan
+       the top ``clk_smp``), ``SCE`` on ``scan_en``'s tree, ``SCD`` and ``Q`` in a scan
        chain of that clock
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 3 and 1
      - the cluster's own inputs only, at most 8 loads each
 
-.. list-table:: Spares of each level (run 020)
+.. list-table:: Spares of each level (run 021)
    :header-rows: 1
 
    * - level
@@ -372,8 +370,8 @@ spares are ``u_band<p>.spare_...``, four copies of the partition's set.
    * - ``scafell_bb``, the top's column
      - 30
      - 510 cells, 7,947 um2
-     - 60 on ``hclk`` (on ``clk_smp`` in the flow at ``164915f``)
-     - 286.9 um (bound 300 um)
+     - 60 on ``clk_smp``
+     - 287.7 um (bound 300 um)
 
 The block holds 102 clusters in all (4 x 18 + 30). ``make check-spares``
 lists them with their contents, ties and chains, and fails on a missing or
@@ -420,7 +418,7 @@ Hand-off files
 ``make views`` builds the package of both levels into ``build/handoff``,
 one folder for the partition (``bb_band``) and one for the top
 (``scafell_bb``). Every file is written from the routed layouts of release
-1.3, which run 020 built from source at both levels.
+1.3, which run 021 built from source at both levels and signed off.
 ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
 ``<corner>`` for ``slow`` (1.08 V, 125 °C), ``typ`` (1.20 V, 25 °C) or
 ``fast`` (1.32 V, −40 °C).
@@ -470,7 +468,7 @@ levels now contain the spare clusters, 18 in each partition and 30 in the
 top, and those of the top also contain the four tie pairs of the revision
 field (see Spare cells and the revision field). The spare flip-flops add
 registers to the constraints of both levels. The top's 60 spare flip-flops
-are on ``hclk``, which makes its tree deeper and its mean arrival later
+are on ``clk_smp``, which makes its tree deeper and its mean arrival later
 (see Constraints below).
 
 Release 1.2
@@ -506,7 +504,7 @@ set as sign-off sets it:
 
 The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF at
 the slow corner, 1 pF at the typical one and 0.88 pF at the fast one. On
-the layouts of runs 009, 015, 017, 019 and 020 the files agree with
+the layouts of runs 009, 015, 017, 019, 020 and 021 the files agree with
 sign-off's own, line for line apart from the date.
 
 Constraints
@@ -525,7 +523,7 @@ early one for min delays, of inputs and outputs alike, so a max input
 delay is the budget plus the late mean arrival, and a min output delay is
 the budget less the early one.
 
-.. list-table:: Registers and mean clock arrivals in the constraints, run 020
+.. list-table:: Registers and mean clock arrivals in the constraints, run 021
    :header-rows: 1
 
    * - level and mode
@@ -551,29 +549,29 @@ the budget less the early one.
    * - ``scafell_bb`` func
      - ``clk_core``
      - 2,998
-     - 3.110 ns
-     - 1.280 ns
+     - 3.175 ns
+     - 1.293 ns
    * - ``scafell_bb`` func
      - ``clk_smp``
-     - 125
-     - 2.506 ns
-     - 1.086 ns
+     - 185
+     - 3.017 ns
+     - 1.283 ns
    * - ``scafell_bb`` func
      - ``hclk``
-     - 1,103
-     - 2.201 ns
-     - 0.948 ns
+     - 1,043
+     - 1.494 ns
+     - 0.593 ns
    * - ``scafell_bb`` shift
      - ``test_clk``
      - 4,226
-     - 3.106 ns
-     - 1.271 ns
+     - 2.973 ns
+     - 1.193 ns
 
 The figures are those of the files of release 1.3. Against release 1.2
 (run 019) the partition's files count 30 more ``clk_core``, 6 more
 ``clk_smp`` and 36 more ``test_clk`` registers, and the top's 60 more
-``hclk`` and ``test_clk`` registers, which are the spare flip-flops. The
-top's mean ``hclk`` arrival was 1.056 ns (slow) and 0.487 ns (fast) in
+``clk_smp`` and ``test_clk`` registers, which are the spare flip-flops. The
+top's mean ``clk_smp`` arrival was 2.594 ns (slow) and 1.086 ns (fast) in
 release 1.2. The macros, the clock gates and the clock dividers are no
 registers in this sense. Two settings
 of the timer are not part of SDC and must be set to read the files as

@@ -104,28 +104,30 @@ their figures remain in the record of run 019.
 
 Each partition contains 18 spare clusters with 36 spare flip-flops, of
 which 30 are on ``clk_core`` behind the regional gate and 6 on ``clk_smp``.
-The top contains 30 clusters with 60 spare flip-flops, all on ``hclk``.
+The top contains 30 clusters with 60 spare flip-flops, all on ``clk_smp``.
 When the top's spares were placed on the clock of the nearest register, 40
 of them sat on ``clk_core`` in clusters 500 to 670 um from any ``clk_core``
 register. The top's ``clk_core`` tree then spread over 0.300 ns at the slow
 corner (3.103 to 3.403 ns), and its sinks lay 67 ps early against the
 partitions' at the fast corner, beyond the design's 0.25 ns and 50 ps
-(*Run 020: release 1.3*, Trial layouts, trial 6). ``hclk`` has no bound
-against the partitions, and with all 60 spares on it ``make check-clocks``
-passes in run 020, with an ``hclk`` insertion of 2.428 ns (bound 2.7 ns) and
-a skew of 0.307 ns at the slow corner. The wider ``hclk`` tree cost 589 hold buffers,
-which took the top over its cell area and power goals, so the flow at
-``164915f`` puts the top's spares on ``clk_smp``. On that trial layout
-``make check-clocks`` passes with ``clk_core`` skew of 0.247 ns, the top's
-sinks +42 and -39 ps from the partitions', and ``clk_smp`` at 3.296 ns of
-insertion delay and 0.290 ns of skew (run 020, trial 8). The tables below
-are those of run 020's layout, with the spares on ``hclk``.
+(*Run 020: release 1.3*, Trial layouts, trial 6). On ``hclk`` (run 020)
+``make check-clocks`` passed, but the ``hclk`` tree grew to 2.428 ns of
+insertion delay (bound 2.7 ns) and 0.307 ns of skew at the slow corner, and
+its spread cost 589 hold buffers, which took the top over its cell area and
+power goals. On ``clk_smp`` (run 021, the release 1.3 sign-off run) the
+``clk_smp`` tree reaches the spares at 3.006 to 3.296 ns at the slow
+corner, the latest and earliest of its 1,473 sinks, and the partitions'
+``clk_smp`` sinks move with it, from 2.596 to 2.670 ns in run 020 to 3.007
+to 3.186 ns. Neither figure has a bound against the partitions, and the
+port budgets of ``clk_smp`` count from its mean arrival (see the
+integration notes, section "Constraints"). The tables below are those of
+run 021.
 
 Measured arrivals
 -----------------
 
 Every figure below comes from ``make check-clocks`` on the routed layouts
-of run 020 (release 1.3), with sign-off's parasitics of each corner and
+of run 021 (release 1.3), with sign-off's parasitics of each corner and
 the functional constraints. An arrival is the late arrival of the rising
 edge with the constraints' derates (5% on cells and nets). Sinks are
 register clock pins and SRAM clock pins (``A_CLK`` and ``B_CLK``), so the 15
@@ -133,7 +135,7 @@ SRAM clock pins on ``clk_core`` and the 8 on ``clk_smp`` are included. The
 spare flip-flops are included as well. The slow corner is 1.08 V and 125 C,
 the fast corner 1.32 V and -40 C.
 
-.. list-table:: clk_core at the partition ports and regional gates, run 020
+.. list-table:: clk_core at the partition ports and regional gates, run 021
    :header-rows: 1
 
    * - partition
@@ -144,41 +146,41 @@ the fast corner 1.32 V and -40 C.
      - gate, fast (ns)
    * - ``u_band0``
      - southwest
-     - 1.797
-     - 2.096
-     - 0.732
-     - 0.871
+     - 1.798
+     - 2.098
+     - 0.738
+     - 0.877
    * - ``u_band1``
      - northwest
-     - 1.794
-     - 2.092
-     - 0.729
-     - 0.868
+     - 1.796
+     - 2.095
+     - 0.737
+     - 0.876
    * - ``u_band2``
      - southeast
-     - 1.758
-     - 2.057
-     - 0.710
-     - 0.850
+     - 1.774
+     - 2.073
+     - 0.728
+     - 0.867
    * - ``u_band3``
      - northeast
-     - 1.772
-     - 2.071
-     - 0.718
-     - 0.858
+     - 1.773
+     - 2.072
+     - 0.726
+     - 0.866
    * - spread
      - 
-     - 39 ps
-     - 39 ps
-     - 22 ps
-     - 22 ps
+     - 25 ps
+     - 25 ps
+     - 12 ps
+     - 12 ps
 
 The trunk must deliver ``clk_core`` to the four ports within 150 ps of each
-other at either corner. It does so with 39 ps at the slow corner and 22 ps
+other at either corner. It does so with 25 ps at the slow corner and 12 ps
 at the fast one. Every regional gate sees the clock 0.299 ns after its port
-at the slow corner and 0.139 ns after it at the fast one.
+at the slow corner and 0.139 to 0.140 ns after it at the fast one.
 
-.. list-table:: Insertion and skew of each domain, run 020
+.. list-table:: Insertion and skew of each domain, run 021
    :header-rows: 1
 
    * - clock
@@ -191,53 +193,55 @@ at the slow corner and 0.139 ns after it at the fast one.
    * - ``clk_core``
      - 15,757
      - slow
-     - 3.384
+     - 3.407
      - 5.1
-     - 0.239
+     - 0.247
      - 0.6, 0.25 by design
    * - ``clk_core``
      - 15,757
      - fast
-     - 1.415
+     - 1.421
      - 5.1
-     - 0.121
+     - 0.134
      - 0.6, 0.25 by design
    * - ``clk_smp``
-     - 1,413
+     - 1,473
      - slow
-     - 2.670
+     - 3.296
      - 4.6
-     - 0.073
+     - 0.290
      - 0.6
    * - ``clk_smp``
-     - 1,413
+     - 1,473
      - fast
-     - 1.237
+     - 1.446
      - 4.6
-     - 0.106
+     - 0.181
      - 0.6
    * - ``hclk``
-     - 1,103
+     - 1,043
      - slow
-     - 2.428
+     - 1.597
      - 2.7
-     - 0.307
+     - 0.069
      - 0.6
    * - ``hclk``
-     - 1,103
+     - 1,043
      - fast
-     - 1.019
+     - 0.637
      - 2.7
-     - 0.121
+     - 0.047
      - 0.6
 
 Insertion is the latest sink arrival, counted from the clock pin of the
 top, and skew is the latest less the earliest. Every figure meets its
-target. The ``hclk`` insertion at the slow corner rose from 1.160 ns in
-release 1.2 (run 019) to 2.428 ns because of the spare flip-flops, which
-are both the latest and the earliest ``hclk`` sinks at that corner.
+target. The ``clk_smp`` insertion at the slow corner rose from 2.746 ns in
+release 1.2 (run 019) to 3.296 ns, and its skew from 0.113 to 0.290 ns,
+because of the top's spare flip-flops, which are both the latest and the
+earliest ``clk_smp`` sinks at that corner. ``hclk`` is back to release 1.2's
+registers (1.160 ns and 0.083 ns in run 019).
 
-.. list-table:: Sink arrivals by part, flat from the top pins, run 020
+.. list-table:: Sink arrivals by part, flat from the top pins, run 021
    :header-rows: 1
 
    * - part
@@ -249,48 +253,50 @@ are both the latest and the earliest ``hclk`` sinks at that corner.
      - ``clk_smp``, fast (ns)
    * - top
      - 3,001
-     - 3.171 to 3.384
-     - 1.293 to 1.398
-     - 125
-     - 2.620 to 2.637
-     - 1.131 to 1.148
+     - 3.190 to 3.407
+     - 1.287 to 1.383
+     - 185
+     - 3.006 to 3.296
+     - 1.264 to 1.390
    * - ``u_band0``
      - 3,189
-     - 3.185 to 3.351
-     - 1.333 to 1.415
+     - 3.186 to 3.352
+     - 1.339 to 1.421
      - 322
-     - 2.596 to 2.649
-     - 1.175 to 1.207
+     - 3.084 to 3.137
+     - 1.379 to 1.411
    * - ``u_band1``
      - 3,189
-     - 3.181 to 3.347
-     - 1.330 to 1.411
+     - 3.183 to 3.349
+     - 1.338 to 1.419
      - 322
-     - 2.617 to 2.670
-     - 1.196 to 1.228
+     - 3.133 to 3.186
+     - 1.414 to 1.446
    * - ``u_band2``
      - 3,189
-     - 3.146 to 3.312
-     - 1.312 to 1.393
+     - 3.162 to 3.328
+     - 1.329 to 1.411
      - 322
-     - 2.613 to 2.666
-     - 1.205 to 1.237
+     - 3.007 to 3.060
+     - 1.319 to 1.351
    * - ``u_band3``
      - 3,189
-     - 3.160 to 3.326
-     - 1.320 to 1.401
+     - 3.161 to 3.327
+     - 1.328 to 1.409
      - 322
-     - 2.607 to 2.660
-     - 1.203 to 1.235
+     - 3.035 to 3.088
+     - 1.357 to 1.388
 
-The middle of the top's own ``clk_core`` sinks lies 29 ps after the middle
-of the partitions' at the slow corner (3.277 against 3.248 ns) and 17 ps
-before it at the fast corner (1.346 against 1.363 ns), within the design's
-50 ps. All ``hclk`` sinks are in the top. The partition timed alone from its
+The middle of the top's own ``clk_core`` sinks lies 42 ps after the middle
+of the partitions' at the slow corner (3.299 against 3.256 ns) and 39 ps
+before it at the fast corner (1.335 against 1.374 ns), within the design's
+50 ps. The top's 185 ``clk_smp`` sinks are its 125 registers and the 60
+spare flip-flops, and all 1,043 ``hclk`` sinks are in the top. The
+partition timed alone from its
 own ports gives a ``clk_core`` insertion of 1.601 ns with 0.166 ns of skew
 over 3,189 sinks, and a ``clk_smp`` insertion of 1.059 ns with 0.053 ns over
 322 sinks, at the slow corner. At the fast corner these are 0.703 ns with
-0.081 ns and 0.500 ns with 0.032 ns (run 020).
+0.081 ns and 0.500 ns with 0.032 ns (run 021, the same as in run 020).
 
 Scan clock
 ----------
@@ -299,11 +305,11 @@ With ``scan_mode`` at 1 the clock muxes ``u_mux_core``, ``u_mux_smp`` and
 ``u_mux_hclk`` pass ``test_clk`` into the trees of the three functional
 clocks, so the test clock reaches every register through the tree of its
 own domain. The figures below are late arrivals of ``test_clk`` in shift
-mode on the layouts of run 020, from ``make report-shift-clocks``, which
+mode on the layouts of run 021, from ``make report-shift-clocks``, which
 finds the tree of each sink by tracing its clock pin back through buffers,
 inverters and latch gates to a partition clock port or a top clock mux.
 
-.. list-table:: test_clk in shift mode by part and tree, run 020
+.. list-table:: test_clk in shift mode by part and tree, run 021
    :header-rows: 1
 
    * - part
@@ -316,58 +322,60 @@ inverters and latch gates to a partition clock port or a top clock mux.
    * - top
      - ``clk_core``
      - 3,001
-     - 2.938 to 3.152
-     - 0.213
-     - 1.204 to 1.309
-     - 0.105
+     - 2.955 to 3.172
+     - 0.217
+     - 1.197 to 1.293
+     - 0.095
    * - top
      - ``clk_smp``
-     - 125
-     - 2.281 to 2.298
-     - 0.017
-     - 1.002 to 1.018
-     - 0.016
+     - 185
+     - 2.666 to 2.956
+     - 0.289
+     - 1.134 to 1.260
+     - 0.125
    * - top
      - ``hclk``
-     - 1,103
-     - 3.809 to 4.116
-     - 0.307
-     - 1.492 to 1.613
-     - 0.121
+     - 1,043
+     - 3.206 to 3.276
+     - 0.069
+     - 1.183 to 1.230
+     - 0.047
    * - each partition
      - ``clk_core``
      - 3,189
-     - 2.914 to 3.119
-     - 0.166 to 0.167
-     - 1.223 to 1.325
+     - 2.926 to 3.118
+     - 0.167
+     - 1.238 to 1.331
      - 0.081
    * - each partition
      - ``clk_smp``
      - 322
-     - 2.259 to 2.332
+     - 2.668 to 2.846
      - 0.053
-     - 1.046 to 1.108
+     - 1.190 to 1.316
      - 0.032
    * - a partition, both trees
      - 
      - 3,511
      - 
-     - 0.804 to 0.861
+     - 0.322 to 0.426
      - 
-     - 0.228 to 0.279
+     - 0.081 to 0.131
    * - all
      - all
      - 18,273
-     - 2.259 to 4.116
-     - 1.858
-     - 1.002 to 1.613
-     - 0.611
+     - 2.666 to 3.276
+     - 0.609
+     - 1.134 to 1.331
+     - 0.196
 
 Each tree keeps its functional skew in shift mode. The spread over all
-sinks (1.858 ns slow, 0.611 ns fast) is the offset between the trees, and
-the ``hclk`` tree with the top's spare flip-flops comes last. Inside a
-partition the ``clk_core`` sinks, behind the regional gate, come about
-0.7 ns after the ``clk_smp`` sinks at the slow corner.
+sinks (0.609 ns slow, 0.196 ns fast) is the offset between the trees: the
+top's ``clk_smp`` tree with its spare flip-flops starts first and the
+``hclk`` tree comes last. Inside a partition the ``clk_core`` sinks, behind
+the regional gate, start 0.16 to 0.26 ns after the ``clk_smp`` sinks at the
+slow corner. In run 020, with the spare flip-flops on ``hclk``, the spread
+was 1.858 ns at the slow corner.
 
 The design reads the 0.6 ns skew target per functional clock domain. The
 requirements ask for "0.6 ns within each domain, across all partitions"
@@ -379,7 +387,7 @@ balances the top's ``clk_core`` and ``clk_smp`` sinks to the partitions'
 scan chain inside one functional domain (Test). ``make check-clocks``
 therefore holds each functional tree to 0.6 ns and reports ``test_clk``
 without a target. At 25 MHz the offset costs nothing in setup (flat
-shift-mode setup +17.336 ns). Hold is covered by timing every shift-mode
+shift-mode setup +17.403 ns). Hold is covered by timing every shift-mode
 path at both corners, in sign-off and flat.
 
 No scan path crosses from one tree to another: every scan input is fed
@@ -389,44 +397,48 @@ latch is needed. The paths that see the offset between the trees are
 functional paths between domains and the tester's port paths, which the
 library's flops time in shift mode as in capture.
 
-.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 020, flat
+.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 021, flat
    :header-rows: 1
 
    * - paths
      - endpoints
      - worst (ns)
    * - data within a partition's ``clk_smp`` tree
-     - 1,508
+     - 1,446
      - +0.043
+   * - data, ``hresetn`` to a partition's ``clk_smp`` tree
+     - 4
+     - +0.067
    * - data within the top's ``clk_core`` tree
-     - 2,587
-     - +0.078
+     - 2,432
+     - +0.077
    * - data within a partition's ``clk_core`` tree
-     - 12,208
+     - 12,207
      - +0.083
-   * - scan shift within the top's ``clk_core`` tree
-     - 2,996
-     - +0.093
+   * - data, ``clk_smp`` tree to ``clk_core`` tree at the top
+     - 18
+     - +0.094
    * - scan shift within a partition's ``clk_core`` tree
      - 12,732
      - +0.105
-   * - scan shift within the top's ``hclk`` tree
-     - 1,102
-     - +0.110
-   * - data within the top's ``hclk`` tree
-     - 479
-     - +0.112
-   * - data, ``clk_smp`` tree to ``clk_core`` tree at the top
-     - 18
-     - +0.133
-   * - data, partition ``clk_core`` to the top's ``clk_core``
-     - 671
-     - +0.238
    * - data, ``hclk`` tree to ``clk_core`` tree at the top
-     - 9
-     - +0.347
+     - 76
+     - +0.106
+   * - scan shift within the top's ``clk_core`` tree
+     - 2,996
+     - +0.113
+   * - scan shift within the top's ``clk_smp`` tree
+     - 184
+     - +0.127
+   * - data within the top's ``clk_smp`` tree
+     - 106
+     - +0.129
 
-.. list-table:: Worst shift-mode hold slack, run 020
+These are the ten kinds of path with the least hold slack. The top's spare
+flip-flops are the first ``clk_smp`` sinks, and the scan shift within the
+top's ``clk_smp`` tree, which runs through them, keeps +0.127 ns.
+
+.. list-table:: Worst shift-mode hold slack, run 021
    :header-rows: 1
 
    * - timing
@@ -437,7 +449,7 @@ library's flops time in shift mode as in capture.
      - +0.043
 
 The shift-mode hold figures of the ``bb_band`` and ``scafell_bb`` sign-off
-were not measured in run 020's checks.
+were not measured in run 021's checks.
 
 Gate-enable checks
 ------------------
@@ -451,7 +463,7 @@ the gate, both of the setup check (hold uses the late capture arrival).
 The enable is launched about 1.4 ns after the gate's clock at the slow
 corner, which the setup check pays and the hold check gains.
 
-.. list-table:: Regional gate enable timing, run 020
+.. list-table:: Regional gate enable timing, run 021
    :header-rows: 1
 
    * - partition
@@ -464,118 +476,118 @@ corner, which the setup check pays and the hold check gains.
    * - ``u_band0``
      - slow
      - func
-     - 3.320
-     - 1.897
-     - +4.526
-     - +2.942
+     - 3.329
+     - 1.898
+     - +4.711
+     - +2.812
    * - ``u_band0``
      - slow
      - shift
-     - 3.084
+     - 3.092
      - 1.683
-     - +35.079
-     - +2.942
+     - +35.264
+     - +2.812
    * - ``u_band0``
      - fast
      - func
-     - 1.367
-     - 0.788
-     - +6.887
-     - +1.041
+     - 1.369
+     - 0.794
+     - +6.934
+     - +1.013
    * - ``u_band0``
      - fast
      - shift
-     - 1.277
-     - 0.707
-     - +37.440
-     - +1.041
+     - 1.279
+     - 0.712
+     - +37.487
+     - +1.013
    * - ``u_band1``
      - slow
      - func
-     - 3.305
-     - 1.893
-     - +5.383
-     - +2.252
+     - 3.329
+     - 1.895
+     - +5.492
+     - +2.179
    * - ``u_band1``
      - slow
      - shift
-     - 3.069
+     - 3.091
      - 1.680
-     - +35.935
-     - +2.252
+     - +36.045
+     - +2.179
    * - ``u_band1``
      - fast
      - func
-     - 1.363
-     - 0.786
-     - +7.179
-     - +0.805
+     - 1.369
+     - 0.793
+     - +7.216
+     - +0.780
    * - ``u_band1``
      - fast
      - shift
-     - 1.273
-     - 0.704
-     - +37.732
-     - +0.805
+     - 1.278
+     - 0.711
+     - +37.769
+     - +0.780
    * - ``u_band2``
      - slow
      - func
-     - 3.340
-     - 1.861
-     - +3.293
-     - +4.097
+     - 3.378
+     - 1.876
+     - +3.475
+     - +3.971
    * - ``u_band2``
      - slow
      - shift
-     - 3.104
-     - 1.648
-     - +33.846
-     - +4.097
+     - 3.140
+     - 1.661
+     - +34.028
+     - +3.971
    * - ``u_band2``
      - fast
      - func
-     - 1.378
-     - 0.769
-     - +6.386
-     - +1.511
+     - 1.381
+     - 0.785
+     - +6.476
+     - +1.437
    * - ``u_band2``
      - fast
      - shift
-     - 1.288
-     - 0.687
-     - +36.939
-     - +1.511
+     - 1.291
+     - 0.703
+     - +37.029
+     - +1.437
    * - ``u_band3``
      - slow
      - func
-     - 3.249
-     - 1.874
-     - +4.088
-     - +3.410
+     - 3.351
+     - 1.875
+     - +3.980
+     - +3.516
    * - ``u_band3``
      - slow
      - shift
-     - 3.012
+     - 3.114
      - 1.660
-     - +34.641
-     - +3.410
+     - +34.533
+     - +3.516
    * - ``u_band3``
      - fast
      - func
-     - 1.333
-     - 0.776
-     - +6.770
-     - +1.173
+     - 1.371
+     - 0.783
+     - +6.738
+     - +1.205
    * - ``u_band3``
      - fast
      - shift
-     - 1.243
-     - 0.695
-     - +37.323
-     - +1.173
+     - 1.280
+     - 0.701
+     - +37.291
+     - +1.205
 
-The worst setup slack is +3.293 ns (``u_band2``, slow, functional) and the
-worst hold slack +0.805 ns (``u_band1``, fast). In shift mode ``test_clk``
+The worst setup slack is +3.475 ns (``u_band2``, slow, functional) and the
+worst hold slack +0.780 ns (``u_band1``, fast). In shift mode ``test_clk``
 enters the same trees at the clock muxes, so hold equals that of the
 functional mode.
 
@@ -583,11 +595,11 @@ Idle power
 ----------
 
 With the sequencer idle (``CTRL.enable`` cleared after the last series) and
-the front ends still running, the standard cells draw 20.32 mW against
-167.88 mW at full load, which is 12.1% against a limit of 18% (``make
-check-idle-power``, run 020). Of the idle figure, 5.65 mW is clock power.
+the front ends still running, the standard cells draw 20.00 mW against
+167.57 mW at full load, which is 11.9% against a limit of 18% (``make
+check-idle-power``, run 021). Of the idle figure, 5.37 mW is clock power.
 
-.. list-table:: Idle power measurement, run 020
+.. list-table:: Idle power measurement, run 021
    :header-rows: 1
 
    * - item
@@ -610,11 +622,11 @@ check-idle-power``, run 020). Of the idle figure, 5.65 mW is clock power.
      - the 204 spare flip-flops, at the mean full-load rate of the annotated
        registers
    * - full load, sequential, combinational and clock
-     - 80.46, 60.12 and 27.30 mW
+     - 80.45, 60.09 and 27.02 mW
    * - idle, sequential, combinational and clock
-     - 11.91, 2.75 and 5.65 mW
+     - 11.90, 2.73 and 5.37 mW
    * - idle with the spare flip-flops at zero
-     - 20.21 mW, 12.0% of full load
+     - 19.89 mW, 11.9% of full load
 
 A register is matched on its register name where a buffer added in layout
 has renamed its output net, and a register that resets to 1 and is kept
