@@ -9,8 +9,8 @@ functional load within 40 um. One ``make signoff`` on a clean checkout of
 partition and ``SIGNOFF FAIL`` for the top, which passed every check but
 two goals, cell area and power. Release 1.3 is therefore not signed off.
 Trial 8 after it moves the top's spare flip-flops to ``clk_smp`` and brings
-the top within both goals on its own checks, which awaits a whole sign-off
-run. This record gives the trial layouts that led to ``4920a80``, the sign-off
+the top within both goals on its own checks; run 021 is its whole
+sign-off run, which signed release 1.3 off. This record gives the trial layouts that led to ``4920a80``, the sign-off
 run, its figures against release 1.2 (run 019), the cause of the two
 misses and what is weak or open.
 
@@ -109,7 +109,7 @@ checks``.
        176.300 less the same figure of run 020's top, 27.635 mW) gives
        175.74 mW; setup +0.958 ns and hold +0.077 ns (sign-off's slack
        check); spares, tie loads and revision pairs pass
-     - the next sign-off run
+     - the next sign-off run (run 021)
 
 The grid of trials 3 to 5 was checked against a model in Python of the
 same points: squares of the best phase alone numbered 30 at a radius of
