@@ -5,13 +5,13 @@
 # Release 1.2 was made this way (the series-done event, on release 1.1's
 # routed top); it rebuilds from its own commit, and its patch now stands in
 # the sources. Since the stage creates and legalizes cells, it cannot make a
-# metal-only change: mapping a patch onto the spare cells, with no cell
-# created, is left to the first metal-only change. The patch is named on the
-# command line: make eco ECO_PATCH=path/to/change.patch
+# metal-only change, which scripts/metal.mk makes from the spare cells. The
+# patched copy, its synthesis and the changed endpoints serve both stages, and
+# the patch is release 1.4's unless named: make eco ECO_PATCH=path/to/change.patch
 
 ECO := $(abspath $(BUILD))/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCH ?=
+ECO_PATCH ?= eco/irq_status.patch
 SIGNOFF_ECO := $(abspath $(BUILD))/signoff_eco
 ECO_DESIGN := $(ECO)/design.json
 FROZEN_SOURCES := $(TOP_RTL) $(call design_files,design.json) model/bb_model_pkg.sv $(wildcard tb/*.sv) design.json
@@ -88,67 +88,63 @@ eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory $(ECO)/final.def $(ECO)/final.odb $(ECO)/final.gds
 	cat $(ECO_REPORTS)/eco.txt | grep -v "^removed\|^scan"
 
-$(ECO)/final.%: $(ECO_RESULTS)/6_final.%
-	cp $< $@
+# hand-off views of a changed top: GDS, LEF, Liberty, netlists, SPEF and
+# constraints from its layout, beside the partition's
+# $(call changed_top,RESULTS,OUT,HANDOFF): the flow's results folder, the
+# folder that gets final.*, views/ and package/, and the hand-off folder
+define changed_top
+$(2)/final.%: $(1)/6_final.%
+	cp $$< $$@
 
-# hand-off views of the ECO: the top's GDS, LEF, Liberty, netlists, SPEF
-# and constraints from the ECO's layout, beside the partition's
-ECO_VIEWS := $(ECO)/views
-ECO_PACKAGE := $(ECO)/package
-ECO_VIEW_FILES := $(ECO_VIEWS)/scafell_bb.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/scafell_bb_$(corner).lib)
+$(2)/views/scafell_bb.lef $(foreach corner,slow typ fast,$(2)/views/scafell_bb_$(corner).lib) &: $(1)/6_final.odb \
+  flow/scripts/views.tcl sdc/scafell_bb_func.sdc $$(TOP_SDC_ALL) $(foreach corner,slow typ fast,$(2)/package/scafell_bb_$(corner).spef)
+	mkdir -p $(2)/views
+	$$(foreach corner,slow typ fast,VIEW_DB=$(1)/6_final.odb VIEW_SPEF=$(2)/package/scafell_bb_$$(corner).spef \
+	  VIEW_SDC=$$(abspath sdc/scafell_bb_func.sdc) VIEW_OUT=$(2)/views VIEW_DESIGN=scafell_bb VIEW_CORNER=$$(corner) \
+	  VIEW_LIBS="$$(call level_libs,scafell_bb,$$(corner))" \
+	  $$(call run_router,flow/scripts/views.tcl,$(2)/views/$$(corner).log) &&) true
+
+$(2)/package/scafell_bb.v $(2)/package/scafell_bb_physical.v &: $(1)/6_final.odb flow/scripts/handoff_netlist.tcl
+	mkdir -p $(2)/package
+	NETLIST_DB=$(1)/6_final.odb NETLIST_OUT=$(2)/package NETLIST_DESIGN=scafell_bb \
+	$$(call run_router,flow/scripts/handoff_netlist.tcl,$(2)/package/netlist.log)
+
+$(2)/package/scafell_bb_rc.spef: $(2)/final.def $$(EXTRACT_LEFS_scafell_bb) flow/scripts/extract.tcl
+	mkdir -p $(2)/package
+	EXTRACT_LEFS="$$(EXTRACT_LEFS_scafell_bb)" EXTRACT_DEF=$$< EXTRACT_RULES=$$(RCX_RULES) EXTRACT_SPEF=$$@ \
+	$$(EXTRACT) flow/scripts/extract.tcl > $(2)/package/extract.log 2>&1 || { tail -20 $(2)/package/extract.log; exit 1; }
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(2)/package/scafell_bb_$(corner).spef: $(2)/package/scafell_bb_rc.spef
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance_unit_$(corner)) PF/' $$< > $$@
+	grep -m1 '^\*C_UNIT $$(capacitance_unit_$(corner)) PF' $$@
+$(foreach mode,func shift,
+$(2)/package/scafell_bb_$(mode)_$(corner).sdc: $(1)/6_final.odb $(2)/package/scafell_bb_$(corner).spef \
+  $$(call PARTITION_LIB_scafell_bb,$(corner)) sdc/scafell_bb_$(mode).sdc $$(wildcard sdc/scafell_bb_functional.sdc) flow/scripts/handoff_sdc.tcl
+	HANDOFF_LIBS="$$(call level_libs,scafell_bb,$(corner))" HANDOFF_DB=$(1)/6_final.odb HANDOFF_SPEF=$(2)/package/scafell_bb_$(corner).spef \
+	HANDOFF_SDC=$$(abspath sdc/scafell_bb_$(mode).sdc) HANDOFF_CORNER=$(corner) HANDOFF_OUT=$$@ \
+	$$(call run_router,flow/scripts/handoff_sdc.tcl,$(2)/package/scafell_bb_$(mode)_$(corner).log)
+))
+
+$(2)/handoff.done: $(2)/views/scafell_bb.lef $(addprefix $(2)/package/,$(call package_files,scafell_bb)) $(2)/final.gds
+	rm -rf $(3)
+	mkdir -p $(3)/bb_band $(3)/scafell_bb
+	cp $(HANDOFF)/bb_band/* $(3)/bb_band/
+	cp $(2)/final.gds $(3)/scafell_bb/scafell_bb.gds
+	cp $(2)/views/scafell_bb.lef $(foreach corner,slow typ fast,$(2)/views/scafell_bb_$(corner).lib) \
+	  $(addprefix $(2)/package/,$(call package_files,scafell_bb)) $(3)/scafell_bb/
+	ls -l $(3)/*
+	touch $$@
+endef
+
 HANDOFF_ECO := $(abspath $(BUILD))/handoff_eco
-
-eco_view = VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_PACKAGE)/scafell_bb_$(1).spef \
-  VIEW_SDC=$(abspath sdc/scafell_bb_func.sdc) VIEW_OUT=$(ECO_VIEWS) VIEW_DESIGN=scafell_bb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
-  $(call run_router,flow/scripts/views.tcl,$(ECO_VIEWS)/$(1).log)
-
-$(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.odb flow/scripts/views.tcl sdc/scafell_bb_func.sdc $(TOP_SDC_ALL) \
-  $(foreach corner,slow typ fast,$(ECO_PACKAGE)/scafell_bb_$(corner).spef)
-	mkdir -p $(ECO_VIEWS)
-	$(call eco_view,slow,$(CELL_SLOW) $(call sram_slow,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_slow.lib)
-	$(call eco_view,typ,$(CELL_TYP) $(call sram_typ,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_typ.lib)
-	$(call eco_view,fast,$(CELL_FAST) $(call sram_fast,$(TOP_SRAMS)) $(BAND_ROUTED_VIEWS)/bb_band_fast.lib)
-
-$(ECO_PACKAGE)/scafell_bb.v $(ECO_PACKAGE)/scafell_bb_physical.v &: $(ECO_RESULTS)/6_final.odb flow/scripts/handoff_netlist.tcl
-	mkdir -p $(ECO_PACKAGE)
-	NETLIST_DB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(ECO_PACKAGE) NETLIST_DESIGN=scafell_bb \
-	$(call run_router,flow/scripts/handoff_netlist.tcl,$(ECO_PACKAGE)/netlist.log)
-
-$(ECO_PACKAGE)/scafell_bb_rc.spef: $(ECO)/final.def $(EXTRACT_LEFS_scafell_bb) flow/scripts/extract.tcl
-	mkdir -p $(ECO_PACKAGE)
-	EXTRACT_LEFS="$(EXTRACT_LEFS_scafell_bb)" EXTRACT_DEF=$< EXTRACT_RULES=$(RCX_RULES) EXTRACT_SPEF=$@ \
-	$(EXTRACT) flow/scripts/extract.tcl > $(ECO_PACKAGE)/extract.log 2>&1 || { tail -20 $(ECO_PACKAGE)/extract.log; exit 1; }
-
-define eco_package_corner
-$$(ECO_PACKAGE)/scafell_bb_$(1).spef: $$(ECO_PACKAGE)/scafell_bb_rc.spef
-	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance_unit_$(1)) PF/' $$< > $$@
-	grep -m1 '^\*C_UNIT $$(capacitance_unit_$(1)) PF' $$@
-endef
-
-define eco_package_sdc
-$$(ECO_PACKAGE)/scafell_bb_$(1)_$(2).sdc: $$(ECO_RESULTS)/6_final.odb $$(ECO_PACKAGE)/scafell_bb_$(2).spef \
-  $$(call PARTITION_LIB_scafell_bb,$(2)) sdc/scafell_bb_$(1).sdc $$(wildcard sdc/scafell_bb_functional.sdc) flow/scripts/handoff_sdc.tcl
-	HANDOFF_LIBS="$$(call level_libs,scafell_bb,$(2))" HANDOFF_DB=$$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$$(ECO_PACKAGE)/scafell_bb_$(2).spef \
-	HANDOFF_SDC=$$(abspath sdc/scafell_bb_$(1).sdc) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@ \
-	$$(call run_router,flow/scripts/handoff_sdc.tcl,$$(ECO_PACKAGE)/scafell_bb_$(1)_$(2).log)
-endef
-
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call eco_package_corner,$(corner))) \
-  $(foreach mode,func shift,$(eval $(call eco_package_sdc,$(mode),$(corner)))))
-
-ECO_PACKAGE_FILES := $(addprefix $(ECO_PACKAGE)/,$(call package_files,scafell_bb))
+$(eval $(call changed_top,$(ECO_RESULTS),$(ECO),$(HANDOFF_ECO)))
 
 .PHONY: eco eco-views
 eco: eco-layout eco-views
 
 eco-views: eco-layout
-	$(MAKE) --no-print-directory $(ECO_VIEW_FILES) $(ECO_PACKAGE_FILES)
-	rm -rf $(HANDOFF_ECO)
-	mkdir -p $(HANDOFF_ECO)/bb_band $(HANDOFF_ECO)/scafell_bb
-	cp $(HANDOFF)/bb_band/* $(HANDOFF_ECO)/bb_band/
-	cp $(ECO)/final.gds $(HANDOFF_ECO)/scafell_bb/scafell_bb.gds
-	cp $(ECO_VIEW_FILES) $(ECO_PACKAGE_FILES) $(HANDOFF_ECO)/scafell_bb/
-	ls -l $(HANDOFF_ECO)/*
+	$(MAKE) --no-print-directory $(ECO)/handoff.done
 
 # the project's own checks on the ECO's layout: its sign-off run (an own
 # configuration, out in build/signoff_eco/scafell_bb) beside the partition's,
