@@ -142,7 +142,8 @@ crossing to that domain, after finishing any access in progress.
        core registers) that is waiting when the reset arrives ends with an
        ERROR response, and every access to a core resource gets ERROR
        until the core domain has been out of reset for 8 ``hclk`` cycles.
-       Registers in the ``hclk`` domain are unchanged. The first frame
+       The reset does not change the registers in the ``hclk`` domain,
+       ``IRQ_STATUS`` and ``irq`` included. The first frame
        completed after the release starts passes again on the half that the
        frame timer reports.
    * - ``rst_smp_n``
@@ -150,7 +151,8 @@ crossing to that domain, after finishing any access in progress.
        settings go back to their reset values in the partitions (the
        staging registers on the bus keep theirs). The sample buffers keep
        their contents but are not written until the first frame mark after
-       the release. Series in progress in the core domain start no further
+       the release. The reset does not change ``STATUS``, ``IRQ_ENABLE`` or
+       ``IRQ_STATUS``. Series in progress in the core domain start no further
        pass. No overrun is flagged for them. Their passes in flight complete
        and dump, and each such series raises its done event when the last
        of those dumps is taken. A series that had fetched no context raises
@@ -160,6 +162,7 @@ crossing to that domain, after finishing any access in progress.
    * - ``hresetn``
      - The AHB slave, the ``hclk`` registers (status, interrupt enable,
        front-end staging, update state) return to reset, and ``irq`` falls.
+       ``IRQ_STATUS`` reads 0 from the first access after the release.
        A core access in progress for the bus completes in the core domain
        (a write lands with its data), and its result is dropped. Core resources answer ERROR for the first
        10 ``hclk`` cycles after the release, while the bus side learns the
@@ -221,6 +224,10 @@ windows are mapped whole; their reserved offsets read 0 and ignore writes.
      - ``FE_UPDATE``
      - hclk
      - W (bits set requests), R (pending)
+   * - 0x0014
+     - ``IRQ_STATUS``
+     - hclk
+     - RO
    * - 0x0020 + 0x10 b
      - ``FE_FREQ[b]``, b = 0 to 3
      - hclk
@@ -274,9 +281,9 @@ hclk registers
      - meaning
    * - ``ID``
      - [7:4] ``revision``
-     - 2
-     - 0 in releases 1.0 and 1.1, 1 in release 1.2, 2 in release 1.3, read
-       from tie cells that a metal-only change can re-strap
+     - 3
+     - revision of the release (see "Releases"), read from tie cells that
+       a metal-only change can re-strap
    * - ``STATUS``
      - [0] ``frame``
      - 0
@@ -294,6 +301,11 @@ hclk registers
      - [0], [7:4], [11:8]
      - 0
      - ``irq`` is high while any bit of ``STATUS & IRQ_ENABLE`` is set
+   * - ``IRQ_STATUS``
+     - [0], [7:4], [11:8]
+     - 0
+     - ``STATUS & IRQ_ENABLE``, the bits that hold ``irq`` high; other bits
+       read 0
    * - ``FRAME``
      - [15:0] ``number``
      - 0
@@ -333,6 +345,12 @@ set within 6 ``hclk`` cycles plus 3 cycles of the source clock. An
 ``FE_UPDATE`` write while the sample domain is in reset is ignored. A write of 1
 clears a bit. An event arriving in the same cycle as the write that clears
 its bit leaves the bit set. ``irq`` is a registered output.
+
+``IRQ_STATUS`` is formed from the ``STATUS`` and ``IRQ_ENABLE`` flip-flops
+as they stand in the read's data phase. ``irq`` is registered from the same
+terms, so it equals the OR of an ``IRQ_STATUS`` read in the ``hclk`` cycle
+after that read's data phase. A handler can therefore learn the cause of
+``irq`` in one read, and clears it by writing the bits read to ``STATUS``.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -564,6 +582,17 @@ Where requests meet
    * - done event of band b in the cycle of a bus write that clears
        ``STATUS.done[b]``
      - The bit stays set.
+   * - ``IRQ_STATUS`` read whose data phase ends at the ``hclk`` edge at
+       which an event sets a ``STATUS`` bit
+     - Returns the value before that edge, as a ``STATUS`` read does. A
+       read whose data phase starts at that edge or later shows the bit if
+       it is enabled, and ``irq`` rises one ``hclk`` cycle after the edge.
+   * - ``IRQ_STATUS`` read in the cycle of a write that clears a ``STATUS``
+       or ``IRQ_ENABLE`` bit (the read's data phase is the write's address
+       phase)
+     - Returns the value before the write, with the bit. The write takes
+       effect at the end of its own data phase, so a read that follows it
+       returns the bit cleared.
    * - done events of two to four bands in one cycle
      - Each band's event crosses on its own toggle, and every one of their
        bits is set.
@@ -576,6 +605,14 @@ Where requests meet
        pin rises). Core resources: ERROR until 8 ``hclk`` cycles after the
        core domain has left reset, then normal. Nothing repeats, is lost or
        is corrupted.
+   * - first access after ``hresetn``
+     - ``STATUS``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` read 0, whatever they
+       held before the reset.
+   * - ``IRQ_STATUS`` read during or after ``rst_core_n`` or ``rst_smp_n``
+       alone
+     - ``STATUS`` and ``IRQ_ENABLE`` are not in these domains, so the read
+       returns ``STATUS & IRQ_ENABLE`` as if no reset had occurred. Only
+       events that the reset drops (see "Resets") are missing from it.
 
 Front-end settings update
 -------------------------
@@ -595,7 +632,9 @@ Release 1.1 has the ports, registers and behaviour of release 1.0. Release
 1.2 adds the series-done event and changes one case of ``BAND_STATS``.
 Release 1.3 keeps the behaviour of release 1.2 and reads revision 2, which is
 now built from tie cells, so that a later metal-only change can set a new
-value.
+value. Release 1.4 adds ``IRQ_STATUS`` at 0x0014, which answered ERROR
+before, and reads revision 3. It is a metal-only change of release 1.3, and
+all other behaviour is that of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -604,20 +643,30 @@ value.
      - releases 1.0 and 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
    * - ``ID.revision``
      - 0
      - 1
      - 2
+     - 3
    * - ``STATUS[11:8]``, ``IRQ_ENABLE[11:8]``
      - reserved (read 0, writes ignored)
      - ``done`` and its enables
      - as release 1.2
+     - as release 1.2
    * - done events, with their rows in "Resets" and "Where requests meet"
      - none
      - as described
+     - as release 1.2
      - as release 1.2
    * - series ended by a sample-domain reset before its first context
        fetch
      - ``BAND_STATS[b]`` loaded with zero passes
      - ``BAND_STATS[b]`` unchanged
      - as release 1.2
+     - as release 1.2
+   * - 0x0014
+     - ERROR
+     - ERROR
+     - ERROR
+     - ``IRQ_STATUS``, with its rows in "Resets" and "Where requests meet"

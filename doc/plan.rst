@@ -762,3 +762,101 @@ cannot make a metal-only change: a one-gate fix made with it adds a cell
 and breaks a frozen table that keeps the base layers. Mapping a patch onto
 the nearest unused spare of each type, with no cell created, is planned
 with the first metal-only change.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the read-only ``IRQ_STATUS`` register, which returns
+``STATUS & IRQ_ENABLE`` in one read, and moves the ``ID`` revision field to
+3 (interface document, sections "hclk registers", "Where requests meet" and
+"Releases"). Nothing else in the function changes. The change is confined
+to the top, and the partitions with their layouts, views and sign-off stay
+those of release 1.3.
+
+Function
+~~~~~~~~
+
+``IRQ_STATUS`` is word 5 of the ``hclk`` window (0x0014), which answered
+ERROR before. The bus slave decodes it with the other ``hclk`` registers, so
+it answers with no wait state, and a write answers OKAY and changes nothing.
+Its bits are the AND of the ``STATUS`` and ``IRQ_ENABLE`` flip-flops as they
+stand in the read's data phase. ``irq`` is registered from the same terms,
+so it follows ``IRQ_STATUS`` by one ``hclk`` cycle. A bus reset clears both
+registers, so ``IRQ_STATUS`` reads 0 in the first access after it, and a
+core or sample reset leaves it alone.
+
+RTL, reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.2, release 1.3's RTL, reference model and testbench stay in
+the repository as they are, so that the build still gives release 1.3's
+routed top. The change is the patch ``eco/irq_status.patch``, which ``make
+eco-source`` applies to a copy of ``rtl/``, ``model/``, ``tb/`` and the
+design file in ``build/eco/src``, with the copy's design file in
+``build/eco/design.json``. Every gate that the RTL part changes must be
+built from spare cells, so it is limited to three lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``bb_ahb_slave``
+     - the ``hclk`` window decode takes words 0 to 5 (``haddr[6:2] <=
+       5'h05``) in place of 0 to 4
+   * - ``bb_regs``
+     - ``ADDR_IRQ_STATUS`` = 5'h05 and its item in the read multiplexer
+   * - ``bb_regs``
+     - ``ID_REVISION`` = 3
+
+The reference model gains ``irq_status_value``, the read value from
+``STATUS`` and ``IRQ_ENABLE`` (``irq_level`` is now its OR), and
+``hclk_word_mapped``, the words of the ``hclk`` window that answer OKAY. Its
+``ID_REVISION`` is 3. The testbench's ``ID`` reads expect that value, and
+the revision check of the 1.4 layout takes it from the patched model.
+
+The testbench reads every ``STATUS`` as a block of ``STATUS``,
+``IRQ_STATUS``, ``IRQ_ENABLE`` and ``STATUS`` again in consecutive cycles.
+No write falls inside the block and ``STATUS`` bits only rise, so
+``IRQ_STATUS`` must lie between the model's values of the two ``STATUS``
+reads. A monitor on the ports checks, after every ``IRQ_STATUS`` read, that
+``irq`` in the next ``hclk`` cycle is the OR of the value read, and a run
+fails if any ``IRQ_STATUS`` read went unchecked. The directed cases are
+added to the existing runs, since the bench already has the twelve runs that
+sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``IRQ_STATUS`` cases
+   * - ``access``
+     - ``IRQ_STATUS`` and ``STATUS`` in turn in every cycle while a frame
+       event sets its bit; reads in the cycle of a clearing ``STATUS`` write
+       and of ``IRQ_ENABLE`` writes; writes of all ones and of 0 to 0x0014,
+       with no wait state, that change neither ``IRQ_STATUS`` nor
+       ``STATUS``; every word of the ``hclk`` window read against the
+       model's map
+   * - ``reset_bus``
+     - ``IRQ_STATUS`` read 1 before the bus reset in mid-traffic, then a
+       second bus reset with ``IRQ_STATUS`` as the first access after it
+   * - ``reset_core``, ``reset_smp``
+     - ``STATUS`` and ``IRQ_STATUS`` read while the reset is held
+   * - ``series_done``
+     - the frame bit enabled through both core resets, so ``IRQ_STATUS``
+       is read set during a core reset; done bits enabled while ``STATUS``
+       is polled across the sample resets and after the bus reset
+   * - ``overload``
+     - the overrun bits of all four bands read through ``IRQ_STATUS`` with
+       their enables
+
+The ECO's sign-off configuration names the patched design file, so its
+bench, coverage and mutants run on the copy. CI applies the patch and runs
+the lock, design and bench checks of that configuration. Its coverage and
+mutants run in ``make signoff``.
+
+Layout
+~~~~~~
+
+The change is made in the metal layers of release 1.3's routed top, from
+the spare cells and revision tie pairs that release 1.3 placed.
