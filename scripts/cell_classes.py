@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
 """Count and area of the instances of a layout by class.
 
-usage: cell_classes.py DEF LEF...
+usage: cell_classes.py DEF LEF... [--used-spares FILE]
 
 Every instance falls in the first class whose rule it meets, by master or by
 the name that the flow gives it. An instance that meets no rule is an error.
+The spares that a metal-only change used (--used-spares) are logic, in a
+class of their own.
 """
 
+import argparse
 import re
 import sys
+
+from tie_loads import ParseError, read_used_spares
 
 # (class, rule on instance name and master), first match wins
 RULES = [
@@ -73,12 +78,31 @@ def instances(path):
 
 
 def main():
-    areas = master_areas(sys.argv[2:])
-    table = {name: [0, 0.0] for name, _ in RULES}
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_path")
+    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--used-spares")
+    args = parser.parse_args()
+
+    rules = RULES
+    used = {}
+    if args.used_spares:
+        try:
+            used = read_used_spares(args.used_spares)
+        except (ParseError, OSError) as error:
+            sys.exit(f"cell_classes: cannot read the used spares: {error}")
+        first_spare = next(index for index, (kind, _) in enumerate(RULES) if kind.startswith("spare "))
+        rules = RULES[:first_spare] + [("used spares", lambda name, master: name in used)] + RULES[first_spare:]
+
+    areas = master_areas(args.lefs)
+    table = {name: [0, 0.0] for name, _ in rules}
     unplaced = []
     missing = set()
-    for name, master in instances(sys.argv[1]):
-        kind = next((kind for kind, rule in RULES if rule(name, master)), None)
+    seen = {}
+    for name, master in instances(args.def_path):
+        if name in used:
+            seen[name] = master
+        kind = next((kind for kind, rule in rules if rule(name, master)), None)
         if kind is None:
             unplaced.append(f"{name} ({master})")
             continue
@@ -87,7 +111,10 @@ def main():
             continue
         table[kind][0] += 1
         table[kind][1] += areas[master]
-    if unplaced or missing:
+    absent = [f"{name} ({master})" for name, (master, _) in sorted(used.items()) if seen.get(name) != master]
+    if unplaced or missing or absent:
+        for line in absent:
+            print(f"used spare not in the layout: {line}", file=sys.stderr)
         for line in unplaced[:20]:
             print(f"no class: {line}", file=sys.stderr)
         if len(unplaced) > 20:

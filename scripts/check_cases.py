@@ -2,13 +2,17 @@
 """Bad inputs for the spare and tie checks, cut from a routed layout.
 
 usage: check_cases.py --def DEF --lef LEF... --out DIR --reach UM --area UM2 [--utilization PERCENT]
+                      [--used-spares FILE]
 
 Each case is a copy of the routed DEF with one fault put in, or the routed
 DEF against a bound that it misses. check_spares.py and tie_loads.py must
 fail on every case and pass on the routed DEF itself. The script prints one
 line for each case with the verdict lines that the fault added, and exits
 nonzero when a check passes a bad input, fails the good one, or a fault
-cannot be put in.
+cannot be put in. With --used-spares, both checks take the list, the faults
+go into a cluster that gave no used spare, and three cases are added: a used
+spare with its inputs back on its spare tie, a used spare without loads, and
+a spare tie without loads in a cluster that gave none.
 """
 
 import argparse
@@ -16,6 +20,9 @@ import os
 import re
 import subprocess
 import sys
+
+from check_spares import ReadError, read_lefs
+from tie_loads import ParseError, read_used_spares
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -68,6 +75,40 @@ def shift_cell(text, cell, dx):
     return text[:match.start(1)] + f"{int(match.group(1)) + dx} {match.group(2)}" + text[match.end(2):]
 
 
+def drop_pin(text, pin):
+    """The pin leaves its net."""
+    start, end = find_net(text, pin)
+    return text[:start] + text[start:end].replace(f" ( {pin[0]} {pin[1]} )", "", 1) + text[end:]
+
+
+def strip_loads(text, pin):
+    """The net of pin keeps pin alone."""
+    start, end = find_net(text, pin)
+    statement = text[start:end]
+    head = re.match(r"\s*- \S+", statement).group(0)
+    rest = statement.split("+", 1)
+    tail = " +" + rest[1] if len(rest) > 1 else ""
+    return text[:start] + f"{head} ( {pin[0]} {pin[1]} ){tail}" + text[end:]
+
+
+def pin_on_net(text, pin, other):
+    start, end = find_net(text, pin)
+    return f"( {other[0]} {other[1]} )" in text[start:end].split("+")[0]
+
+
+def spare_back_on_tie(text, cell, inputs):
+    """Every input of a used spare back on a tie of its own cluster that still has a net."""
+    cluster = re.match(r"spare_\d+", cell).group(0)
+    ties = re.findall(rf"\( ({cluster}_tielo_\d+) L_LO \)", text[text.index("\nNETS "):])
+    if not ties:
+        raise CaseError(f"no tielo of {cluster} on a net")
+    tie = (ties[0], "L_LO")
+    for pin in inputs:
+        if not pin_on_net(text, (cell, pin), tie):
+            text = move_pin(text, (cell, pin), tie)
+    return text
+
+
 def functional_tie_load(text):
     """A flop reset pin held by a functional tie."""
     for _, statement in net_statements(text):
@@ -94,20 +135,32 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--area", type=float, required=True)
     parser.add_argument("--utilization", type=float)
+    parser.add_argument("--used-spares")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     with open(args.def_path) as handle:
         good = handle.read()
+    used = {}
+    if args.used_spares:
+        try:
+            used = read_used_spares(args.used_spares)
+            macros = read_lefs(args.lef)
+        except (ParseError, ReadError, OSError, IndexError, ValueError) as error:
+            print(f"check-cases FAIL: cannot read the used spares or the LEF: {error}")
+            sys.exit(1)
+    listing = ["--used-spares", os.path.abspath(args.used_spares)] if args.used_spares else []
 
-    spares = [sys.executable, os.path.join(HERE, "check_spares.py"), "--lef", *args.lef]
+    spares = [sys.executable, os.path.join(HERE, "check_spares.py"), "--lef", *args.lef] + listing
     ties = [sys.executable, os.path.join(HERE, "tie_loads.py")]
     utilization = [] if args.utilization is None else ["--utilization", str(args.utilization)]
     bounds = ["--reach", str(args.reach), "--area", str(args.area)] + utilization
 
-    clusters = sorted({m.group(1) for m in re.finditer(r"\n\s*- (spare_\d+)_tielo_0 ", good)})
+    used_clusters = {cluster for _, cluster in used.values()}
+    clusters = sorted({m.group(1) for m in re.finditer(r"\n\s*- (spare_\d+)_tielo_0 ", good)
+                       if int(m.group(1)[6:]) not in used_clusters})
     if not clusters:
-        print("check-cases FAIL: no spare cluster in the layout")
+        print("check-cases FAIL: no spare cluster in the layout" + (" without a used spare" if used else ""))
         sys.exit(1)
     first = clusters[0]
 
@@ -132,6 +185,16 @@ def main():
                           ["--reach", str(args.reach), "--area", str(args.area), "--utilization", "50"]))
         # tie loads: a flop held by a functional tie moved 100 um away
         cases.append(("tie load 100 um away", "ties", shift_cell(good, load[0], 100000), []))
+        # used spares: one back on its tie, one without loads, an idle tie where no spare was used
+        if used:
+            cell = sorted(used)[0]
+            pins = macros[used[cell][0]]["pins"]
+            inputs = [pin for pin, info in pins.items() if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
+            output = next(pin for pin, info in pins.items() if info["direction"] == "OUTPUT")
+            cases.append(("used spare back on its tie", "spares", spare_back_on_tie(good, cell, inputs), bounds))
+            cases.append(("used spare without loads", "spares", drop_pin(good, (cell, output)), bounds))
+            cases.append(("spare tie without loads in an unused cluster", "ties",
+                          strip_loads(good, (f"{first}_tielo_0", "L_LO")), []))
     except CaseError as error:
         print(f"check-cases FAIL: a fault cannot be put in: {error}")
         sys.exit(1)
@@ -148,9 +211,9 @@ def main():
         if check == "spares":
             status, lines = run(spares + ["--def", path] + extra)
         else:
-            status, lines = run(ties + [path] + args.lef)
+            status, lines = run(ties + [path] + args.lef + listing)
         # the verdict lines, those of the routed layout left out for a case
-        verdict = [line for line in lines if "FAIL" in line or line.startswith(("ok:", "over "))]
+        verdict = [line for line in lines if "FAIL" in line or line.startswith(("ok:", "over ", "tie_loads:"))]
         if name == "routed layout":
             seen[check] = set(verdict)
             shown = verdict[-2:]

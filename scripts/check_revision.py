@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Revision field of the ID register in the routed top.
 
-usage: check_revision.py --value VALUE --def DEF --lef LEF...
+usage: check_revision.py (--value VALUE | --model PACKAGE) --def DEF --lef LEF...
 
 Each bit of ID[7:4] is driven by a pair u_regs.u_revision.u_tiehi_N and
 u_regs.u_revision.u_tielo_N. A bit passes when both cells of its pair sit in
@@ -10,7 +10,8 @@ u_regs.u_revision.revision[N] is driven by the cell that gives the bit of
 VALUE (a Verilog literal such as 4'd2, or a plain number) and has exactly one
 load, the read multiplexer, and the other cell drives nothing. The four pairs
 must also form one unbroken run of cells in bit order. A file or statement that
-cannot be read fails the check.
+cannot be read fails the check. With --model, VALUE is the ID_REVISION
+parameter of the reference model's package.
 """
 
 import argparse
@@ -33,15 +34,25 @@ def literal(text):
     return int(match.group(2).replace("_", ""), {"d": 10, "h": 16, "b": 2, "o": 8}[match.group(1)])
 
 
+def model_value(path):
+    with open(path) as package:
+        found = re.findall(r"\bID_REVISION\s*=\s*([^;]+);", package.read())
+    if len(found) != 1:
+        raise ValueError(f"{path}: {len(found)} ID_REVISION parameters, 1 expected")
+    return found[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--value", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--value")
+    source.add_argument("--model")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     try:
-        value = literal(args.value)
+        value = literal(model_value(args.model) if args.model else args.value)
         sizes, _ = read_lefs(args.lef)
         scale, components, nets = read_def(args.def_path)
     except (ParseError, IndexError, ValueError, OSError) as error:

@@ -2,15 +2,25 @@
 """Spare cell clusters of a routed level against their bounds.
 
 usage: check_spares.py --def DEF --lef LEF... --reach UM --area UM2 [--utilization PERCENT] [--level NAME]
+                       [--used-spares FILE]
 
 Spare cells are found by their names, spare_<cluster>_<cell>_<index>. The
 check prints its figures and one PASS or FAIL line for each rule, and exits
 nonzero when a rule fails or the layout cannot be read.
+
+The spares that a metal-only change used (--used-spares, the list that the
+change writes) are judged as functional logic: every input is driven, at
+least one input has left the spare tie, an input that the new function does
+not use may stay on its own cluster's tie, and the output has loads. A spare
+tie that the change left without loads is accepted, and the rest of each
+cluster is checked as before.
 """
 
 import argparse
 import re
 import sys
+
+from tie_loads import ParseError, read_used_spares
 
 CONTENTS = {
     "inv_2": 2, "nand2_1": 2, "nor2_1": 2, "a21oi_1": 1, "o21ai_1": 1,
@@ -114,13 +124,15 @@ def main():
     parser.add_argument("--area", type=float, required=True)
     parser.add_argument("--utilization", type=float)
     parser.add_argument("--level", default="")
+    parser.add_argument("--used-spares")
     args = parser.parse_args()
     label = f"{args.level} " if args.level else ""
 
     try:
         macros = read_lefs(args.lef)
         scale, rows, components, nets = read_def(args.def_path)
-    except (ReadError, OSError, IndexError, ValueError) as error:
+        used_spares = read_used_spares(args.used_spares) if args.used_spares else {}
+    except (ReadError, ParseError, OSError, IndexError, ValueError) as error:
         print(f"{label}check-spares FAIL: cannot read the layout: {error}")
         sys.exit(2)
 
@@ -260,13 +272,14 @@ def main():
                 mixed.append(f"{tie} drives {len(strangers)} other loads ({strangers[0]})")
             if len(loads) > FANOUT:
                 mixed.append(f"{tie} drives {len(loads)} loads, over {FANOUT}")
-        elif any(load.startswith("spare_") for load in loads):
-            mixed.append(f"functional tie {tie} drives spare {next(l for l in loads if l.startswith('spare_'))}")
+        elif any(load.startswith("spare_") and load not in used_spares for load in loads):
+            mixed.append(f"functional tie {tie} drives spare "
+                         f"{next(l for l in loads if l.startswith('spare_') and l not in used_spares)}")
     wanted_high = {"RESET_B"}
     for names in clusters.values():
         for name in names:
             master = components[name][0]
-            if master in TIES:
+            if master in TIES or name in used_spares:
                 continue
             for pin, info in macros[master]["pins"].items():
                 if info["direction"] != "INPUT" or info["use"] != "SIGNAL":
@@ -286,6 +299,49 @@ def main():
                         mixed.append(f"{name}/{pin} drives {net}")
     print(f"{label}spare ties: {spare_ties}, each on its own cluster's inputs only")
     judge("ties apart", mixed)
+
+    # used spares as functional logic
+    if args.used_spares:
+        wrong = []
+        kept = 0
+        for name, (master, cluster) in sorted(used_spares.items()):
+            if name not in components or components[name][0] != master:
+                wrong.append(f"{name} is not a {master} of the layout")
+                continue
+            if master.endswith(FLOP):
+                wrong.append(f"{name} is a spare flop")
+                continue
+            own_tie = f"spare_{SPARE.fullmatch(name).group(1)}_tie"
+            moved = 0
+            for pin, info in macros[master]["pins"].items():
+                if info["use"] != "SIGNAL" or info["direction"] not in ("INPUT", "OUTPUT"):
+                    continue
+                net = pin_net.get((name, pin))
+                if info["direction"] == "OUTPUT":
+                    if not net or len(nets[net]) < 2:
+                        wrong.append(f"{name}/{pin} drives no load")
+                    continue
+                driver = drivers.get(net)
+                if driver is None:
+                    wrong.append(f"{name}/{pin} is not driven")
+                elif driver[0].startswith(own_tie):
+                    kept += 1
+                elif driver[0] == "PIN" or components[driver[0]][0] not in TIES:
+                    moved += 1
+            if not moved:
+                wrong.append(f"{name} has every input on a tie")
+        idle = []
+        for names in clusters.values():
+            for name in names:
+                master = components[name][0]
+                if master in TIES:
+                    net = pin_net.get((name, TIES[master]))
+                    if not net or len(nets[net]) < 2:
+                        idle.append(name)
+        used_clusters = {cluster for _, cluster in used_spares.values()}
+        print(f"{label}used spares: {len(used_spares)} in {len(used_clusters)} clusters, "
+              f"{kept} of their inputs left on a spare tie, {len(idle)} spare ties left without loads")
+        judge("used spares", wrong)
 
     # spare flops: clocked, and in a chain through SCD and Q, SCE on the scan enable
     def follow(net, forward, depth=0):

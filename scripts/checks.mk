@@ -5,6 +5,9 @@ BAND_FINAL = $(CHECKS)/in/bb_band
 TOP_FINAL = $(CHECKS)/in/scafell_bb
 ALL_SRAMS = $(BAND_SRAMS) $(TOP_SRAMS)
 COMMIT_TEST ?= writeback
+# spares that a metal-only change used, judged as logic by the top's spare, tie and class checks
+USED_SPARES ?=
+used_spares = $(if $(USED_SPARES),--used-spares $(abspath $(USED_SPARES)))
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 .PHONY: checks checks-input check-cases check-spares check-revision check-revision-cases tie-loads cell-classes check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
@@ -106,7 +109,7 @@ cell-classes:
 	mkdir -p $(CHECKS)/cells
 	python3 scripts/cell_classes.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/cells/bb_band.txt
 	python3 scripts/cell_classes.py $(CHECK_TOP_DIR)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
-	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/cells/scafell_bb.txt
+	  $(BAND_ROUTED_VIEWS)/bb_band.lef $(used_spares) > $(CHECKS)/cells/scafell_bb.txt
 	cat $(CHECKS)/cells/bb_band.txt $(CHECKS)/cells/scafell_bb.txt
 
 # spare clusters of each routed level: contents, area, reach, ties and chains
@@ -117,7 +120,7 @@ check-spares:
 	  --reach 250 --area 6000 --utilization 53 || status=1 ; \
 	python3 scripts/check_spares.py --level scafell_bb --def $(CHECK_TOP_DIR)/final.def \
 	  --lef $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef \
-	  --reach 300 --area 8000 || status=1 ; \
+	  --reach 300 --area 8000 $(used_spares) || status=1 ; \
 	exit $$status
 
 # the spare and tie checks on bad inputs cut from each routed level: each
@@ -129,7 +132,7 @@ check-cases:
 	  --reach 250 --area 6000 --utilization 53 || status=1 ; \
 	python3 scripts/check_cases.py --def $(CHECK_TOP_DIR)/final.def \
 	  --lef $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef \
-	  --out $(CHECKS)/cases/scafell_bb --reach 300 --area 8000 || status=1 ; \
+	  --out $(CHECKS)/cases/scafell_bb --reach 300 --area 8000 $(used_spares) || status=1 ; \
 	exit $$status
 
 # tie cells of each routed level by kind of load; fails when a functional
@@ -140,16 +143,16 @@ tie-loads:
 	status=0 ; \
 	python3 scripts/tie_loads.py $(BAND)/final.def $(CHECK_LEFS_bb_band) > $(CHECKS)/ties/bb_band.txt || status=1 ; \
 	python3 scripts/tie_loads.py $(CHECK_TOP_DIR)/final.def $(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) \
-	  $(BAND_ROUTED_VIEWS)/bb_band.lef > $(CHECKS)/ties/scafell_bb.txt || status=1 ; \
+	  $(BAND_ROUTED_VIEWS)/bb_band.lef $(used_spares) > $(CHECKS)/ties/scafell_bb.txt || status=1 ; \
 	for level in bb_band scafell_bb ; do echo "$$level" ; cat $(CHECKS)/ties/$$level.txt ; done ; \
 	exit $$status
 
 # revision field of the routed top, against the value that the testbench expects
-REVISION_VALUE = $(shell sed -n "s/.*ID_REVISION *= *\([^;]*\);.*/\1/p" model/bb_model_pkg.sv)
+REVISION_MODEL ?= model/bb_model_pkg.sv
 
 .PHONY: check-revision
 check-revision:
-	python3 scripts/check_revision.py --value "$(REVISION_VALUE)" --def $(CHECK_TOP_DIR)/final.def --lef $(CELL_LEF)
+	python3 scripts/check_revision.py --model $(REVISION_MODEL) --def $(CHECK_TOP_DIR)/final.def --lef $(CELL_LEF)
 
 # the check itself, on the four pairs and their loads as a trial layout of the
 # top placed them, with bit 1 on its tiehi, and on a copy with bit 1 moved to its tielo

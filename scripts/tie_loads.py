@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Tie cells of a layout and the pins they hold, by kind of load.
 
-usage: tie_loads.py DEF LEF...
+usage: tie_loads.py DEF LEF... [--used-spares FILE]
 
 Every load of a tie cell falls in the first kind whose rule it meets, and a
-load on a spare cell (named spare_*) is a spare load. The revision field's
+load on a spare cell (named spare_*) is a spare load. A spare that a
+metal-only change used (the list of --used-spares) is functional logic of a
+kind of its own, and a spare tie of a cluster that gave a used spare may be
+left without loads. The revision field's
 ties (u_regs.u_revision.u_tie*) form a kind of their own, and only the open
 cell of each pair may be without loads. A load that meets no rule, any other
 tie cell without loads and a statement of the DEF that cannot be read are
@@ -12,14 +15,18 @@ errors. The check fails when a functional load lies more than 40 um from
 its tie's output pin (Manhattan, from pin centre to pin centre).
 """
 
+import argparse
 import re
 import sys
 
 TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 BOUND = 40.0
 SPARE = "spare"
+USED = "used spare"
 REVISION = "revision field"
 REVISION_TIE = re.compile(r"u_regs\.u_revision\.u_tie(hi|lo)_\d+")
+SPARE_TIE = re.compile(r"spare_(\d+)_tie(hi|lo)_\d+")
+SPARE_GATE = re.compile(r"spare_(\d+)_([a-z0-9]+_\d+)_\d+")
 
 SRAM = re.compile(r"RM_IHPSG13_\w+")
 FLOPS = re.compile(r"sg13g2_s?df\w+|sg13g2_dl\w+")
@@ -140,6 +147,25 @@ def read_def(path):
     return scale, components, nets
 
 
+def read_used_spares(path):
+    """Spares that a metal-only change used, one '<instance> <master> <cluster>' a line."""
+    used = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            match = SPARE_GATE.fullmatch(words[0])
+            if len(words) != 3 or not match or not words[2].isdigit():
+                raise ParseError(f"{path}:{number}: not '<instance> <master> <cluster>' of a spare gate")
+            if words[1] != f"sg13g2_{match.group(2)}" or int(words[2]) != int(match.group(1)):
+                raise ParseError(f"{path}:{number}: {words[0]} is no {words[1]} of cluster {words[2]}")
+            if words[0] in used:
+                raise ParseError(f"{path}:{number}: {words[0]} listed twice")
+            used[words[0]] = (words[1], int(words[2]))
+    return used
+
+
 def pin_location(components, sizes, pins, scale, instance, pin):
     master, place = components[instance]
     if place is None or master not in sizes or (master, pin) not in pins:
@@ -151,22 +177,33 @@ def pin_location(components, sizes, pins, scale, instance, pin):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit(__doc__.strip())
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_path")
+    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--used-spares")
+    args = parser.parse_args()
     try:
-        sizes, pins = read_lefs(sys.argv[2:])
-        scale, components, nets = read_def(sys.argv[1])
+        sizes, pins = read_lefs(args.lefs)
+        scale, components, nets = read_def(args.def_path)
+        used = read_used_spares(args.used_spares) if args.used_spares else {}
     except (ParseError, IndexError, ValueError, OSError) as error:
         sys.exit(f"tie_loads: cannot read the layout: {error}")
+    used_clusters = {cluster for _, cluster in used.values()}
 
-    kinds = [SPARE, REVISION] + [kind for kind, _ in RULES] + [MIXED]
+    def left_open(tie):
+        match = SPARE_TIE.fullmatch(tie)
+        return bool(match) and int(match.group(1)) in used_clusters
+
+    kinds = [SPARE] + ([USED] if args.used_spares else []) + [REVISION] + [kind for kind, _ in RULES] + [MIXED]
     table = {kind: {"loads": 0, "ties": 0, "area": 0.0} for kind in kinds}
     fanouts = {}
     farthest = {"functional": (0.0, ""), SPARE: (0.0, "")}
     over = []
-    errors = []
+    errors = [f"used spare {name} is not a {master} of the layout" for name, (master, _) in sorted(used.items())
+              if components.get(name, ("",))[0] != master]
     driven = set()
     open_revision = []
+    open_spare = []
     for net, connections in nets:
         drivers = [(instance, pin) for instance, pin in connections
                    if instance != "PIN" and components.get(instance, ("",))[0] in TIES]
@@ -182,6 +219,8 @@ def main():
         if not loads:
             if REVISION_TIE.fullmatch(tie):
                 open_revision.append(tie)
+            elif left_open(tie):
+                open_spare.append(tie)
             else:
                 errors.append(f"{net}: tie cell {tie} without loads")
             continue
@@ -196,7 +235,9 @@ def main():
                 errors.append(f"{net}: load {instance} {pin} is no cell pin")
                 continue
             load_master = components[instance][0]
-            if instance.startswith("spare_"):
+            if instance in used:
+                kind = USED
+            elif instance.startswith("spare_"):
                 kind = SPARE
             elif REVISION_TIE.fullmatch(tie):
                 kind = REVISION
@@ -227,6 +268,8 @@ def main():
 
     unconnected = [name for name, (master, _) in components.items()
                    if master in TIES and name not in driven and not REVISION_TIE.fullmatch(name)]
+    open_spare += [name for name in unconnected if left_open(name)]
+    unconnected = [name for name in unconnected if not left_open(name)]
     errors += [f"tie cell {name} drives no net" for name in unconnected]
     if errors:
         for line in errors[:20]:
@@ -243,6 +286,9 @@ def main():
           f"{sum(row['ties'] for row in table.values()):6} {sum(row['area'] for row in table.values()):10.0f}")
     if open_revision:
         print(f"open revision ties: {len(open_revision)}")
+    if args.used_spares:
+        print(f"used spares: {len(used)} in {len(used_clusters)} clusters, their spare ties left without loads: "
+              f"{len(open_spare)}{' (' + ' '.join(sorted(open_spare)) + ')' if open_spare else ''}")
     print("ties by fanout: " + ", ".join(f"{fanout}: {count}" for fanout, count in sorted(fanouts.items())))
     for group in ("functional", SPARE):
         distance, where = farthest[group]
