@@ -371,19 +371,38 @@ views: views-bb_band route-scafell_bb
 	$(call hand_off,scafell_bb)
 	ls -l $(HANDOFF)/*
 
-# every level from a clean build to GDS, then sign-off of the partition and
-# after it of the top, which judges the partition inside it by the
-# partition's passing run, then the project's own checks on their outputs;
-# each step runs even when an earlier one fails, and the target fails if any did
+# every level from a clean build to GDS and sign-off of the partition; then,
+# side by side, sign-off of release 1.3's top and of release 1.4, the metal-only
+# change made on it, each judged with the partition's passing run and followed
+# by the project's own checks on its outputs; each step runs even when an
+# earlier one fails, and the target fails if any did
 
 SIGNOFF_CORES ?= 8
+SIGNOFF_SIDE_CORES ?= 7
+SIGNOFF_METAL := $(abspath $(BUILD))/signoff_metal
 
-.PHONY: signoff
+.PHONY: signoff signoff-release-1-3 signoff-release-1-4
 signoff: views
 	status=0 ; \
 	signoff run signoff/bb_band.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
-	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-release-1-3 signoff-release-1-4 || status=1 ; \
+	exit $$status
+
+signoff-release-1-3:
+	status=0 ; \
+	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_SIDE_CORES) || status=1 ; \
 	$(MAKE) --no-print-directory -k checks || status=1 ; \
 	exit $$status
 
+signoff-release-1-4:
+	status=0 ; \
+	mkdir -p $(SIGNOFF_METAL) ; \
+	ln -sfn ../signoff/bb_band $(SIGNOFF_METAL)/bb_band ; \
+	$(MAKE) --no-print-directory metal || status=1 ; \
+	signoff run signoff/scafell_bb_metal.toml --out $(SIGNOFF_METAL)/scafell_bb --record -j $(SIGNOFF_SIDE_CORES) || status=1 ; \
+	$(MAKE) --no-print-directory -k checks-metal check-masks check-masks-cases || status=1 ; \
+	exit $$status
+
 include scripts/eco.mk
+include scripts/metal.mk
+include scripts/metal_checks.mk

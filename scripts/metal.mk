@@ -78,10 +78,12 @@ $(eval $(call changed_top,$(METAL_RESULTS),$(METAL),$(HANDOFF_METAL)))
 metal-views: metal-layout
 	$(MAKE) --no-print-directory $(METAL)/handoff.done
 
-# the routed top with the used spares, the new nets and the revision pair marked
+# the routed top with the used spares, the change's new nets and the revision pair marked
 METAL_PICTURE ?= doc/images/scafell_bb_release_1_4.png
 picture-metal:
-	PICTURE_MARK=$(METAL_MAP)/used_spares.txt PICTURE_MARK_LABEL="used spares" \
+	sed -n 's/^new //p' $(METAL_MAP)/nets.txt > $(METAL)/picture_nets.txt
+	PICTURE_USED=$(METAL_MAP)/used_spares.txt PICTURE_NETS=$(METAL)/picture_nets.txt \
+	PICTURE_REVISION_LABEL="revision pairs, ID[4] on its tiehi" \
 	$(call picture,$(METAL)/final.def,$(filter-out %/bb_band.lef,$(CHECK_LEFS_scafell_bb)) $(BAND_ROUTED_VIEWS)/bb_band.lef,900,$(METAL_PICTURE),flow/scripts/picture_release.tcl)
 
 # the routing stage on a small rewiring of release 1.3's top, with its

@@ -679,19 +679,27 @@ class Mapper:
                 raise SystemExit(f"error: {point['endpoint']} has no buffer in front of its port")
             rewires.append({"inst": head[0], "pin": head[1], "net": {"new": net_name[output_gate]}})
             connections.append((head[0], head[1], point["old"], net_name[output_gate]))
+        self.restrapped = []
+        # a revision bit's net keeps its name and loads and moves to the other
+        # cell of its pair, which hands its own open net to the cell left
         for bit, level in self.change.ties:
-            loads = list(self.old.loads.get(bit, []))
-            if not loads:
+            if not self.old.loads.get(bit):
                 raise SystemExit(f"error: revision bit {bit} has no loads")
-            pair = re.sub(r"\.revision\[(\d+)\]$", r".u_tie" + ("hi" if level == "high" else "lo") + r"_\1", bit)
+            driver = self.old.drivers.get(bit)
+            if not driver or not driver[0]:
+                raise SystemExit(f"error: revision bit {bit} has no tie cell")
+            pair = re.sub(r"_tie(hi|lo)_(\d+)$", "_tie" + ("hi" if level == "high" else "lo") + r"_\2", driver[0])
             master, pins = self.old.instances[pair]
             tie_pin = "L_HI" if level == "high" else "L_LO"
-            tie_net = pins.get(tie_pin)
-            if tie_net is None:
-                raise SystemExit(f"error: {pair} has no net on {tie_pin}")
-            for instance, pin in loads:
-                rewires.append({"inst": instance, "pin": pin, "net": {"old": tie_net}})
-                connections.append((instance, pin, bit, tie_net))
+            open_net = pins.get(tie_pin)
+            if pair == driver[0] or open_net is None:
+                raise SystemExit(f"error: {bit} is on {driver[0]}, and its pair {pair} has no open net")
+            old_master = self.old.instances[driver[0]][0]
+            instances.append({"name": driver[0], "master": old_master, "pins": {driver[1]: {"old": open_net}}})
+            instances.append({"name": pair, "master": master, "pins": {tie_pin: {"old": bit}}})
+            connections.append((driver[0], driver[1], bit, open_net))
+            connections.append((pair, tie_pin, open_net, bit))
+            self.restrapped.append((driver[0], old_master, open_net))
         self.edits = {"instances": instances, "rewire": rewires}
         self.connections = connections
         self.used = used
@@ -784,6 +792,7 @@ class Mapper:
         lines = ["# cells left without loads by the change: instance master net"]
         lines += [f"{name} {master} {net}" for name, master, net in sorted(freed)]
         (out / "freed_cells.txt").write_text("\n".join(lines) + "\n")
+        idle_ties += self.restrapped
         lines = ["# tie cells left without loads by the change: instance master net"]
         lines += [f"{name} {master} {net}" for name, master, net in sorted(idle_ties)]
         (out / "idle_ties.txt").write_text("\n".join(lines) + "\n")
@@ -842,6 +851,7 @@ class Mapper:
         report.append(f"existing nets chosen: " + ", ".join(f"{key} {net}" for key, net in sorted(self.chosen_source.items())))
         report.append(f"nets to route: {len(new_nets)} new, {len(gaining - losing)} gain a load, "
                       f"{len(losing - gaining)} lose a load, {len(gaining & losing)} both")
+        report.append("nets rerouted: " + " ".join(sorted(new_nets) + sorted(gaining | losing)))
         high = sorted(net for net in gaining | losing if any(layer in ("Metal5", "TopMetal1", "TopMetal2")
                                                               for layer in self.layers.get(net, [])))
         report.append(f"nets with wires on Metal5 or above among them: {len(high)}" +

@@ -18,13 +18,12 @@ if {[llength $::trunk_nets] != 15} {
   utl::error FLW 80 "clk_core trunk has [llength $::trunk_nets] nets, 15 expected"
 }
 
-# a routed wire is a pixel wide or less at this size, so each trunk segment
-# gets a 12 um wide copy on its net for the highlight, in memory only
-set half_width [expr {6 * $dbu}]
-set layer [[[ord::get_db] getTech] findLayer Metal4]
-foreach name $::trunk_nets {
+# a routed wire is a pixel wide or less at this size, so each highlighted
+# net gets a wide copy of its segments on its own net, in memory only
+proc widen_net {block name half_width} {
   set net [$block findNet $name]
   set copy [odb::dbSWire_create $net ROUTED]
+  set layer [[[ord::get_db] getTech] findLayer Metal4]
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set last {}
@@ -50,6 +49,23 @@ foreach name $::trunk_nets {
         set last {}
       }
   }
+}
+foreach name $::trunk_nets {
+  widen_net $block $name [expr {6 * $dbu}]
+}
+
+# nets of a metal-only change, listed one a line
+set ::change_nets {}
+if {[info exists ::env(PICTURE_NETS)]} {
+  set file [open $::env(PICTURE_NETS)]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      widen_net $block $name [expr {3 * $dbu}]
+      lappend ::change_nets $name
+    }
+  }
+  close $file
 }
 
 # partitions and memories, with their names at their centres
@@ -137,11 +153,28 @@ if {[dict size $clusters]} {
   lappend ::labels [list [expr {$x / double($dbu) + 25}] [expr {$y / double($dbu) + 20}] \
     "spare clusters ([dict size $clusters])" "bottom left"]
 }
+set ::used_marks {}
+if {[info exists ::env(PICTURE_USED)]} {
+  set file [open $::env(PICTURE_USED)]
+  set boxes {}
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 3 && ![string match "#*" $line]} {
+      set box [[$block findInst [lindex $line 0]] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  close $file
+  set ::used_marks [mark_boxes $block picture_used $boxes]
+  lassign [lindex [lsort -integer -index 0 $boxes] 0] x y
+  lappend ::labels [list [expr {$x / double($dbu) - 20}] [expr {$y / double($dbu) + 20}] \
+    "[llength $boxes] used spares and the new nets" "bottom right"]
+}
 set ::revision_marks {}
 if {[llength $pairs]} {
   set ::revision_marks [mark_boxes $block picture_revision [list $pairs]]
   lassign $pairs x y
-  lappend ::labels [list [expr {$x / double($dbu) + 25}] [expr {$y / double($dbu)}] "revision pairs" "bottom left"]
+  set text [expr {[info exists ::env(PICTURE_REVISION_LABEL)] ? $::env(PICTURE_REVISION_LABEL) : "revision pairs"}]
+  lappend ::labels [list [expr {$x / double($dbu) + 25}] [expr {$y / double($dbu)}] $text "bottom left"]
 }
 
 set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
@@ -185,6 +218,13 @@ gui::show {
   }
   foreach name $::revision_marks {
     gui::highlight_net $name 4
+  }
+  # 2 cyan, 6 for the change's nets
+  foreach name $::used_marks {
+    gui::highlight_net $name 2
+  }
+  foreach name $::change_nets {
+    gui::highlight_net $name 6
   }
   foreach label $::labels {
     lassign $label x y text anchor
