@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import json
 import math
 import random
@@ -706,9 +707,9 @@ class Mapper:
         self.net_name = net_name
         self.chosen_source = chosen_source
 
-    def differing(self, edits, directory, tag, limit):
+    def differing(self, design, edits, directory, tag, limit):
         # every endpoint that differs, one counterexample each, until the rest is proved equal
-        patched = patch_tools.patched_design(self.old, edits)
+        patched = patch_tools.patched_design(design, edits)
         old_writer = patch_tools.BlifWriter(patched)
         new_writer = patch_tools.BlifWriter(self.new)
         old_writer.build(self.holds)
@@ -739,21 +740,19 @@ class Mapper:
 
     def prove(self):
         # spare flip-flops are not in the new netlist, and nothing functional reads them
-        old = self.old
-        spare_flops = [name for name, (master, _) in old.instances.items()
-                       if name.startswith("spare_") and self.cells[master].kind == "seq"]
-        for name in spare_flops:
-            del old.instances[name]
+        old = copy.copy(self.old)
+        old.instances = {name: instance for name, instance in self.old.instances.items()
+                         if not (name.startswith("spare_") and self.cells[instance[0]].kind == "seq")}
         old.index()
         directory = Path(self.args.out) / "proof"
         started = time.time()
-        status, changed, text = self.differing({}, directory, "before", 64)
+        status, changed, text = self.differing(old, {}, directory, "before", 64)
         if status != "equal" or not changed:
             raise SystemExit(f"error: finding the changed endpoints ended {status}: {patch_tools.last_lines(text)}")
         self.changed = changed
         self.report.append(f"changed endpoints, by ABC cec until the rest is equal: {len(changed)}")
         self.report += [f"  {endpoint}" for endpoint in sorted(changed)]
-        status, failing, text = self.differing(self.edits, directory, "after", 1)
+        status, failing, text = self.differing(old, self.edits, directory, "after", 1)
         self.proof = status
         if status == "equal" and not failing:
             self.report.append(f"patched routed netlist proved equal to the new netlist by ABC cec "
