@@ -379,7 +379,6 @@ views: views-bb_band route-scafell_bb
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_SIDE_CORES ?= 7
-SIGNOFF_METAL := $(abspath $(BUILD))/signoff_metal
 
 .PHONY: signoff signoff-release-1-3 signoff-release-1-4
 signoff: views
@@ -394,12 +393,12 @@ signoff-release-1-3:
 	$(MAKE) --no-print-directory -k checks || status=1 ; \
 	exit $$status
 
+# the change's sign-off run stands beside the partition's, where it finds
+# the partition's passing run
 signoff-release-1-4:
 	status=0 ; \
-	mkdir -p $(SIGNOFF_METAL) ; \
-	ln -sfn ../signoff/bb_band $(SIGNOFF_METAL)/bb_band ; \
 	$(MAKE) --no-print-directory metal || status=1 ; \
-	signoff run signoff/scafell_bb_metal.toml --out $(SIGNOFF_METAL)/scafell_bb --record -j $(SIGNOFF_SIDE_CORES) || status=1 ; \
+	signoff run signoff/scafell_bb_metal.toml --record -j $(SIGNOFF_SIDE_CORES) || status=1 ; \
 	$(MAKE) --no-print-directory -k checks-metal check-masks check-masks-cases || status=1 ; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 # the project's checks on release 1.4's layout, the metal-only change of
-# release 1.3's routed top: its sign-off run (out in build/signoff_metal/scafell_bb)
-# beside the partition's, the patched RTL and testbench, its hand-off, the
-# spares that the change used and the patched model's revision
+# release 1.3's routed top: its sign-off run, read through links in
+# build/signoff_metal, beside the partition's, the patched RTL and testbench,
+# its hand-off, the spares that the change used and the patched model's revision
 
 METAL_TOP_DIR ?= $(abspath $(BUILD))/eco/metal
 METAL_SIGNOFF ?= $(abspath $(BUILD))/signoff_metal
@@ -21,6 +21,7 @@ checks-metal:
 	  test -f $$file || { echo "checks-metal: no $$file"; exit 1; }; done
 	mkdir -p $(METAL_SIGNOFF) $(METAL_CHECKS)
 	ln -sfn ../signoff/bb_band $(METAL_SIGNOFF)/bb_band
+	ln -sfn ../signoff/scafell_bb_metal $(METAL_SIGNOFF)/scafell_bb
 	$(MAKE) --no-print-directory -k checks check-series-sweep metal-cases SWEEP_DESIGN=$(METAL_DESIGN) \
 	  CHECKS=$(METAL_CHECKS) SIGNOFF_OUT=$(METAL_SIGNOFF) CHECK_TOP_DIR=$(METAL_TOP_DIR) \
 	  TOP_RTL="$(call design_files,$(METAL_DESIGN))" BENCH_FILES="$(METAL_BENCH_FILES)" HANDOFF=$(METAL_HANDOFF) \
