@@ -6,14 +6,16 @@ through it. Each row gives the failing case, its severity, the change made to
 the specification, and the test or run that covers it. Rows DR-1 to DR-9
 come from the first review of the plan, rows DR-10 to DR-15 from a second
 one, rows DR-16 to DR-20 from the review of release 1.2's series-done
-event and its ECO, and rows DR-21 to DR-26 from the review of release 1.3's
-spare cells and revision field. Test names are the testbench runs listed in
+event and its ECO, rows DR-21 to DR-26 from the review of release 1.3's
+spare cells and revision field, and rows DR-27 to DR-30 from the review of
+release 1.4's masked interrupt status, made in the metal layers alone. Test names are the testbench runs listed in
 the specification, section "Verification". Rows DR-16 to DR-20 name the
 release 1.2 testbench, which release 1.2's patch made and which now stands
 in the sources, and the runs of the ECO: run 018 (the work) and run 019
 (the release 1.2 sign-off). Rows DR-21 to DR-26 name run 021, the release
 1.3 sign-off, and run 020, the sign-off run before it, whose top missed
-its cell area and power goals.
+its cell area and power goals. Rows DR-27 to DR-30 name run 022, the one
+``make signoff`` that signs off release 1.3 and release 1.4 together.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,9 @@ its cell area and power goals.
      - The plan says that these scripts serve an ECO on new base layers
        only. Mapping a patch onto the nearest unused spare of each type,
        with no cell created, is planned with the first metal-only change.
-     - the first metal-only change's frozen base-layer check (not yet made)
+     - release 1.4's frozen base-layer check and its goals of no cell added,
+       removed, moved or resized (run 022); closed by release 1.4, whose
+       patch was mapped onto 49 spare cells with none created
    * - DR-24
      - moderate
      - The tie target (every load within 40 um after legalization) is
@@ -288,3 +292,70 @@ its cell area and power goals.
      - the spare distance figure of both routed levels
        (``make check-spares``, run 021: 30 clusters and 287.7 um at the
        top, 18 and 234.4 um in the partition)
+   * - DR-27
+     - serious
+     - A spare input moved from its cluster's ``tielo`` net to a new net,
+       with the tie net cut only at the pin on the lowest layer, keeps the
+       tie's Metal2 over the Via1 on the pin. The input pin of
+       ``sg13g2_nor2_1`` is 0.33 um square with one Metal2 track over it,
+       so the new net's via either shorts to the stub, which holds the input
+       at 0, or finds no access point. About 70 pins are at risk.
+     - A net that loses a load loses its whole branch to that load, on every
+       layer, back to where it joins the rest of the net, and counts as
+       rerouted. The stage clears every wire of a touched net that lies on
+       Metal1 to Metal4 alone and routes it anew. A net with wires above
+       Metal4 keeps them and may only gain pins, which a stub reaches from
+       a tap on its kept wire; the stage stops on such a net that loses one.
+     - LVS and DRC of the release 1.4 top, its equivalence and gate-level
+       simulation, and ``nets_rerouted`` within its goal (run 022)
+   * - DR-28
+     - serious
+     - Release 1.3 sets ``dont_touch`` on every combinational spare, spare
+       tie and spare tie net, and on the revision ties and bit nets. The
+       database refuses to connect or disconnect a ``dont_touch`` cell or
+       net, so the first spare input moved, and the move of ``ID[4]`` to
+       its ``tiehi``, would stop the stage.
+     - The stage lifts ``dont_touch`` on exactly the cells and nets that it
+       rewires, lists them, and sets it again when the rewiring is done.
+       The database read back from the routed DEF gets every mark of release
+       1.3 again by name.
+     - the stage run to its end in run 022; the list of lifted marks in the
+       run record
+   * - DR-29
+     - serious
+     - Release 1.3's checks fail on the changed layout by construction: the
+       spare check finds used spare inputs off their spare ``tielo`` and
+       spare outputs with loads, the tie-load check finds a spare ``tielo``
+       whose loads all moved, and the revision check reads 2 from the frozen
+       model while bit 4 sits on its ``tiehi``.
+     - The checks take the change's list of used spares and the patched
+       model's revision. A used spare is judged as logic, a spare tie that
+       the change left without loads is accepted, the rest of each cluster is
+       checked as before, and revision 3 is expected.
+     - ``make checks-metal`` on the release 1.4 layout in run 022; the
+       revision check seen to fail on release 1.3's layout when it expects 3,
+       the used-spares list seen to fail on release 1.3's layout, and every
+       bad-input case of the spare and tie checks still failing
+   * - DR-30
+     - moderate
+     - The change needs some 30 gates, but only one or two clusters stand
+       within 300 um of the read multiplexer, each with one ``mux2_1``, one
+       ``xor2_1`` and one ``o21ai_1``. A mapper that knows only the cell
+       types maps the nine bits alike (nine ``mux2_1`` in nine clusters),
+       the select then drives nine inputs, over the fanout limit of 8, and a
+       rule of a ``buf_4`` on every net over 300 um asks for about 12
+       buffers against one a cluster.
+     - The logic is mapped against the stock of the clusters in reach. The
+       change adds its logic in front of each changed endpoint and cuts no
+       old cone, so no old cell is left without loads and the stock is the
+       spares alone (the mapping counts freed cells, and found none). Each bit
+       takes one of several gate sets (``nand2``, ``inv`` and ``mux2``;
+       ``nand2``, ``nor2`` and ``xor2``; ``nand2``, ``inv`` and ``o21ai``;
+       and others), every net stays within 8 loads, and the select comes in
+       two polarities. A spare ``buf_4`` goes only on a net that the spares
+       cannot drive, by a reach for each cell type taken from the extracted
+       slews of a trial layout, and slew, capacitance and fanout are then
+       judged by sign-off at both corners.
+     - sign-off's electrical and timing checks of the release 1.4 top (slew,
+       capacitance, fanout, setup and hold of ``hrdata``) in run 022; the
+       mapping report by cluster and distance in the run record

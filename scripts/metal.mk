@@ -91,3 +91,19 @@ picture-metal:
 .PHONY: metal-route-case
 metal-route-case:
 	ROUTER="$(ROUTER)" RELEASE_BUILD=$(abspath $(BUILD)) tests/cases/metal_route_test.sh $(METAL)/route_case
+
+# extracted capacitance and worst load slew of the change's new nets, and the
+# worst paths through them, at the slow and fast corners, on the constraints
+# of the change's sign-off run (port delays from its reference pins)
+.PHONY: metal-nets
+metal-nets: $(METAL)/nets_slow.txt $(METAL)/nets_fast.txt
+
+METAL_SIGNOFF_TIMING = $(abspath $(BUILD))/signoff/scafell_bb_metal/timing/func
+$(METAL)/nets_%.txt: $(METAL_RESULTS)/6_final.odb $(METAL)/package/scafell_bb_%.spef $(METAL)/routed.def scripts/metal_nets.tcl \
+  $(METAL_SIGNOFF_TIMING)/$(shift_corner_slow)/effective.sdc $(METAL_SIGNOFF_TIMING)/$(shift_corner_fast)/effective.sdc
+	sed -n 's/^new //p' $(METAL_MAP)/nets.txt > $(METAL)/new_nets.txt
+	NETS_LIBS="$(call level_libs,scafell_bb,$*)" NETS_DB=$(METAL_RESULTS)/6_final.odb \
+	NETS_SPEF=$(METAL)/package/scafell_bb_$*.spef NETS_SDC=$(METAL_SIGNOFF_TIMING)/$(shift_corner_$*)/effective.sdc \
+	NETS_LENGTHS=$(METAL_ROUTE)/splice.txt NETS_LIST=$(METAL)/new_nets.txt NETS_OUT=$@ NETS_PATHS=$(METAL)/paths_$*.txt \
+	$(call run_router,scripts/metal_nets.tcl,$(METAL)/nets_$*.log)
+	head -4 $@
