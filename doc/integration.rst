@@ -390,6 +390,84 @@ one, another clock leaf; ``Q`` may drive new loads besides the chain. A
 spare ``sg13g2_buf_4`` can drive a new leaf for a spare flip-flop whose
 clock must change.
 
+Release 1.4: used spares and the stock left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``IRQ_STATUS`` and moves ``ID[7:4]`` to 3 in the metal
+layers alone, on release 1.3's routed top (run 022). It uses 49 of the top's
+330 combinational spares in 7 of its 30 clusters and none of the spare
+flip-flops, and it leaves no cell of the old logic without loads, so no
+cell was freed. The partitions are those of release 1.3. A used spare
+whose function leaves an input unused keeps that input on its own
+cluster's ``tielo`` (8 inputs, at most 29 um from their tie). The change
+left ``spare_22_tielo_2`` and the revision field's ``u_tielo_0`` without
+loads. ``make metal-map`` writes the list of used spares to
+``build/eco/metal/map/used_spares.txt`` and the mapping of each gate, with
+its cluster and its distance from the read multiplexer, to
+``mapping.txt`` beside it.
+
+.. list-table:: Spares of the top after release 1.4 (run 022)
+   :header-rows: 1
+
+   * - cluster
+     - used
+     - combinational spares left
+   * - 19
+     - 7
+     - ``inv_2``, ``nor2_1``, ``o21ai_1``, ``xor2_1``
+   * - 21
+     - 3
+     - 8: ``a21oi_1``, ``buf_4``, 2 ``inv_2``, 2 ``nor2_1``, ``o21ai_1``,
+       ``xor2_1``
+   * - 22
+     - 11
+     - none
+   * - 25
+     - 11
+     - none
+   * - 26
+     - 5
+     - 6: ``buf_4``, ``inv_2``, ``nand2_1``, ``nor2_1``, ``o21ai_1``,
+       ``xor2_1``
+   * - 28
+     - 2
+     - 9: ``a21oi_1``, ``buf_4``, 2 ``inv_2``, ``mux2_1``, 2 ``nor2_1``,
+       ``o21ai_1``, ``xor2_1``
+   * - 29
+     - 10
+     - ``buf_4``
+   * - the other 23
+     - none
+     - all 11 of each
+
+Clusters 22 and 25, the two nearest the read multiplexer and the bus
+slave's address decode, are used up, and 29 keeps only its ``buf_4``. A
+next change near the bus slave takes clusters 21, 26 and 28 and those
+farther out.
+
+A metal-only revision of release 1.3 remakes these masks, and no other
+(``make check-masks``, run 022):
+
+.. list-table:: Masks that release 1.4 changes
+   :header-rows: 1
+
+   * - mask
+     - GDS layer
+   * - Metal1
+     - 8/0
+   * - Via1
+     - 19/0
+   * - Metal2
+     - 10/0
+   * - Via2
+     - 29/0
+   * - Metal3
+     - 30/0
+   * - Via3
+     - 49/0
+   * - Metal4
+     - 50/0
+
 Revision field
 ~~~~~~~~~~~~~~
 

@@ -859,4 +859,39 @@ Layout
 ~~~~~~
 
 The change is made in the metal layers of release 1.3's routed top, from
-the spare cells and revision tie pairs that release 1.3 placed.
+the spare cells and revision tie pairs that release 1.3 placed. Every
+cell keeps its master and its place, fill and decap included, and only
+wires and vias of Metal1 to Metal4 and Via1 to Via3 change, so a
+revision of release 1.3 remakes those seven masks alone. The partition,
+the top's clock tree and the scan chains are release 1.3's, and no spare
+flip-flop is used.
+
+The logic is written against the routed netlist in ``eco/irq_status.eco``.
+Each changed endpoint takes one gate network in front of it and its
+buffers: a read bit becomes its old value or the masked status bit when
+the select (``phase_register`` with ``phase_addr[6:2]`` at 5) is set, since
+the old read data is 0 for that address, and the data inputs of
+``phase_register`` and of the two state registers take the accepted word
+access to 0x0014. The terms come from nets that the routed netlist already
+computes, found by simulation. The mapping chooses a gate set for each
+network and a spare cell for each gate by the stock of the clusters in
+reach, keeps every net within 8 loads, puts a spare ``buf_4`` on a net
+that its spare cannot drive, and keeps an input left on a spare tie within
+38 um of it. The patched routed netlist is proved equal to the patched top
+as synthesized before any wire changes.
+
+The rewiring lifts ``dont_touch`` on exactly the cells and nets that it
+changes and sets it again, and moves ``ID[4]``'s bit net from its
+``tielo`` to its ``tiehi``. Each touched net routed on Metal1 to Metal4
+alone is cleared and routed anew, so no old branch stays on a pin that
+it lost, and a net with wires above Metal4 keeps them and gains only its
+new branches. The router works on the touched nets alone, with every
+other net held as special wires, and the result is spliced into the
+layout, checked net by net against release 1.3 and by the router's
+checker. ``repair_design``, ``repair_timing``, diode insertion, the tie
+repair and the dead-cell sweep do not run, so hold and slew must be met
+by the mapping. Release 1.4 has its own sign-off configuration,
+``signoff/scafell_bb_metal.toml``, with the top's locked limits, a
+``[frozen]`` table on release 1.3's routed top and goals of no cell added,
+removed, moved or resized, release 1.3's cell area, at most 400 rerouted
+nets and the full-load power of release 1.0.
