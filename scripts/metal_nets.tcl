@@ -5,6 +5,8 @@ foreach lib $::env(NETS_LIBS) {
 }
 read_db $::env(NETS_DB)
 read_spef $::env(NETS_SPEF)
+# sign-off writes its constraints with loads in fF
+set_cmd_units -capacitance fF
 read_sdc $::env(NETS_SDC)
 set_propagated_clock [all_clocks]
 
