@@ -298,6 +298,43 @@ over 3,189 sinks, and a ``clk_smp`` insertion of 1.059 ns with 0.053 ns over
 322 sinks, at the slow corner. At the fast corner these are 0.703 ns with
 0.081 ns and 0.500 ns with 0.032 ns (run 021, the same as in run 020).
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 changes only signal wires of Metal1 to Metal4 on release 1.3's
+top, and no clock net, clock cell or sink, so its trees are release 1.3's.
+``make check-clocks`` on its layout (run 022) gives the ``clk_core``
+figures above unchanged at both corners: 3.407 ns of insertion, 0.247 ns of
+skew (0.134 ns fast), the top's sinks +42 ps and -39 ps from the
+partitions', and 25 ps and 12 ps over the partition ports. The new wires
+beside the ``hclk`` and ``clk_smp`` trees add a little load to them:
+
+.. list-table:: Clock figures that moved in release 1.4, run 022
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - ``hclk`` insertion, slow / fast
+     - 1.597 / 0.637 ns
+     - 1.599 / 0.638 ns
+   * - ``hclk`` skew, slow / fast
+     - 0.069 / 0.047 ns
+     - 0.069 / 0.048 ns
+   * - ``hclk`` mean register arrival, slow / fast
+     - 1.494 / 0.593 ns
+     - 1.497 / 0.594 ns
+   * - ``clk_smp`` skew, fast
+     - 0.181 ns
+     - 0.182 ns
+   * - ``test_clk`` in shift mode, slow: insertion and skew
+     - 3.275 and 0.612 ns
+     - 3.277 and 0.614 ns
+
+The hand-off constraints of release 1.4 take its own mean arrivals as the
+reference of the port delays, so its ``hclk`` port budgets move by 3 ps at
+the slow corner and 1 ps at the fast one.
+
 Scan clock
 ----------
 

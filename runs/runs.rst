@@ -309,3 +309,13 @@ the figure.
      - 0
      - 28,515 (454,482 um2) / 25,635 (456,449 um2), spares 4,768 / 7,947 um2
      - 021-release-1.3-signoff.rst
+   * - 022, 2026-12-21
+     - both
+     - release 1.4, a metal-only change of release 1.3's routed top (``IRQ_STATUS``, ``ID`` revision 3) from 49 spares, and release 1.3 again, from a clean checkout of ``7455838``: sign-off PASS of the partition, release 1.3's top and release 1.4 (no cell added, removed, moved or resized, 114 nets rerouted, Metal1 to Metal4 and Via1 to Via3 changed), ``make checks`` and ``make checks-metal`` pass; the top-level ``make`` was stopped midway (rc 2) while the make below it ran every step to its end
+     - +1.180 / +0.958 (sign-off)
+     - 0.000
+     - +0.041 / +0.077 (sign-off)
+     - 
+     - 0
+     - 28,515 (454,482 um2) / 25,635 (456,449 um2), 49 spares used at the top
+     - 022-release-1.4-signoff.rst

@@ -60,3 +60,23 @@ scafell_bb_eco,setup_slack_ns,0.815996
 scafell_bb_eco,synth_cells,17549
 scafell_bb_eco,timed_endpoints,20289
 scafell_bb_eco,wire_length_um,3.96409e+06
+scafell_bb_metal,bench_bus_occupancy_pct,47
+scafell_bb_metal,bench_full_end_ns,656672
+scafell_bb_metal,bench_full_start_ns,604678
+scafell_bb_metal,bench_idle_end_ns,1.00152e+06
+scafell_bb_metal,bench_idle_start_ns,976518
+scafell_bb_metal,bench_passes_per_frame,173
+scafell_bb_metal,bench_turnaround_cycles,8
+scafell_bb_metal,cell_area_um2,456449
+scafell_bb_metal,core_area_um2,9.25872e+06
+scafell_bb_metal,die_area_um2,9.36579e+06
+scafell_bb_metal,excepted_endpoints,1502
+scafell_bb_metal,exceptions,22
+scafell_bb_metal,hold_slack_ns,0.076622
+scafell_bb_metal,max_delays_ns,52.94
+scafell_bb_metal,period_ns,8.503
+scafell_bb_metal,power_mw,175.742
+scafell_bb_metal,setup_slack_ns,0.957682
+scafell_bb_metal,synth_cells,17673
+scafell_bb_metal,timed_endpoints,20409
+scafell_bb_metal,wire_length_um,3.92669e+06
