@@ -410,32 +410,34 @@ its cluster and its distance from the read multiplexer, to
    :header-rows: 1
 
    * - cluster
-     - used
+     - used (``spare_<cluster>_...``)
      - combinational spares left
    * - 19
-     - 7
-     - ``inv_2``, ``nor2_1``, ``o21ai_1``, ``xor2_1``
+     - 7: ``a21oi_1_0``, ``buf_4_0``, ``inv_2_1``, ``mux2_1_0``,
+       ``nand2_1_0``, ``nand2_1_1``, ``nor2_1_1``
+     - 4: ``inv_2``, ``nor2_1``, ``o21ai_1``, ``xor2_1``
    * - 21
-     - 3
+     - 3: ``mux2_1_0``, ``nand2_1_0``, ``nand2_1_1``
      - 8: ``a21oi_1``, ``buf_4``, 2 ``inv_2``, 2 ``nor2_1``, ``o21ai_1``,
        ``xor2_1``
    * - 22
-     - 11
+     - all 11
      - none
    * - 25
-     - 11
+     - all 11
      - none
    * - 26
-     - 5
+     - 5: ``a21oi_1_0``, ``inv_2_0``, ``mux2_1_0``, ``nand2_1_0``,
+       ``nor2_1_0``
      - 6: ``buf_4``, ``inv_2``, ``nand2_1``, ``nor2_1``, ``o21ai_1``,
        ``xor2_1``
    * - 28
-     - 2
+     - 2: ``nand2_1_0``, ``nand2_1_1``
      - 9: ``a21oi_1``, ``buf_4``, 2 ``inv_2``, ``mux2_1``, 2 ``nor2_1``,
        ``o21ai_1``, ``xor2_1``
    * - 29
-     - 10
-     - ``buf_4``
+     - 10: all but ``buf_4_0``
+     - 1: ``buf_4``
    * - the other 23
      - none
      - all 11 of each
@@ -535,6 +537,23 @@ one folder for the partition (``bb_band``) and one for the top
 The top's netlist holds the four partitions as instances of ``bb_band``.
 A flat analysis reads ``bb_band.v`` beside it, and an analysis at the top
 reads the partition's timing models.
+
+Release 1.4
+~~~~~~~~~~~
+
+``make metal`` builds the package of release 1.4 into
+``build/handoff_metal``, with the same folders and file names as
+``build/handoff``. The top's files are written from release 1.4's routed
+top (run 022) and the partition's are copied from release 1.3's package,
+since the partition is unchanged. Against release 1.3, the top's GDS
+differs in the seven masks listed under Spare cells and the revision
+field, its netlists in the 49 used spares' connections and the revision
+pair, and its SPEF in the 115 nets that the change routed and in the
+nets beside their wires. Its LEF holds
+the lines of release 1.3 in another order, and its Liberty and constraints follow the new
+timing: the ``hclk`` mean register arrival, the reference of the ``hclk``
+port delays, moves from 1.494 to 1.497 ns at the slow corner (see
+``doc/trunk.rst``).
 
 Release 1.3
 ~~~~~~~~~~~
