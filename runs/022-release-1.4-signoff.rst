@@ -212,7 +212,10 @@ Its goals: ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``[frozen]`` check passed all 12 of its items against release 1.3's
 routed top: base layers, ports, pins, pin order, outline, clock tree, and
 the wires and vias of Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
-TopMetal2. The equivalence check proved the final netlist equal to the
+TopMetal2. Sign-off's ``layers`` key names the layers that must stay as
+they were, so the table lists those above Metal4, and its reason names
+Metal1 to Metal4 and Via1 to Via3 as the layers that the change may
+touch. The equivalence check proved the final netlist equal to the
 patched top as synthesized (6 of 6 items), and the RTL check matched it
 to the patched RTL. The bench passed 18 of 18 runs on the patched RTL,
 coverage and gate-level simulation passed, and the mutants left the same
