@@ -303,7 +303,7 @@ package bb_model_pkg;
   // bus registers
 
   localparam logic [23:0] ID_MARK = 24'h5CAF01;
-  localparam logic [3:0]  ID_REVISION = 4'd2;
+  localparam logic [3:0]  ID_REVISION = 4'd3;
   localparam logic [31:0] STATUS_BITS = 32'h0000_0FF1;
   localparam logic [31:0] IRQ_ENABLE_BITS = 32'h0000_0FF1;
 
@@ -311,8 +311,18 @@ package bb_model_pkg;
     return {ID_MARK, ID_REVISION, 4'(taps)};
   endfunction
 
+  // IRQ_STATUS is read-only, so a write to it answers OKAY and changes nothing
+  function automatic logic [31:0] irq_status_value(input logic [31:0] status, input logic [31:0] enable);
+    return status & enable & IRQ_ENABLE_BITS;
+  endfunction
+
   function automatic logic irq_level(input logic [31:0] status, input logic [31:0] enable);
-    return |(status & enable & IRQ_ENABLE_BITS);
+    return |irq_status_value(status, enable);
+  endfunction
+
+  // words of the hclk window (0x0000 to 0x007C) that answer OKAY
+  function automatic bit hclk_word_mapped(input int word);
+    return word <= 5 || (word >= 8 && word < 24 && word % 4 < 2);
   endfunction
 
   // end of a series

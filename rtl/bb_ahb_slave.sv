@@ -80,7 +80,7 @@ module bb_ahb_slave (
   assign word_ok = (hsize == SIZE_WORD) && (haddr[1:0] == 2'b00);
 
   assign hclk_window = (haddr[15:7] == '0) &&
-                       ((haddr[6:2] <= 5'h04) || (haddr[6:4] >= 3'd2 && haddr[6:4] <= 3'd5 && !haddr[3]));
+                       ((haddr[6:2] <= 5'h05) || (haddr[6:4] >= 3'd2 && haddr[6:4] <= 3'd5 && !haddr[3]));
   assign core_register = (haddr[15:8] == 8'h10) &&
                          ((haddr[7:2] == '0) || (haddr[7:4] >= 4'h1 && haddr[7:4] <= 4'h4));
   assign context_window = haddr[15:13] == 3'b001;

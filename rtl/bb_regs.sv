@@ -28,9 +28,10 @@ module bb_regs (
   localparam logic [6:2] ADDR_IRQ_ENABLE = 5'h02;
   localparam logic [6:2] ADDR_FRAME = 5'h03;
   localparam logic [6:2] ADDR_FE_UPDATE = 5'h04;
+  localparam logic [6:2] ADDR_IRQ_STATUS = 5'h05;
 
   localparam logic [23:0] ID_MARK = 24'h5CAF01;
-  localparam logic [3:0] ID_REVISION = 4'd2;
+  localparam logic [3:0] ID_REVISION = 4'd3;
 
   logic        status_frame;
   logic [3:0]  status_overrun;
@@ -230,6 +231,7 @@ module bb_regs (
       ADDR_IRQ_ENABLE: reg_rdata = {20'd0, enable_done, enable_overrun, 3'd0, enable_frame};
       ADDR_FRAME: reg_rdata = {frame_loaded, 14'd0, frame_half, frame_number};
       ADDR_FE_UPDATE: reg_rdata = {28'd0, update_pending};
+      ADDR_IRQ_STATUS: reg_rdata = {20'd0, status_done & enable_done, status_overrun & enable_overrun, 3'd0, status_frame & enable_frame};
       default: begin
         if (band_slot <= 3'd3 && reg_addr[3:2] == 2'd0) begin
           reg_rdata = fe_freq[band_slot[1:0]];

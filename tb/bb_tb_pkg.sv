@@ -6,6 +6,7 @@ package bb_tb_pkg;
   localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0008;
   localparam logic [15:0] ADDR_FRAME = 16'h000C;
   localparam logic [15:0] ADDR_FE_UPDATE = 16'h0010;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0014;
 
   // core registers
   localparam logic [15:0] ADDR_CTRL = 16'h1000;
