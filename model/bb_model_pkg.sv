@@ -303,7 +303,7 @@ package bb_model_pkg;
   // bus registers
 
   localparam logic [23:0] ID_MARK = 24'h5CAF01;
-  localparam logic [3:0]  ID_REVISION = 4'd3;
+  localparam logic [3:0]  ID_REVISION = 4'd4;
   localparam logic [31:0] STATUS_BITS = 32'h0000_0FF1;
   localparam logic [31:0] IRQ_ENABLE_BITS = 32'h0000_0FF1;
 

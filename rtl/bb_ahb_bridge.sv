@@ -209,7 +209,7 @@ module bb_ahb_bridge (
   a_launch_alone: assert property (@(posedge hclk) disable iff (!hclk_rst_n)
     bridge_launch |-> !waiting);
 
-  a_ack_expected: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  a_ack_expected: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     bus_ack |-> busy);
 
 endmodule

@@ -26,7 +26,8 @@ module bb_ahb_slave (
   input  logic        bridge_done,
   input  logic        bridge_fail,
   input  logic [31:0] bridge_rdata,
-  input  logic        core_ready
+  input  logic        core_ready,
+  input  logic        smp_ready
 );
 
   localparam logic [2:0] SIZE_WORD = 3'b010;
@@ -56,6 +57,7 @@ module bb_ahb_slave (
   logic        context_hit;
   logic        dump_hit;
   logic        bad;
+  logic        update_refused;
   logic        local_access;
   logic        fetch;
 
@@ -96,7 +98,10 @@ module bb_ahb_slave (
   assign context_hit = context_window && !hwrite && offset != 3'd0 && context_tag_valid && context_tag == channel;
   assign dump_hit = dump_window && !hwrite && offset != 3'd0 && dump_tag_valid && dump_tag == channel;
 
-  assign bad = !word_ok || !(hclk_window || core_window) || (core_window && !core_ready);
+  // an update cannot be launched while the sample domain is in reset
+  assign update_refused = hwrite && (haddr[15:2] == 14'h0004) && !smp_ready;
+
+  assign bad = !word_ok || !(hclk_window || core_window) || (core_window && !core_ready) || update_refused;
   assign local_access = stage_write || context_hit || dump_hit;
   assign fetch = core_window && !local_access;
 

@@ -71,14 +71,14 @@ module bb_band #(
   logic [8:0]  staged_threshold;
 
   // resets
-  bb_reset_sync u_rst_core (
+  bb_reset_sync #(.SYNC_ASSERT(1'b1)) u_rst_core (
     .clk(clk_core),
     .rst_n_in(rst_core_n),
     .scan_mode(scan_mode),
     .rst_n_out(rst_core_int_n)
   );
 
-  bb_reset_sync u_rst_smp (
+  bb_reset_sync #(.SYNC_ASSERT(1'b1)) u_rst_smp (
     .clk(clk_smp),
     .rst_n_in(rst_smp_n),
     .scan_mode(scan_mode),

@@ -397,8 +397,8 @@ module bb_pass_engine #(
   end
 
   // the sequencer must take each dump and write-back before the next pass produces its own
-  dump_taken_in_time: assert property (@(posedge clk) disable iff (!rst_n) !(word_last[6] && dump_valid));
-  writeback_taken_in_time: assert property (@(posedge clk) disable iff (!rst_n) !(save_phase && ctxw_valid));
-  fraction_taken_in_time: assert property (@(posedge clk) disable iff (!rst_n) !(save_fraction && ctxw_valid && !ctxw_beat));
+  dump_taken_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_last[6] && dump_valid));
+  writeback_taken_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(save_phase && ctxw_valid));
+  fraction_taken_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(save_fraction && ctxw_valid && !ctxw_beat));
 
 endmodule

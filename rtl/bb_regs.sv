@@ -20,7 +20,8 @@ module bb_regs (
   output logic [3:0]       fe_cfg_calibrate,
   output logic [3:0][8:0]  fe_cfg_threshold,
   output logic [3:0]       fe_cfg_req,
-  input  logic [3:0]       fe_cfg_ack
+  input  logic [3:0]       fe_cfg_ack,
+  output logic             smp_ready
 );
 
   localparam logic [6:2] ADDR_ID = 5'h00;
@@ -31,7 +32,7 @@ module bb_regs (
   localparam logic [6:2] ADDR_IRQ_STATUS = 5'h05;
 
   localparam logic [23:0] ID_MARK = 24'h5CAF01;
-  localparam logic [3:0] ID_REVISION = 4'd3;
+  localparam logic [3:0] ID_REVISION = 4'd4;
 
   logic        status_frame;
   logic [3:0]  status_overrun;
@@ -101,13 +102,16 @@ module bb_regs (
     end
   end
 
-  // sample domain reset seen from hclk
+  // sample domain reset seen from hclk, cleared by that reset alone so that a
+  // bus reset does not hide a running sample domain
   bb_sync #(.STAGES(2)) u_smp_sync (
     .clk(clk),
-    .rst_n(rst_n),
-    .d(smp_rst_n),
+    .rst_n(smp_rst_n),
+    .d(1'b1),
     .q(smp_up)
   );
+
+  assign smp_ready = smp_up;
 
   for (genvar b = 0; b < 4; b++) begin : g_band
     logic        freq_write;

@@ -222,9 +222,12 @@ module bb_sequencer (
   logic [7:0] writeback_pick_channel;
   logic       writeback_pick_flag;
 
+  // Beat 0 is held in writeback_phase until beat 1 is granted, so once a band's beat 0 is
+  // taken no other band's write-back is granted until that band's beat 1.
   always_comb begin
     for (int b = 0; b < BANDS; b++) begin
-      writeback_request[b] = ctxw_valid[b] && !ctxw_ready[b] && !writeback_gap[b] && (started_depth[b] != 3'd0);
+      writeback_request[b] = ctxw_valid[b] && !ctxw_ready[b] && !writeback_gap[b] && (started_depth[b] != 3'd0)
+        && (writeback_half[b] || (writeback_half == 4'd0));
     end
     writeback_any = |writeback_request;
     writeback_pick = 2'd0;
@@ -289,7 +292,13 @@ module bb_sequencer (
   logic bus_sets_phase;
   logic bus_sets_state;
 
-  assign ctx_second = (fetch_state == FETCH_ROW1) || (bus_state == BUS_CTX_ROW1);
+  // write-back second row
+  logic        writeback_second;
+  logic [7:0]  writeback_second_channel;
+  logic        writeback_second_skip;
+  logic [31:0] writeback_phase;
+
+  assign ctx_second = (fetch_state == FETCH_ROW1) || (bus_state == BUS_CTX_ROW1) || writeback_second;
 
   always_comb begin
     grant_writeback = 1'b0;
@@ -336,6 +345,12 @@ module bb_sequencer (
       ctx_next_addr = {fetch_channel, 1'b1};
       ctx_next_read = 1'b1;
       ctx_next_row = 1'b1;
+    end else if (writeback_second) begin
+      ctx_next_enable = !writeback_second_skip;
+      ctx_next_write = 1'b1;
+      ctx_next_addr = {writeback_second_channel, 1'b0};
+      ctx_next_wdata = {32'd0, writeback_phase};
+      ctx_next_bmask = WB_MASK_WORD0;
     end else if (bus_state == BUS_CTX_ROW1) begin
       ctx_next_enable = 1'b1;
       ctx_next_addr = {bus_channel, 1'b1};
@@ -343,11 +358,12 @@ module bb_sequencer (
       ctx_next_bus = 1'b1;
       ctx_next_row = 1'b1;
     end else if (grant_writeback) begin
-      // a group flagged by a bus write is skipped, the beat is still taken
-      ctx_next_enable = !writeback_pick_flag;
+      // Beat 0 is only held here, and beat 1 writes row 1 with row 0 in the next cycle.
+      // A group flagged by a bus write is skipped, the beat is still taken.
+      ctx_next_enable = writeback_pick_beat && !writeback_pick_flag;
       ctx_next_write = 1'b1;
-      ctx_next_addr = {writeback_pick_channel, writeback_pick_beat};
-      ctx_next_bmask = writeback_pick_beat ? WB_MASK_WORD1 : WB_MASK_WORD0;
+      ctx_next_addr = {writeback_pick_channel, 1'b1};
+      ctx_next_bmask = WB_MASK_WORD1;
     end else if (grant_fetch) begin
       ctx_next_enable = 1'b1;
       ctx_next_addr = {fetch_ready_channel, 1'b0};
@@ -396,8 +412,6 @@ module bb_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctx_mem_enable <= 1'b0;
-      ctx_mem_write <= 1'b0;
       ctx_cmd_read <= 1'b0;
       ctx_cmd_bus <= 1'b0;
       ctx_cmd_row <= 1'b0;
@@ -408,8 +422,6 @@ module bb_sequencer (
       ctx_rdata_bus <= 1'b0;
       ctx_rdata_row <= 1'b0;
     end else begin
-      ctx_mem_enable <= ctx_next_enable;
-      ctx_mem_write <= ctx_next_write;
       ctx_cmd_read <= ctx_next_read;
       ctx_cmd_bus <= ctx_next_bus;
       ctx_cmd_row <= ctx_next_row;
@@ -422,11 +434,27 @@ module bb_sequencer (
     end
   end
 
+  // The table command and the second row of a write-back have no reset. The reset is
+  // asserted at a clock edge and clears every request, so they fall idle at the next edge,
+  // but only after a write-back whose row 1 was issued has issued its row 0 too.
   always_ff @(posedge clk) begin
+    ctx_mem_enable <= ctx_next_enable;
+    ctx_mem_write <= ctx_next_write;
     ctx_mem_addr <= ctx_next_addr;
     ctx_mem_wdata <= ctx_next_wdata;
     ctx_mem_bmask <= ctx_next_bmask;
     ctx_rdata <= ctx_mem_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_second <= grant_writeback && writeback_pick_beat;
+    if (grant_writeback && writeback_pick_beat) begin
+      writeback_second_channel <= writeback_pick_channel;
+      writeback_second_skip <= slot_phase_flag[writeback_pick][writeback_slot[writeback_pick]];
+    end
+    if (grant_writeback && !writeback_pick_beat) begin
+      writeback_phase <= ctxw_data[writeback_pick][31:0];
+    end
   end
 
   // context delivery into the shadow
@@ -582,34 +610,29 @@ module bb_sequencer (
     if (!rst_n) begin
       dump_ready <= 4'd0;
       landing_full <= 4'd0;
-      landing_channel <= '0;
       dump_ptr <= '0;
-      dump_writing <= 1'b0;
-      dump_band <= 2'd0;
     end else begin
       for (int b = 0; b < BANDS; b++) begin
         dump_ready[b] <= dump_valid[b] && !dump_ready[b] && !landing_full[b] && (undumped_depth[b] != 3'd0);
         if (dump_take[b]) begin
           landing_full[b] <= 1'b1;
-          landing_channel[b] <= slot_channel[b][dump_slot[b]];
           dump_ptr[b] <= dump_ptr[b] + 3'd1;
         end else if (dump_writing && (dump_band == 2'(b))) begin
           landing_full[b] <= 1'b0;
         end
       end
-
-      if (grant_landing) begin
-        dump_writing <= 1'b1;
-        dump_band <= landing_pick;
-      end else begin
-        dump_writing <= 1'b0;
-      end
     end
   end
 
+  // no reset, so that a landing register whose row 0 was issued issues its row 1 too
   always_ff @(posedge clk) begin
+    dump_writing <= grant_landing;
+    if (grant_landing) begin
+      dump_band <= landing_pick;
+    end
     for (int b = 0; b < BANDS; b++) begin
       if (dump_take[b]) begin
+        landing_channel[b] <= slot_channel[b][dump_slot[b]];
         landing_data[b] <= dump_data[b];
       end
     end
@@ -626,8 +649,6 @@ module bb_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_mem_enable <= 1'b0;
-      dump_mem_write <= 1'b0;
       dump_cmd_read <= 1'b0;
       dump_cmd_row <= 1'b0;
       dump_out_read <= 1'b0;
@@ -635,8 +656,6 @@ module bb_sequencer (
       dump_rdata_read <= 1'b0;
       dump_rdata_row <= 1'b0;
     end else begin
-      dump_mem_enable <= dump_second || grant_landing || grant_bus_dump;
-      dump_mem_write <= dump_writing || grant_landing;
       dump_cmd_read <= (bus_state == BUS_DUMP_ROW1) || grant_bus_dump;
       dump_cmd_row <= dump_second;
       dump_out_read <= dump_cmd_read;
@@ -646,7 +665,10 @@ module bb_sequencer (
     end
   end
 
+  // no reset, as for the table command
   always_ff @(posedge clk) begin
+    dump_mem_enable <= dump_second || grant_landing || grant_bus_dump;
+    dump_mem_write <= dump_writing || grant_landing;
     if (dump_writing) begin
       dump_mem_addr <= {landing_channel[dump_band], 1'b1};
       dump_mem_wdata <= landing_data[dump_band][255:128];
@@ -1056,23 +1078,23 @@ module bb_sequencer (
   end
 
   for (genvar b = 0; b < BANDS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !ctx_valid[b] || region_en[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) !code_req[b] || region_en[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) !ctxw_ready[b] || ctxw_valid[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) !dump_ready[b] || dump_valid[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) region_en[b] || !$past(region_en[b]) || $past(!pass_busy[b] && !ctx_valid[b] && !code_req[b]));
-    assert property (@(posedge clk) disable iff (!rst_n) !$past(ctx_valid[b] && !ctx_ready[b]) || (ctx_valid[b] && (ctx_beat[b] == $past(ctx_beat[b])) && (ctx_data[b] == $past(ctx_data[b]))));
-    assert property (@(posedge clk) disable iff (!rst_n) !$past(code_req[b] && !code_ack[b]) || code_req[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) !code_ack[b] || code_req[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) !pass_start[b] || shadow_pending[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) !pass_done[b] || (undumped_depth[b] != 3'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) !(ctxw_valid[b] && !ctxw_ready[b]) || (started_depth[b] != 3'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) !dump_valid[b] || (undumped_depth[b] != 3'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) !dump_valid[b] || (dump_wait[b] < 7'd100));
-    assert property (@(posedge clk) disable iff (!rst_n) !tail_armed[b] || (tail_count[b] < 5'd24));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ctx_valid[b] || region_en[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !code_req[b] || region_en[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ctxw_ready[b] || ctxw_valid[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dump_ready[b] || dump_valid[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) region_en[b] || !$past(region_en[b]) || $past(!pass_busy[b] && !ctx_valid[b] && !code_req[b]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(ctx_valid[b] && !ctx_ready[b]) || (ctx_valid[b] && (ctx_beat[b] == $past(ctx_beat[b])) && (ctx_data[b] == $past(ctx_data[b]))));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(code_req[b] && !code_ack[b]) || code_req[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !code_ack[b] || code_req[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pass_start[b] || shadow_pending[b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pass_done[b] || (undumped_depth[b] != 3'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ctxw_valid[b] && !ctxw_ready[b]) || (started_depth[b] != 3'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dump_valid[b] || (undumped_depth[b] != 3'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dump_valid[b] || (dump_wait[b] < 7'd100));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tail_armed[b] || (tail_count[b] < 5'd24));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !bus_req || (bus_state == BUS_IDLE));
-  assert property (@(posedge clk) disable iff (!rst_n) !grant_writeback || !writeback_overtaken);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !bus_req || (bus_state == BUS_IDLE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant_writeback || !writeback_overtaken);
 
 endmodule

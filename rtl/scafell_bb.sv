@@ -57,14 +57,14 @@ module scafell_bb (
   );
 
   // resets
-  bb_reset_sync u_rst_core (
+  bb_reset_sync #(.SYNC_ASSERT(1'b1)) u_rst_core (
     .clk(core_clk),
     .rst_n_in(rst_core_n),
     .scan_mode(scan_mode),
     .rst_n_out(core_rst)
   );
 
-  bb_reset_sync u_rst_smp (
+  bb_reset_sync #(.SYNC_ASSERT(1'b1)) u_rst_smp (
     .clk(smp_clk),
     .rst_n_in(rst_smp_n),
     .scan_mode(scan_mode),
@@ -330,6 +330,7 @@ module scafell_bb (
   logic        bridge_fail;
   logic [31:0] bridge_rdata;
   logic        core_ready;
+  logic        smp_ready;
 
   logic [3:0][31:0] fe_cfg_freq;
   logic [3:0][1:0]  fe_cfg_select;
@@ -363,7 +364,8 @@ module scafell_bb (
     .bridge_done(bridge_done),
     .bridge_fail(bridge_fail),
     .bridge_rdata(bridge_rdata),
-    .core_ready(core_ready)
+    .core_ready(core_ready),
+    .smp_ready(smp_ready)
   );
 
   bb_regs u_regs (
@@ -385,7 +387,8 @@ module scafell_bb (
     .fe_cfg_calibrate(fe_cfg_calibrate),
     .fe_cfg_threshold(fe_cfg_threshold),
     .fe_cfg_req(fe_cfg_req),
-    .fe_cfg_ack(fe_cfg_ack)
+    .fe_cfg_ack(fe_cfg_ack),
+    .smp_ready(smp_ready)
   );
 
   bb_ahb_bridge u_bridge (
