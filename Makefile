@@ -371,33 +371,18 @@ views: views-bb_band route-scafell_bb
 	$(call hand_off,scafell_bb)
 	ls -l $(HANDOFF)/*
 
-# every level from a clean build to GDS and sign-off of the partition; then
-# sign-off of release 1.3's top while the metal-only change of release 1.4 is
-# made on it, and sign-off of release 1.4 while release 1.3's checks run;
-# release 1.4's own checks last. The two top-level runs go one after the other
-# because the kit's DRC of the top takes about 27 GB, and two together
-# outgrow the machine's 47 GB. Each step runs even when an earlier one fails,
-# and the target fails if any did.
+# every level from a clean build to GDS, sign-off of the partition and then of
+# the top, and the project's checks, which read the top's sign-off results. The
+# two sign-off runs go one after the other because the kit's DRC of the top
+# takes about 27 GB. Each step runs even when an earlier one fails, and the
+# target fails if any did.
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-release-1-3 signoff-release-1-4
+.PHONY: signoff
 signoff: views
 	status=0 ; \
 	signoff run signoff/bb_band.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-release-1-3 metal || status=1 ; \
-	$(MAKE) --no-print-directory -k -j 2 checks signoff-release-1-4 || status=1 ; \
-	$(MAKE) --no-print-directory -k checks-metal check-masks check-masks-cases || status=1 ; \
+	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_CORES) || status=1 ; \
+	$(MAKE) --no-print-directory -k checks || status=1 ; \
 	exit $$status
-
-signoff-release-1-3:
-	signoff run signoff/scafell_bb.toml --record -j $(SIGNOFF_CORES)
-
-# the change's sign-off run stands beside the partition's, where it finds
-# the partition's passing run
-signoff-release-1-4:
-	signoff run signoff/scafell_bb_metal.toml --record -j $(SIGNOFF_CORES)
-
-include scripts/eco.mk
-include scripts/metal.mk
-include scripts/metal_checks.mk

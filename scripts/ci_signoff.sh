@@ -6,10 +6,6 @@ cd "$(dirname "$0")/.."
 # design, bench, coverage and mutants
 signoff run signoff/scafell_bb.toml --only lock,design,bench,coverage,mutants -j 6
 
-# release 1.4 on the patched copy of the sources, without mutants to keep CI near 20 minutes
-make eco-source
-signoff run signoff/scafell_bb_metal.toml --only lock,design,bench -j 4 --out build/signoff_ci/scafell_bb_metal
-
 # constraints of both levels, on the placed layout where there is one
 # CI places the partition only, so the top reads the placed partition's views
 for level in bb_band scafell_bb; do

@@ -67,7 +67,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "hresetn"]
 modes = ["func"]
-reason = "raw reset pins, released through bb_reset_sync in their own domain, and hresetn only into the two-stage bus reset synchronizer of the settings receiver"
+reason = "raw reset pins: rst_core_n and rst_smp_n are sampled on assertion and on release by the two stages of bb_reset_sync in their own domain, so that the domain enters and leaves reset just after a clock edge and no memory control or gate enable moves inside a clock edge's window; hresetn goes only into the two-stage bus reset synchronizer of the settings receiver"
 
 [[crossing]]
 scheme = "synchroniser"

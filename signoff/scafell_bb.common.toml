@@ -80,13 +80,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "other"
 from = ["rst_core_n", "rst_smp_n", "hresetn"]
 to = ["u_band*"]
-reason = "raw reset pins into the partitions, released there through bb_reset_sync, and hresetn through the settings receiver's bus reset synchronizer"
+reason = "raw reset pins into the partitions, where rst_core_n and rst_smp_n are sampled on assertion and on release by bb_reset_sync, and hresetn by the settings receiver's bus reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "hresetn"]
 modes = ["func"]
-reason = "raw reset pins, released through bb_reset_sync in their own domain"
+reason = "raw reset pins: rst_core_n and rst_smp_n are sampled on assertion and on release by the two stages of bb_reset_sync in their own domain, so that the domain enters and leaves reset just after a clock edge and no memory control or gate enable moves inside a clock edge's window; hresetn is asserted at once and released through bb_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
