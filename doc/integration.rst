@@ -101,8 +101,8 @@ synchronizers. The resets may be asserted in any order and alone.
      - ``clk_core``
      - Sequencer, core registers and pass engines return to reset, and
        passes in progress are lost. The memories keep their contents. Core
-       resources answer ERROR on the bus until 8 ``hclk`` cycles after the
-       core domain has left reset.
+       resources answer ERROR on the bus until about ten ``hclk`` cycles
+       after the pin rises.
    * - ``rst_smp_n``
      - west edge, y = 68.5
      - Metal3
@@ -116,11 +116,12 @@ synchronizers. The resets may be asserted in any order and alone.
      - ``hclk``
      - The AHB slave and the ``hclk`` registers return to reset and ``irq``
        falls. The first access is served from the third ``hclk`` edge after
-       the pin rises, and core resources answer ERROR for the first 10
-       ``hclk`` cycles. Passes and front ends keep running.
+       the pin rises, and core resources answer ERROR for about ten ``hclk``
+       cycles after that. Passes and front ends keep running.
 
-The full behaviour of each reset is given in "Scafell-BB interface",
-section "Resets". ``scan_mode`` at 1 holds all three resets inactive.
+The full behaviour of each reset, with the exact ``hclk`` edges from which
+core resources are served, is given in "Scafell-BB interface", section
+"Resets". ``scan_mode`` at 1 holds all three resets inactive.
 
 Test
 ----

@@ -138,14 +138,18 @@ crossing to that domain, after finishing any access in progress.
        and every pass engine return to reset. Passes in progress are lost and
        write nothing back, and no done event is raised for their series.
        Context table, dump memory and code memories keep their contents. A
-       bus access to a core resource (table, memories,
-       core registers) that is waiting when the reset arrives ends with an
-       ERROR response, and every access to a core resource gets ERROR
-       until the core domain has been out of reset for 8 ``hclk`` cycles.
-       The reset does not change the registers in the ``hclk`` domain,
-       ``IRQ_STATUS`` and ``irq`` included. The first frame
-       completed after the release starts passes again on the half that the
-       frame timer reports.
+       bus access to a core resource (table, memories, core registers) that
+       is waiting when the reset arrives ends with an ERROR response (a
+       write may or may not have landed). Every later core access answers
+       ERROR if its address phase is at the 10th ``hclk`` edge after the pin
+       rises or earlier. One at the 11th edge is served or answers ERROR,
+       depending on where the synchronizers sample, and those from the 12th
+       edge on are served, up to one edge later for each synchronizer
+       (``clk_core`` and ``hclk``) whose first stage goes metastable. The
+       reset does not change the registers in the ``hclk`` domain,
+       ``IRQ_STATUS`` and ``irq`` included. The first frame completed after
+       the release starts passes again on the half that the frame timer
+       reports.
    * - ``rst_smp_n``
      - Front ends, frame timer and ADC capture return to reset, and front-end
        settings go back to their reset values in the partitions (the
@@ -164,12 +168,14 @@ crossing to that domain, after finishing any access in progress.
        front-end staging, update state) return to reset, and ``irq`` falls.
        ``IRQ_STATUS`` reads 0 from the first access after the release.
        A core access in progress for the bus completes in the core domain
-       (a write lands with its data), and its result is dropped. Core resources answer ERROR for the first
-       10 ``hclk`` cycles after the release, while the bus side learns the
-       state of the core domain. Overrun and done events that arise while
-       the bus side is in reset, or before its end of their crossing has
-       seen the bus domain leave reset, are dropped. Sequencer, passes,
-       front ends and their applied settings keep running.
+       (a write lands with its data), and its result is dropped. Core
+       accesses whose address phase is at the 3rd to the 12th ``hclk`` edge
+       after the pin rises answer ERROR, while the bus side learns the state
+       of the core domain, and those from the 13th edge on are served.
+       Overrun and done events that arise while the bus side is in reset,
+       or before its end of their crossing has seen the bus domain leave
+       reset, are dropped. Sequencer, passes, front ends and their applied
+       settings keep running.
 
 Bus protocol
 ------------
@@ -341,10 +347,12 @@ hclk registers
      - magnitude threshold of the 2-bit normalizer
 
 ``STATUS`` events arrive from other domains through toggle crossings and are
-set within 6 ``hclk`` cycles plus 3 cycles of the source clock. An
-``FE_UPDATE`` write while the sample domain is in reset is ignored. A write of 1
-clears a bit. An event arriving in the same cycle as the write that clears
-its bit leaves the bit set. ``irq`` is a registered output.
+set within 6 ``hclk`` cycles plus 3 cycles of the source clock, counted
+for the frame event from the ``clk_smp`` edge at which the port register
+takes raw sample 0 of the next frame. An ``FE_UPDATE`` write while the
+sample domain is in reset is ignored. A write of 1 clears a bit. An event
+arriving in the same cycle as the write that clears its bit leaves the bit
+set. ``irq`` is a registered output.
 
 ``IRQ_STATUS`` is formed from the ``STATUS`` and ``IRQ_ENABLE`` flip-flops
 as they stand in the read's data phase. ``irq`` is registered from the same
@@ -386,7 +394,8 @@ Core registers
    * - ``BAND_PROGRESS[b]``
      - [7:0] ``channel``
      - 0
-     - channel of the current or last started pass
+     - channel of the pass reading the buffer, or of the last one that read
+       it
    * - 
      - [8] ``active``
      - 0
@@ -498,10 +507,12 @@ Each channel has a 128-bit context in two 64-bit rows of the context table
      - 
 
 A write to ``CARR_PHASE``, ``CARR_FREQ`` or ``CODE_CFG`` writes only those
-table bits. A write to ``CODE_STATE_LO`` goes to a staging register in the bus
-slave and changes nothing in the table. A write to ``CODE_STATE_HI`` commits
-the staged generator state and the written fraction to the table as one
-write of word 1 [43:0]. A new code state therefore always goes in whole.
+table bits. A write to ``CODE_STATE_LO`` goes to a staging register in the
+bus slave and changes nothing in the table. One staging register serves
+every channel. A commit leaves it unchanged, and ``hresetn`` clears it to 0.
+A write to ``CODE_STATE_HI`` commits the staged generator state and the
+written fraction to the table as one write of word 1 [43:0]. A new code
+state therefore always goes in whole.
 
 A read at offset 0x00 fetches the channel's 128-bit context into the context
 read buffer and returns its field. Any context write except to
@@ -517,15 +528,15 @@ Dump window
 The dump of channel c, tap t is a 32-bit word: [15:0] I, [31:16] Q, each a
 saturated two's complement sum (plan, "Correlation and dump"). The table
 stores taps 0 to 3 in row 2c and taps 4 to 7 in row 2c + 1 of the 128-bit
-dump memory, tap t at bits 32 (t mod 4) + 31 to 32 (t mod 4). Taps at or
-above the partition's ``TAPS`` read 0.
+dump memory, tap t at bits 32 (t mod 4) + 31 to 32 (t mod 4). Each dump
+writes 0 to the taps at or above the partition's ``TAPS``.
 
 A read of tap 0 fetches both rows of the channel, in two consecutive core
 cycles that no sequencer write splits, into the dump read buffer. A read of
 taps 1 to 7 is served from the buffer with no wait state if it holds that
 channel, and otherwise fetches first. A dump is written whole before or
 after the fetch, so the eight words of one fetch always come from one pass.
-Firmware that reads tap 0 to 7 in order thus spends about 13 ``hclk`` cycles
+Firmware that reads tap 0 to 7 in order thus spends about 17 ``hclk`` cycles
 a channel.
 
 Code memory window
@@ -602,9 +613,8 @@ Where requests meet
    * - access in the first cycle after a reset ends
      - ``hclk`` registers: served normally in the first cycle after
        ``hresetn``'s synchronizer releases (third ``hclk`` edge after the
-       pin rises). Core resources: ERROR until 8 ``hclk`` cycles after the
-       core domain has left reset, then normal. Nothing repeats, is lost or
-       is corrupted.
+       pin rises). Core resources: ERROR up to the edges given in "Resets",
+       then normal. Nothing repeats, is lost or is corrupted.
    * - first access after ``hresetn``
      - ``STATUS``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` read 0, whatever they
        held before the reset.

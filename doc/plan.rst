@@ -132,10 +132,12 @@ Each front end runs on ``clk_smp`` and is defined on raw samples.
 
 The tables are ``round(7 cos(2 pi (k + 0.5) / 16))`` and the same for sine.
 New settings apply from raw sample 0 of the frame after the update was
-acknowledged; the NCO phase and PRBS run on without a jump. A frame writes
-words 0 to 127 at most. A mark that arrives inside a word drops that word's
-partial sums, and if no mark follows a frame, writing stops until the next
-one, so a half that may be under read is never written.
+acknowledged; the NCO phase and PRBS run on without a jump. The NCO step
+after the old frame's last raw sample still uses the old ``FE_FREQ``. A
+frame writes words 0 to 127 at most. A mark that arrives inside a word
+drops that word's partial sums, and if no mark follows a frame, writing
+stops until the next one, so a half that may be under read is never
+written.
 
 Sample buffer
 ~~~~~~~~~~~~~
@@ -300,7 +302,7 @@ taps, so a partition computes 16 x ``TAPS`` complex correlations a cycle.
        last-word flag carried down the pipeline ends the pass
    * - dump
      - one tap a cycle: sum, saturation to 16 bits and the 256-bit
-       holding register; ``dump_valid`` rises 16 cycles after the last read
+       holding register; ``dump_valid`` rises 15 cycles after the last read
 
 Each tap keeps two accumulators: the sum of all wiped-off samples and the
 sum of those whose replica chip is 1. The correlation is the first minus
@@ -375,7 +377,9 @@ registers every input and output of the pass interface.
      - in
      - 1
      - clk_smp
-     - frame start pulse and the half to be written
+     - frame start pulse and the half to be written. The ``adc_data``
+       sample taken at the edge that takes ``frame_mark`` is raw sample 0
+       of the frame.
    * - ``fe_cfg_freq``, ``fe_cfg_select``, ``fe_cfg_calibrate``, ``fe_cfg_threshold``
      - in
      - 32, 2, 1, 9
@@ -417,8 +421,9 @@ registers every input and output of the pass interface.
      - out
      - 1
      - clk_core
-     - a context in the shadow or the engine, or a write-back or dump not
-       yet accepted
+     - a context in the shadow or the engine, a write-back or dump not yet
+       accepted, or a code memory access from its acceptance until
+       ``code_req`` falls
    * - ``ctx_valid``, ``ctx_beat``, ``ctx_data[63:0]``
      - in
      - 
@@ -455,7 +460,8 @@ registers every input and output of the pass interface.
      - in
      - 
      - clk_core
-     - firmware access, ``code_req`` held until ``code_ack``
+     - firmware access, ``code_req`` held until ``code_ack``, then low for
+       at least one cycle before the next request
    * - ``code_ack``, ``code_rdata[31:0]``
      - out
      - 
