@@ -8,14 +8,17 @@ come from the first review of the plan, rows DR-10 to DR-15 from a second
 one, rows DR-16 to DR-20 from the review of release 1.2's series-done
 event and its ECO, rows DR-21 to DR-26 from the review of release 1.3's
 spare cells and revision field, and rows DR-27 to DR-30 from the review of
-release 1.4's masked interrupt status, made in the metal layers alone. Test names are the testbench runs listed in
-the specification, section "Verification". Rows DR-16 to DR-20 name the
-release 1.2 testbench, which release 1.2's patch made and which now stands
-in the sources, and the runs of the ECO: run 018 (the work) and run 019
-(the release 1.2 sign-off). Rows DR-21 to DR-26 name run 021, the release
-1.3 sign-off, and run 020, the sign-off run before it, whose top missed
-its cell area and power goals. Rows DR-27 to DR-30 name run 022, the one
-``make signoff`` that signs off release 1.3 and release 1.4 together.
+release 1.4's masked interrupt status, made in the metal layers alone. Rows
+DR-31 to DR-35 cover the reset handling of release 1.5. Test names are the
+testbench runs listed in the specification, section "Verification". Rows
+DR-16 to DR-20 name the release 1.2 testbench, which release 1.2's patch
+made and which now stands in the sources, and the runs of the ECO: run 018
+(the work) and run 019 (the release 1.2 sign-off). Rows DR-21 to DR-26 name
+run 021, the release 1.3 sign-off, and run 020, the sign-off run before it,
+whose top missed its cell area and power goals. Rows DR-27 to DR-30 name
+run 022, the one ``make signoff`` that signs off release 1.3 and release
+1.4 together. Rows DR-31 to DR-35 name the testbench of release 1.5, and
+run 023 for its layout.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +362,56 @@ its cell area and power goals. Rows DR-27 to DR-30 name run 022, the one
      - sign-off's electrical and timing checks of the release 1.4 top (slew,
        capacitance, fanout, setup and hold of ``hrdata``) in run 022; the
        mapping report by cluster and distance in the run record
+   * - DR-31
+     - serious
+     - ``rst_core_n`` between the two beats of a write-back left the
+       context half written: the carrier phase advanced and the code state
+       as fetched.
+     - The sequencer holds beat 0 and writes row 1 at beat 1's grant and
+       row 0 in the next cycle. The table command and the pending row 0
+       have no reset, so a write-back whose row 1 is issued issues row 0
+       too, and the context is left as fetched or wholly advanced. While
+       one band's beat 0 is held, no other band's write-back is granted.
+     - testbench cases in the reset tests (``reset_core``)
+   * - DR-32
+     - serious
+     - ``rst_core_n`` between the two row writes of a dump left taps 0 to
+       3 from the new pass and taps 4 to 7 from the previous one.
+     - The dump memory's command and the pending row 1 have no reset, so a
+       dump whose row 0 is issued issues row 1 too. A dump still in the
+       landing register is dropped whole, and the channel keeps its
+       previous dump.
+     - testbench cases in the reset tests (``reset_core``)
+   * - DR-33
+     - serious
+     - The core and sample resets, asserted asynchronously, cleared memory
+       enables, write strobes, sample buffer write ports and the regional
+       gate enable at any moment, so they could change inside the macro's
+       setup and hold window (the slow-corner Liberty of the 512x64 macro
+       asks up to 0.97 ns of setup and 0.91 ns of hold on ``A_MEN``) or
+       truncate a gated clock pulse.
+     - Both resets are sampled by the two stages of their synchronizer on
+       assertion as well as on release, in the top and in each partition,
+       so every flip-flop of those domains clears just after a clock edge.
+       The clocks must run while the reset is low. ``hresetn`` keeps its
+       asynchronous assertion.
+     - testbench cases in the reset tests (``reset_core``, ``reset_smp``)
+       and a bench check that memory controls and gate enables change only
+       at their clock's edges; run 023 (the layout)
+   * - DR-34
+     - moderate
+     - An ``FE_UPDATE`` write in the first cycle after ``hresetn`` was
+       answered OKAY and dropped, because the bus reset also cleared the
+       ``hclk`` view of the sample reset.
+     - The ``hclk`` view of the sample reset is cleared by the sample reset
+       alone, so a bus reset leaves it as it was and the write is launched.
+     - testbench cases in the reset tests (``reset_bus``)
+   * - DR-35
+     - moderate
+     - An ``FE_UPDATE`` write while the sample domain was in reset was
+       answered OKAY and dropped, so firmware could not tell that no update
+       would follow.
+     - The write answers the two-cycle ERROR response and has no effect
+       while the bus side sees the sample domain in reset. The interface
+       document gives the edges in "Resets".
+     - testbench cases in the reset tests (``reset_smp``)

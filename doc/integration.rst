@@ -80,12 +80,16 @@ section "Measured arrivals".
 Resets
 ------
 
-``rst_core_n``, ``rst_smp_n`` and ``hresetn`` are active low. Each is
-asserted asynchronously and released through a two-stage synchronizer in
-its own domain, so the release needs no timing relation to any clock. Each
-reset must be held low for at least 100 ns with the three functional
-clocks running, so that every other domain sees it through its own
-synchronizers. The resets may be asserted in any order and alone.
+``rst_core_n``, ``rst_smp_n`` and ``hresetn`` are active low, and none needs
+a timing relation to any clock. ``rst_core_n`` and ``rst_smp_n`` are sampled
+by a two-stage synchronizer in their own domain on assertion as well as on
+release, so their domain enters and leaves reset just after the 2nd edge of
+its clock after the pin changes (the 3rd where the first stage goes
+metastable). ``hresetn`` is asserted asynchronously and released through a
+two-stage synchronizer. Each reset must be held low for at least 100 ns
+with the three functional clocks running, so that its own domain enters
+reset and every other domain sees it through its own synchronizers. The
+resets may be asserted in any order and alone.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -100,7 +104,8 @@ synchronizers. The resets may be asserted in any order and alone.
      - Metal2
      - ``clk_core``
      - Sequencer, core registers and pass engines return to reset, and
-       passes in progress are lost. The memories keep their contents. Core
+       passes in progress are lost. Each write-back and dump is written
+       whole or not at all. The memories keep their contents. Core
        resources answer ERROR on the bus until about ten ``hclk`` cycles
        after the pin rises.
    * - ``rst_smp_n``
@@ -109,7 +114,9 @@ synchronizers. The resets may be asserted in any order and alone.
      - ``clk_smp``
      - Front ends, frame timer and ADC capture return to reset, and the
        applied front-end settings go back to their reset values. The first
-       frame after the release is half 0, frame number 0.
+       frame after the release is half 0, frame number 0. ``FE_UPDATE``
+       writes answer ERROR on the bus while the sample domain is in reset
+       and for a few ``hclk`` cycles after.
    * - ``hresetn``
      - north edge, x = 1,505.8
      - Metal2
@@ -474,13 +481,14 @@ A metal-only revision of release 1.3 remakes these masks, and no other
 Revision field
 ~~~~~~~~~~~~~~
 
-``ID[7:4]`` reads 2 in release 1.3. Each bit comes from its own pair of
-tie cells in the top, ``u_regs.u_revision.u_tiehi_<n>`` and
-``u_regs.u_revision.u_tielo_<n>`` for bit 4 + n, which stand side by side
-in one row near the bus slave's read multiplexer: eight abutting cells from
-(2,204.64, 1,799.28) um over 15.36 um, in bit order, ``tiehi`` first. The
-bit's net ``u_regs.u_revision.revision[<n>]`` joins the cell of the
-release's value (bit 5 on its ``tiehi``, bits 4, 6 and 7 on their
+``ID[7:4]`` reads 2 in release 1.3, 3 in release 1.4 and 4 in release 1.5.
+Each bit comes from its own pair of tie cells in the top,
+``u_regs.u_revision.u_tiehi_<n>`` and ``u_regs.u_revision.u_tielo_<n>`` for
+bit 4 + n, which stand side by side in one row near the bus slave's read
+multiplexer: eight abutting cells from (2,204.64, 1,799.28) um over
+15.36 um, in bit order, ``tiehi`` first. The bit's net
+``u_regs.u_revision.revision[<n>]`` joins the cell of the release's value
+(in release 1.3, bit 5 on its ``tiehi`` and bits 4, 6 and 7 on their
 ``tielo``) and has one load, the read multiplexer. The other cell of each
 pair is open. No other load shares these cells, and they and the bit nets
 are ``dont_touch`` in the layout database.

@@ -121,12 +121,21 @@ in the plan).
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock domain. A reset must be held low for at least
-100 ns (four cycles of the slowest clock, ``clk_smp``), so that every other
-domain sees it. A reset clears only the flip-flops of its own domain. The
-other domains see it through synchronizers and flush their end of every
-crossing to that domain, after finishing any access in progress.
+``rst_core_n`` and ``rst_smp_n`` are sampled by two-stage synchronizers in
+their own clock domain, in the top and in each partition, on assertion as
+well as on release. Each of these domains enters reset just after the 2nd
+edge of its clock after the pin falls (the 3rd where the first stage goes
+metastable), and leaves it in the same way after the pin rises. Every
+flip-flop of the domain thus clears just after a clock edge, and no memory
+enable, write strobe, sample buffer write address or regional gate enable
+changes inside the setup and hold window of a macro or of the gate's
+latch. The clock must run while the reset is low. ``hresetn`` is asserted
+asynchronously and released through a two-stage synchronizer. A reset must
+be held low for at least 100 ns (four cycles of the slowest clock,
+``clk_smp``), so that every other domain sees it. A reset clears only the
+flip-flops of its own domain. The other domains see it through
+synchronizers and flush their end of every crossing to that domain, after
+finishing any access in progress.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +144,12 @@ crossing to that domain, after finishing any access in progress.
      - effect
    * - ``rst_core_n``
      - The sequencer, core registers (``CTRL``, ``BAND_RANGE``, ``BAND_CODE``)
-       and every pass engine return to reset. Passes in progress are lost and
-       write nothing back, and no done event is raised for their series.
+       and every pass engine return to reset. Passes in progress are lost,
+       and no done event is raised for their series. Each write-back and
+       each dump is written whole or not at all, so a context is left either
+       as fetched or wholly advanced, and the eight dump words of a channel
+       always come from one pass. A pass cut between its write-back and its
+       dump leaves its advanced context and the channel's previous dump.
        Context table, dump memory and code memories keep their contents. A
        bus access to a core resource (table, memories, core registers) that
        is waiting when the reset arrives ends with an ERROR response (a
@@ -160,9 +173,16 @@ crossing to that domain, after finishing any access in progress.
        pass. No overrun is flagged for them. Their passes in flight complete
        and dump, and each such series raises its done event when the last
        of those dumps is taken. A series that had fetched no context raises
-       none. The first frame after the release is half
-       0, frame number 0, and is complete at the next mark, which starts
-       passes again.
+       none. The first frame after the release is half 0, frame number 0,
+       and is complete at the next mark, which starts passes again. The bus
+       side sees the sample domain in reset from just after the 2nd
+       ``clk_smp`` edge after the pin falls (the 3rd where the first stage
+       goes metastable), and an ``FE_UPDATE`` write then answers ERROR.
+       After the pin rises, ``FE_UPDATE`` writes whose address phase is at
+       the 3rd ``hclk`` edge after the sample domain's release (the 2nd or
+       3rd ``clk_smp`` edge after the pin rises) or later are served, up to
+       one ``hclk`` edge later where the bus side's synchronizer goes
+       metastable. Earlier ones answer ERROR.
    * - ``hresetn``
      - The AHB slave, the ``hclk`` registers (status, interrupt enable,
        front-end staging, update state) return to reset, and ``irq`` falls.
@@ -175,7 +195,10 @@ crossing to that domain, after finishing any access in progress.
        Overrun and done events that arise while the bus side is in reset,
        or before its end of their crossing has seen the bus domain leave
        reset, are dropped. Sequencer, passes, front ends and their applied
-       settings keep running.
+       settings keep running. The reset leaves the bus side's view of the
+       sample domain alone, so an ``FE_UPDATE`` write in the first cycle
+       after the release (third ``hclk`` edge after the pin rises) is
+       launched.
 
 Bus protocol
 ------------
@@ -193,7 +216,8 @@ served at once. The first core access after ``hresetn`` can also wait for an
 access that the reset cut off, so it may take up to two pass intervals. Writes to read-only fields are ignored with an OKAY response.
 Reserved bits read as 0. While core resources answer ERROR (core reset and
 the windows after it), that includes ``CODE_STATE_LO`` writes and reads
-served from the read buffers.
+served from the read buffers. An ``FE_UPDATE`` write answers ERROR while
+the bus side sees the sample domain in reset (see "hclk registers").
 
 Address map
 -----------
@@ -287,7 +311,7 @@ hclk registers
      - meaning
    * - ``ID``
      - [7:4] ``revision``
-     - 3
+     - 4
      - revision of the release (see "Releases"), read from tie cells that
        a metal-only change can re-strap
    * - ``STATUS``
@@ -349,10 +373,15 @@ hclk registers
 ``STATUS`` events arrive from other domains through toggle crossings and are
 set within 6 ``hclk`` cycles plus 3 cycles of the source clock, counted
 for the frame event from the ``clk_smp`` edge at which the port register
-takes raw sample 0 of the next frame. An ``FE_UPDATE`` write while the
-sample domain is in reset is ignored. A write of 1 clears a bit. An event
+takes raw sample 0 of the next frame. A write of 1 clears a bit. An event
 arriving in the same cycle as the write that clears its bit leaves the bit
 set. ``irq`` is a registered output.
+
+An ``FE_UPDATE`` write while the bus side sees the sample domain in reset
+answers the two-cycle ERROR response and has no effect. The edges at which
+this begins and ends are given in "Resets". ``FE_UPDATE`` reads and the
+staging writes of ``FE_FREQ`` and ``FE_CTRL`` are served as usual
+throughout.
 
 ``IRQ_STATUS`` is formed from the ``STATUS`` and ``IRQ_ENABLE`` flip-flops
 as they stand in the read's data phase. ``irq`` is registered from the same
@@ -517,10 +546,11 @@ state therefore always goes in whole.
 A read at offset 0x00 fetches the channel's 128-bit context into the context
 read buffer and returns its field. Any context write except to
 ``CODE_STATE_LO`` empties the buffer, so a read after a write fetches again.
-A fetch waits while a write-back of that channel is half written. A read at offsets 0x04 to 0x10 returns
-its field from the buffer with no wait state if the buffer holds that
-channel's context, and otherwise fetches first. The buffer is filled in one
-core access and reflects a single moment of the table.
+A fetch waits while a write-back of that channel is between its two beats.
+A read at offsets 0x04 to 0x10 returns its field from the buffer with no
+wait state if the buffer holds that channel's context, and otherwise
+fetches first. The buffer is filled in one core access and reflects a
+single moment of the table.
 
 Dump window
 ~~~~~~~~~~~
@@ -613,8 +643,10 @@ Where requests meet
    * - access in the first cycle after a reset ends
      - ``hclk`` registers: served normally in the first cycle after
        ``hresetn``'s synchronizer releases (third ``hclk`` edge after the
-       pin rises). Core resources: ERROR up to the edges given in "Resets",
-       then normal. Nothing repeats, is lost or is corrupted.
+       pin rises), an ``FE_UPDATE`` write included. After ``rst_smp_n``,
+       ``FE_UPDATE`` writes answer ERROR up to the edge given in "Resets".
+       Core resources: ERROR up to the edges given in "Resets", then
+       normal. Nothing repeats, is lost or is corrupted.
    * - first access after ``hresetn``
      - ``STATUS``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` read 0, whatever they
        held before the reset.
@@ -644,7 +676,10 @@ Release 1.3 keeps the behaviour of release 1.2 and reads revision 2, which is
 now built from tie cells, so that a later metal-only change can set a new
 value. Release 1.4 adds ``IRQ_STATUS`` at 0x0014, which answered ERROR
 before, and reads revision 3. It is a metal-only change of release 1.3, and
-all other behaviour is that of release 1.3.
+all other behaviour is that of release 1.3. Release 1.5 reads revision 4 and
+keeps the behaviour of release 1.4 except in the resets, as the last three
+rows of the table show. Its core and sample domains also enter reset at a
+clock edge (see "Resets").
 
 .. list-table::
    :header-rows: 1
@@ -654,19 +689,23 @@ all other behaviour is that of release 1.3.
      - release 1.2
      - release 1.3
      - release 1.4
+     - release 1.5
    * - ``ID.revision``
      - 0
      - 1
      - 2
      - 3
+     - 4
    * - ``STATUS[11:8]``, ``IRQ_ENABLE[11:8]``
      - reserved (read 0, writes ignored)
      - ``done`` and its enables
      - as release 1.2
      - as release 1.2
+     - as release 1.2
    * - done events, with their rows in "Resets" and "Where requests meet"
      - none
      - as described
+     - as release 1.2
      - as release 1.2
      - as release 1.2
    * - series ended by a sample-domain reset before its first context
@@ -675,8 +714,30 @@ all other behaviour is that of release 1.3.
      - ``BAND_STATS[b]`` unchanged
      - as release 1.2
      - as release 1.2
+     - as release 1.2
    * - 0x0014
      - ERROR
      - ERROR
      - ERROR
      - ``IRQ_STATUS``, with its rows in "Resets" and "Where requests meet"
+     - as release 1.4
+   * - write-back or dump cut by ``rst_core_n``
+     - can be left half written
+     - as releases 1.0 and 1.1
+     - as releases 1.0 and 1.1
+     - as releases 1.0 and 1.1
+     - written whole or not at all
+   * - ``FE_UPDATE`` write while the bus side sees the sample domain in
+       reset
+     - OKAY, no effect
+     - as releases 1.0 and 1.1
+     - as releases 1.0 and 1.1
+     - as releases 1.0 and 1.1
+     - ERROR, no effect
+   * - ``FE_UPDATE`` write in the first cycle after ``hresetn``'s
+       synchronizer releases
+     - OKAY, dropped
+     - as releases 1.0 and 1.1
+     - as releases 1.0 and 1.1
+     - as releases 1.0 and 1.1
+     - launched

@@ -247,9 +247,16 @@ count of halves of its own.
   word 1 [43:0] only. For every channel in flight (in a shadow or in a pass,
   eight at most) it keeps two flags, carrier phase and code state, set by a
   bus write of that group and cleared at the fetch. The write-back leaves a
-  flagged group alone.
+  flagged group alone. Beat 0 (the carrier phase) is held in the sequencer.
+  Row 1 is written at beat 1's grant and row 0 in the next cycle, and row 0
+  is skipped if the phase flag is set at beat 1's grant. While one band's
+  beat 0 is held, no other band's write-back is granted.
 * Each dump is caught in the band's 256-bit landing register and written as
-  two rows of the dump memory.
+  two rows of the dump memory in consecutive cycles.
+* The commands of the table and the dump memory, and the flip-flops that
+  carry a pending second row, have no reset, so a write-back or dump whose
+  first row is issued issues its second across a core reset. Each is thus
+  written whole or not at all.
 * From release 1.2, the band's done event is sent when the last dump of a
   series is taken, or at the cut for a cut series with no pass in flight.
   A series that wrote no dump sends none. The ways a series ends are given
@@ -337,7 +344,8 @@ there the access is served at once.
      - 173 (23,543 / 136)
      - at least 160
    * - context table use with four bands busy
-     - 4 accesses a pass a band, 12%
+     - 5 cycles a pass a band (4 accesses and the cycle that takes
+       write-back beat 0), 15%
      - 
    * - dump memory use with four bands busy
      - 2 row writes a pass a band, 6%
@@ -579,17 +587,22 @@ Resets and crossings
 --------------------
 
 Each domain has its own reset pin (``rst_core_n``, ``rst_smp_n``,
-``hresetn``), asserted asynchronously and released through a ``bb_reset_sync``
-in every level and domain that uses it. ``scan_mode`` holds every reset
-inactive. A reset pulse must last at least 100 ns. A reset clears only
-flip-flops of its own domain, and held data of a crossing is never reset,
-so nothing that another domain samples changes while that domain is out of
-reset. Each side of a crossing learns of the other side's reset through a
-two-stage synchronizer of that side's internal reset, and flushes: it ends
-the transfer in progress, returns its toggle to 0 and ignores the other side
-until it has left reset. Toggles are seen through three stages, one more
-than the reset, so the reset is always seen first. Both ends thus restart
-from toggle 0.
+``hresetn``) and a ``bb_reset_sync`` in every level and domain that uses
+it. The core and sample resets pass through its two stages on assertion as
+well as on release, so those domains enter and leave reset just after a
+clock edge, and no memory enable, write strobe, sample buffer write address
+or regional gate enable moves inside the setup and hold window of a macro
+or of the gate's latch. Their clocks must run while the reset is low.
+``hresetn`` is asserted asynchronously and released through the two
+stages. ``scan_mode`` holds every reset inactive. A reset pulse must last
+at least 100 ns. A reset clears only flip-flops of its own domain, and held
+data of a crossing is never reset, so nothing that another domain samples
+changes while that domain is out of reset. Each side of a crossing learns
+of the other side's reset through a two-stage synchronizer of that side's
+internal reset, and flushes: it ends the transfer in progress, returns its
+toggle to 0 and ignores the other side until it has left reset. Toggles
+are seen through three stages, one more than the reset, so the reset is
+always seen first. Both ends thus restart from toggle 0.
 
 .. list-table::
    :header-rows: 1
