@@ -48,11 +48,11 @@ set_false_path -hold -from [get_clocks {clk_core clk_smp}] -to [get_ports fe_cfg
 # asynchronous reset pins
 # raw core reset into its synchronizer; 40% of one clk_core period
 set_max_delay 3.4 -ignore_clock_latency -from [get_ports rst_core_n]
-# the release is synchronized, so hold is not checked
+# assertion and release are both synchronized, so hold is not checked
 set_false_path -hold -from [get_ports rst_core_n]
 # raw sample reset into its synchronizer; 40% of one clk_smp period
 set_max_delay 9.775 -ignore_clock_latency -from [get_ports rst_smp_n]
-# the release is synchronized, so hold is not checked
+# assertion and release are both synchronized, so hold is not checked
 set_false_path -hold -from [get_ports rst_smp_n]
 # raw bus reset into its clk_smp synchronizer; 40% of one hclk period
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports hresetn]

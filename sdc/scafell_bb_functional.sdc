@@ -62,11 +62,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_smp]
 # asynchronous reset pins
 # raw core reset into its synchronizers; bounded by one clk_core period
 set_max_delay 8.503 -ignore_clock_latency -from [get_ports rst_core_n]
-# the release is synchronized, so hold is not checked
+# assertion and release are both synchronized, so hold is not checked
 set_false_path -hold -from [get_ports rst_core_n]
 # raw sample reset into its synchronizers; bounded by one clk_smp period
 set_max_delay 24.437 -ignore_clock_latency -from [get_ports rst_smp_n]
-# the release is synchronized, so hold is not checked
+# assertion and release are both synchronized, so hold is not checked
 set_false_path -hold -from [get_ports rst_smp_n]
 # raw bus reset into its synchronizers, also in the sample domain; bounded by one hclk period
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
