@@ -209,7 +209,18 @@ module bb_ahb_bridge (
   a_launch_alone: assert property (@(posedge hclk) disable iff (!hclk_rst_n)
     bridge_launch |-> !waiting);
 
-  a_ack_expected: assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // the core domain enters reset two clock edges after power-up
+  bit core_checks_armed = 1'b0;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_checks_armed <= 1'b1;
+    end
+  end
+
+  a_ack_expected: assert property (@(posedge clk_core) disable iff (!core_checks_armed || core_rst_n !== 1'b1)
     bus_ack |-> busy);
+`endif
 
 endmodule

@@ -396,9 +396,21 @@ module bb_pass_engine #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The domain enters reset two clock edges after power-up, and the checks wait
+  // for it, since every flip-flop holds an arbitrary value until then.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the sequencer must take each dump and write-back before the next pass produces its own
-  dump_taken_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_last[6] && dump_valid));
-  writeback_taken_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(save_phase && ctxw_valid));
-  fraction_taken_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(save_fraction && ctxw_valid && !ctxw_beat));
+  dump_taken_in_time: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(word_last[6] && dump_valid));
+  writeback_taken_in_time: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(save_phase && ctxw_valid));
+  fraction_taken_in_time: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(save_fraction && ctxw_valid && !ctxw_beat));
+`endif
 
 endmodule

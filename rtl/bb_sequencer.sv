@@ -1077,24 +1077,36 @@ module bb_sequencer (
     end
   end
 
-  for (genvar b = 0; b < BANDS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ctx_valid[b] || region_en[b]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !code_req[b] || region_en[b]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ctxw_ready[b] || ctxw_valid[b]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dump_ready[b] || dump_valid[b]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) region_en[b] || !$past(region_en[b]) || $past(!pass_busy[b] && !ctx_valid[b] && !code_req[b]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(ctx_valid[b] && !ctx_ready[b]) || (ctx_valid[b] && (ctx_beat[b] == $past(ctx_beat[b])) && (ctx_data[b] == $past(ctx_data[b]))));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(code_req[b] && !code_ack[b]) || code_req[b]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !code_ack[b] || code_req[b]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pass_start[b] || shadow_pending[b]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pass_done[b] || (undumped_depth[b] != 3'd0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ctxw_valid[b] && !ctxw_ready[b]) || (started_depth[b] != 3'd0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dump_valid[b] || (undumped_depth[b] != 3'd0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !dump_valid[b] || (dump_wait[b] < 7'd100));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tail_armed[b] || (tail_count[b] < 5'd24));
+`ifndef SYNTHESIS
+  // The domain enters reset two clock edges after power-up, and the checks wait
+  // for it, since every flip-flop holds an arbitrary value until then.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !bus_req || (bus_state == BUS_IDLE));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant_writeback || !writeback_overtaken);
+  for (genvar b = 0; b < BANDS; b++) begin : g_check
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !ctx_valid[b] || region_en[b]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !code_req[b] || region_en[b]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !ctxw_ready[b] || ctxw_valid[b]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !dump_ready[b] || dump_valid[b]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) region_en[b] || !$past(region_en[b]) || $past(!pass_busy[b] && !ctx_valid[b] && !code_req[b]));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !$past(ctx_valid[b] && !ctx_ready[b]) || (ctx_valid[b] && (ctx_beat[b] == $past(ctx_beat[b])) && (ctx_data[b] == $past(ctx_data[b]))));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !$past(code_req[b] && !code_ack[b]) || code_req[b]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !code_ack[b] || code_req[b]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !pass_start[b] || shadow_pending[b]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !pass_done[b] || (undumped_depth[b] != 3'd0));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(ctxw_valid[b] && !ctxw_ready[b]) || (started_depth[b] != 3'd0));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !dump_valid[b] || (undumped_depth[b] != 3'd0));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !dump_valid[b] || (dump_wait[b] < 7'd100));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !tail_armed[b] || (tail_count[b] < 5'd24));
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !bus_req || (bus_state == BUS_IDLE));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !grant_writeback || !writeback_overtaken);
+`endif
 
 endmodule
