@@ -11,6 +11,20 @@ package bb_tb_pkg;
   // core registers
   localparam logic [15:0] ADDR_CTRL = 16'h1000;
 
+  // memory controls and gate enables that changed away from a rising edge of their clock, with
+  // room for the delays of a netlist
+  localparam realtime EDGE_WINDOW = 1.0;
+
+  int edge_faults = 0;
+
+  function automatic void edge_fault(input string where, input string pins, input string old_value,
+                                     input string new_value, input realtime late);
+    edge_faults++;
+    if (edge_faults <= 12)
+      $display("BENCH FAIL %s: %s went from %s to %s %0.2f ns after a rising edge of the clock (at %0.2f ns)", where,
+               pins, old_value, new_value, late, $realtime);
+  endfunction
+
   localparam int CHANNELS = 256;
   localparam int BANDS = 4;
   localparam int CODE_WORDS = 512;

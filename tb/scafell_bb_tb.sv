@@ -62,6 +62,30 @@ module scafell_bb_tb;
     rst_core_n = 1'b0;
   end
 
+  // every reset pin is held low for at least 100 ns
+  realtime reset_fall [3] = '{0.0, 0.0, 0.0};
+
+  always @(negedge rst_core_n)
+    reset_fall[0] = $realtime;
+
+  always @(negedge rst_smp_n)
+    reset_fall[1] = $realtime;
+
+  always @(negedge hresetn)
+    reset_fall[2] = $realtime;
+
+  always @(posedge rst_core_n)
+    if ($realtime - reset_fall[0] < 100.0)
+      fail($sformatf("bench: rst_core_n low for only %0.1f ns", $realtime - reset_fall[0]));
+
+  always @(posedge rst_smp_n)
+    if ($realtime - reset_fall[1] < 100.0)
+      fail($sformatf("bench: rst_smp_n low for only %0.1f ns", $realtime - reset_fall[1]));
+
+  always @(posedge hresetn)
+    if ($realtime - reset_fall[2] < 100.0)
+      fail($sformatf("bench: hresetn low for only %0.1f ns", $realtime - reset_fall[2]));
+
   // clocks
   initial begin
     real period;
@@ -1842,10 +1866,14 @@ module scafell_bb_tb;
     start_up();
     stage_settings(5);
     fe_update(4'hF, 1'b1);
+
+    // band 3 runs memory codes at 17 chips a word, which read its code memory in about every
+    // other cycle of a pass, so the reset also finds a code memory enabled
     for (int band = 0; band < BANDS; band++) begin
       set_band(band, 16 * band, 16, band == 1, 2046);
-      contexts_for_band(band, 16 * band, 16, 0, band == 1);
+      contexts_for_band(band, 16 * band, 16, (band == 3) ? 1 : 0, (band == 3) ? 3 : (band == 1));
     end
+    fill_code_memory(3, 64);
     write_contexts(0, 64);
     bus_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
     irq_watch = 1;
@@ -1874,7 +1902,8 @@ module scafell_bb_tb;
         wait (bus.data_active);
         repeat (2)
           @(posedge hclk);
-        #3.1;
+        @(posedge clk_core);
+        #4.0;
         rst_core_n = 1'b0;
       end
     join
@@ -1979,6 +2008,8 @@ module scafell_bb_tb;
     wait_until(mark_time[first + 1] + 8000.0);
     take_done(fresh, cleared);
     done_before = done_count;
+    @(posedge clk_smp);
+    #(0.5 * smp_period);
     rst_smp_n = 1'b0;
     check_status(32'h0, "STATUS during the sample reset");
     #200;
@@ -2935,6 +2966,8 @@ module scafell_bb_tb;
       fail($sformatf("irq compared after %0d of %0d IRQ_STATUS reads", irq_follow_checks, irq_status_reads));
     if (bus.protocol_errors != 0)
       fail($sformatf("%0d bus protocol errors", bus.protocol_errors));
+    if (edge_faults != 0)
+      fail($sformatf("%0d changes of memory controls or gate enables away from their clock edges", edge_faults));
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -2943,3 +2976,53 @@ module scafell_bb_tb;
   end
 
 endmodule
+
+// Memory controls and regional gate enables change only at rising edges of their own clock,
+// also across a reset, watched at the macro and partition pins. Sign-off builds the bench
+// without these binds, since it refuses a bench that reaches into the design.
+`ifndef VERILATOR
+
+module bb_tb_edge_check #(
+  parameter int    WIDTH = 1,
+  parameter string PINS = ""
+) (
+  input logic             clk,
+  input logic [WIDTH-1:0] watched
+);
+
+  realtime          last_rise = -1.0;
+  logic [WIDTH-1:0] previous;
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(watched) begin
+    if (!$isunknown(previous) && last_rise >= 0 && $realtime - last_rise > bb_tb_pkg::EDGE_WINDOW)
+      bb_tb_pkg::edge_fault($sformatf("%m"), PINS, $sformatf("%b", previous), $sformatf("%b", watched),
+                            $realtime - last_rise);
+    previous = watched;
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist bb_tb_edge_check #(.WIDTH(3), .PINS("A_MEN, A_WEN, A_REN")) u_edge_check (
+  .clk(A_CLK),
+  .watched({A_MEN, A_WEN, A_REN})
+);
+
+bind RM_IHPSG13_1P_512x32_c2_bm_bist bb_tb_edge_check #(.WIDTH(3), .PINS("A_MEN, A_WEN, A_REN")) u_edge_check (
+  .clk(A_CLK),
+  .watched({A_MEN, A_WEN, A_REN})
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist bb_tb_edge_check #(.WIDTH(10), .PINS("A_MEN, A_WEN, A_ADDR")) u_edge_check (
+  .clk(A_CLK),
+  .watched({A_MEN, A_WEN, A_ADDR})
+);
+
+bind bb_band bb_tb_edge_check #(.WIDTH(1), .PINS("region_en")) u_edge_check (
+  .clk(clk_core),
+  .watched(region_en)
+);
+
+`endif
