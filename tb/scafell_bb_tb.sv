@@ -1851,6 +1851,152 @@ module scafell_bb_tb;
     check_frame(first + 3, 1);
   endtask
 
+  // core resets cut one-pass series at swept times
+
+  localparam int SWEEP_BASE = 120;
+  localparam int SWEEP_CUTS = 12;
+
+  // The sequencer takes the frame event at the first clk_core edge more than 58.4 ns after the
+  // mark. Counted in edges from there, band b writes its write-back beats at edges 151 + 8b and
+  // 154 + 8b and its dump rows at 166 + 8b and 167 + 8b, so each band is cut before, between and
+  // after them. The core reset falls 4 ns after the edge listed.
+  localparam realtime SWEEP_EVENT = 58.4;
+  localparam int      SWEEP_EDGES [SWEEP_CUTS] = '{145, 149, 152, 160, 164, 166, 168, 174, 176, 182, 190, 195};
+
+  function automatic logic [127:0] sweep_context(input int channel, input int band);
+    logic [127:0] fields;
+    logic [31:0]  hash;
+
+    // odd frequency and a rate of 30,000 to 60,000, so that a pass moves both field groups
+    hash = mix32(32'h5E1E_0000 + channel);
+    fields = channel_context(channel, band, 1'b0, band, 0);
+    fields[32] = 1'b1;
+    fields[124:108] = 17'(30000 + hash % 30000);
+    return fields;
+  endfunction
+
+  function automatic string group_state(input logic [127:0] got, input logic [127:0] fetched,
+                                        input logic [127:0] advanced, input int low, input int high);
+    logic [127:0] mask;
+
+    mask = '0;
+    for (int index = low; index <= high; index++)
+      mask[index] = 1'b1;
+    if ((got & mask) === (advanced & mask))
+      return "advanced";
+    if ((got & mask) === (fetched & mask))
+      return "as fetched";
+    return "neither";
+  endfunction
+
+  // one letter a tap: n from the cut pass, p from the pass before, = both, x neither
+  function automatic string tap_sources(input logic [255:0] got, input logic [255:0] fresh,
+                                        input logic [255:0] previous);
+    string letters;
+
+    letters = "";
+    for (int tap = 0; tap < 8; tap++) begin
+      bit is_new;
+      bit is_old;
+
+      is_new = got[32 * tap +: 32] === fresh[32 * tap +: 32];
+      is_old = got[32 * tap +: 32] === previous[32 * tap +: 32];
+      letters = {letters, is_new && is_old ? "=" : is_new ? "n" : is_old ? "p" : "x"};
+    end
+    return letters;
+  endfunction
+
+  task automatic sweep_core_resets();
+    int           channels [$];
+    int           frame;
+    int           outcomes [BANDS][3];
+    int           written_only;
+    logic [127:0] contexts [$];
+    logic [255:0] dumps [$];
+
+    while (near_mark(3000.0, 2000.0))
+      @(posedge hclk);
+    for (int band = 0; band < BANDS; band++) begin
+      set_band(band, SWEEP_BASE + band, 1, band == 1, 2046);
+      ctx_m[SWEEP_BASE + band] = sweep_context(SWEEP_BASE + band, band);
+      channels.push_back(SWEEP_BASE + band);
+      outcomes[band] = '{0, 0, 0};
+    end
+    write_contexts(SWEEP_BASE, BANDS);
+
+    // two whole series first, so that a cut dump can be told from the one before it
+    frame = gframe;
+    check_frame(frame, 1);
+    check_frame(frame + 1, 1);
+    frame += 2;
+
+    for (int cut = 0; cut < SWEEP_CUTS; cut++, frame++) begin
+      string what;
+
+      wait_frame(frame + 1);
+      predict_frame(frame);
+      wait_until(mark_time[frame + 1] + SWEEP_EVENT);
+      repeat (SWEEP_EDGES[cut] + 1)
+        @(posedge clk_core);
+      #4.0;
+      rst_core_n = 1'b0;
+      what = $sformatf("core reset %0.1f cycles after the mark", ($realtime - mark_time[frame + 1]) / core_period);
+      #120;
+      rst_core_n = 1'b1;
+      repeat (20)
+        @(posedge hclk);
+      read_contexts(channels, contexts);
+      read_dumps(channels, dumps);
+
+      // whole context and whole dump, and no dump without its write-back
+      for (int band = 0; band < BANDS; band++) begin
+        int   channel;
+        bit   fetched;
+        bit   advanced;
+        bit   fresh_dump;
+        bit   old_dump;
+
+        channel = channels[band];
+        fetched = contexts[band] === ctx_before[channel];
+        advanced = contexts[band] === ctx_m[channel];
+        fresh_dump = dumps[band] === dump_cand[0][channel];
+        old_dump = dumps[band] === dump_m[channel];
+        if (!fetched && !advanced)
+          fail($sformatf("%s: channel %0d context torn, carrier phase %s, code state %s", what, channel,
+                         group_state(contexts[band], ctx_before[channel], ctx_m[channel], 0, 31),
+                         group_state(contexts[band], ctx_before[channel], ctx_m[channel], 64, 107)));
+        if (!fresh_dump && !old_dump)
+          fail($sformatf("%s: channel %0d dump taps 0 to 7 come from %s (n cut pass, p pass before)", what,
+                         channel, tap_sources(dumps[band], dump_cand[0][channel], dump_m[channel])));
+        else if (fresh_dump && !old_dump && fetched)
+          fail($sformatf("%s: channel %0d dump written, context not advanced", what, channel));
+        if (fetched && old_dump)
+          outcomes[band][0]++;
+        else if (advanced && old_dump)
+          outcomes[band][1]++;
+        else if (advanced && fresh_dump)
+          outcomes[band][2]++;
+        ctx_m[channel] = contexts[band];
+        dump_m[channel] = dumps[band];
+      end
+
+      for (int band = 0; band < BANDS; band++)
+        set_band(band, SWEEP_BASE + band, 1, band == 1, 2046);
+      set_enable(1'b1);
+    end
+
+    written_only = 0;
+    for (int band = 0; band < BANDS; band++) begin
+      $display("core reset sweep: band %0d cut %0d times before its write-back, %0d between write-back and dump, %0d after its dump",
+               band, outcomes[band][0], outcomes[band][1], outcomes[band][2]);
+      if (outcomes[band][0] == 0 || outcomes[band][2] == 0)
+        fail($sformatf("core reset sweep did not cut band %0d on both sides of its pass", band));
+      written_only += outcomes[band][1];
+    end
+    if (written_only == 0)
+      fail("core reset sweep never fell between a write-back and its dump");
+  endtask
+
   // core reset in mid-traffic, during a frame written into half 1
 
   task automatic test_reset_core();
@@ -1958,6 +2104,7 @@ module scafell_bb_tb;
       fail($sformatf("STATUS %08h after the frame following the core reset", rdata));
     check_frame_register(first + 1, "frame after the core reset");
     check_frame(first + 2, 1);
+    sweep_core_resets();
   endtask
 
   // sample reset in mid-traffic, then releases at swept phases with one stream in every band
