@@ -2206,6 +2206,58 @@ module scafell_bb_tb;
       bus_check(ADDR_STATUS, 32'h1, "STATUS after the first frame");
       clear_status();
     end
+    update_in_sample_reset(1);
+  endtask
+
+  // FE_UPDATE refused while the sample domain is in reset, then served once the bus side sees it out
+  task automatic update_in_sample_reset(input int band);
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    int          epoch;
+    int          polls;
+
+    @(posedge clk_smp);
+    #(0.5 * smp_period);
+    rst_smp_n = 1'b0;
+    #340;
+
+    // a staging write still goes in, the request answers ERROR and leaves nothing pending
+    staged[band].freq = settings_for(band, 11).freq;
+    bus_write(addr_fe_freq(band), staged[band].freq);
+    bus_access(ADDR_FE_UPDATE, 1'b1, 32'(1 << band), rdata, error, waits);
+    if (!error)
+      fail($sformatf("FE_UPDATE write of band %0d answered OKAY during the sample reset", band));
+    bus_check(ADDR_FE_UPDATE, 32'h0, "FE_UPDATE after a request refused during the sample reset");
+    bus_check(addr_fe_freq(band), staged[band].freq, "FE_FREQ written during the sample reset");
+    release_at(1, 0.4);
+
+    // the bus side sees the release two or three clk_smp edges and two hclk edges on
+    wait (smp_edges >= 3);
+    epoch = gframe;
+    repeat (2)
+      @(posedge hclk);
+    bus_check(ADDR_FE_UPDATE, 32'h0, "FE_UPDATE after the sample reset, before a new request");
+    bus_access(ADDR_FE_UPDATE, 1'b1, 32'(1 << band), rdata, error, waits);
+    if (error)
+      fail($sformatf("FE_UPDATE write of band %0d answered ERROR once the sample reset had ended", band));
+    update_log[band].push_back(staged[band]);
+    update_time[band].push_back(bus.last_done_time);
+    bus_read(ADDR_FE_UPDATE, rdata);
+    if (rdata[3:0] !== 4'(1 << band))
+      fail($sformatf("FE_UPDATE reads %01h after the request of band %0d that followed the sample reset", rdata[3:0],
+                     band));
+    polls = 0;
+    do begin
+      bus_read(ADDR_FE_UPDATE, rdata);
+      polls++;
+    end while (rdata[3:0] != 0 && polls < 20);
+    if (rdata[3:0] != 0)
+      fail($sformatf("FE_UPDATE still pending (%01h) after the sample reset", rdata[3:0]));
+
+    // the update applies from the second frame
+    check_frame(epoch, 0);
+    check_frame(epoch + 1, 0);
   endtask
 
   // bus reset in mid-traffic
@@ -2343,6 +2395,53 @@ module scafell_bb_tb;
     @(posedge hclk);
     bus_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS in the first access after the bus reset");
     bus_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the second bus reset");
+    update_after_bus_reset(2);
+  endtask
+
+  // FE_UPDATE as the first access after a bus reset, which launches the staging reset values
+  task automatic update_after_bus_reset(input int band);
+    logic [31:0] pending;
+    int          frame;
+    int          polls;
+
+    while (near_mark(3000.0, 2000.0))
+      @(posedge hclk);
+    frame = gframe;
+    hresetn = 1'b0;
+    done_model.cleared(4'hF, $realtime);
+    #200;
+    release_at(2, 0.35);
+    @(posedge hclk);
+    for (int index = 0; index < BANDS; index++)
+      staged[index] = '{freq: '0, select: '0, calibrate: 1'b0, threshold: '0};
+
+    // write at the third hclk edge after the pin rises, read at the fourth
+    bus.acquire();
+    bus.block_addr[0] = ADDR_FE_UPDATE;
+    bus.block_write[0] = 1'b1;
+    bus.block_wdata[0] = 32'(1 << band);
+    bus.block_addr[1] = ADDR_FE_UPDATE;
+    bus.block_write[1] = 1'b0;
+    bus.block_wdata[1] = '0;
+    bus_block(2);
+    pending = bus.block_rdata[1];
+    bus.release_bus();
+    update_log[band].push_back(staged[band]);
+    update_time[band].push_back(bus.last_done_time);
+    if (pending[3:0] !== 4'(1 << band))
+      fail($sformatf("FE_UPDATE reads %01h after an update of band %0d in the first cycle after the bus reset",
+                     pending[3:0], band));
+    polls = 0;
+    do begin
+      bus_read(ADDR_FE_UPDATE, pending);
+      polls++;
+    end while (pending[3:0] != 0 && polls < 20);
+    if (pending[3:0] != 0)
+      fail($sformatf("FE_UPDATE still pending (%01h) after the bus reset", pending[3:0]));
+
+    // the band runs on its old settings to the next mark, then on the reset values
+    check_frame(frame, 1);
+    check_frame(frame + 1, 1);
   endtask
 
   // settings rewritten every few microseconds, across marks
