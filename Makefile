@@ -42,7 +42,7 @@ BAND_ABSTRACT := $(BAND)/abstract
 
 all: place-bb_band abstract-bb_band place-scafell_bb check-floorplan
 
-ci: place-bb_band abstract-bb_band synth-scafell_bb check-floorplan-bb_band equiv-bb_band
+ci: check-reset-edges place-bb_band abstract-bb_band synth-scafell_bb check-floorplan-bb_band equiv-bb_band
 	scripts/ci_signoff.sh
 
 # synthesis

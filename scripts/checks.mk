@@ -12,7 +12,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: checks checks-input check-cases check-spares check-revision check-revision-cases tie-loads cell-classes check-commit-offsets check-area check-clocks check-flat check-gate-enable check-xprop check-idle-power check-scan-bb_band check-scan-scafell_bb
 
-checks: check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-series-sweep check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
+checks: check-reset-edges check-scan-bb_band check-scan-scafell_bb check-commit-offsets check-series-sweep check-xprop check-clocks check-flat check-gate-enable check-area check-idle-power \
   check-handoff check-handoff-ports report-shift-clocks tie-loads check-spares check-revision check-revision-cases check-cases cell-classes
 
 # the sign-off run empties its folder when it starts, so each check reads a copy taken beforehand, and a
@@ -161,6 +161,29 @@ check-revision-cases:
 	python3 scripts/check_revision.py --value 2 --def tests/cases/revision_good.def --lef $(CELL_LEF)
 	if python3 scripts/check_revision.py --value 2 --def tests/cases/revision_swapped.def --lef $(CELL_LEF); then \
 	  echo "check_revision passed a swapped bit"; exit 1; fi
+
+# The reset runs of the testbench, built with its check that memory controls and
+# gate enables change only at their clock edges. Sign-off's build of the bench
+# leaves that check out, since it reaches into the design. The models go last,
+# so that their timescale does not reach the sources.
+RESET_TESTS := reset_core reset_smp reset_bus series_done
+
+.PHONY: check-reset-edges
+check-reset-edges:
+	mkdir -p $(CHECKS)/resets
+	printf '%s\n' $(abspath $(TOP_RTL) $(BENCH_FILES) $(CELL_MODELS) $(SRAM_MODELS)) > $(CHECKS)/resets/files.f
+	status=0 ; \
+	for test in $(RESET_TESTS) ; do \
+	  ( cd $(CHECKS)/resets && $(subst {top},scafell_bb_tb,$(subst {files},files.f,$(SIMULATE))) +test=$$test ) \
+	    > $(CHECKS)/resets/$$test.log 2>&1 ; \
+	  run=$$? ; \
+	  if [ $$run -eq 0 ] && grep -q "^BENCH PASS" $(CHECKS)/resets/$$test.log ; then \
+	    echo "$$test: pass" ; \
+	  else \
+	    echo "$$test: FAIL (exit $$run)" ; grep "BENCH FAIL\|Error" $(CHECKS)/resets/$$test.log | head -5 ; status=1 ; \
+	  fi ; \
+	done ; \
+	exit $$status
 
 # code state commits of the writeback run, counted at each cycle of the channel's turnaround
 check-commit-offsets:
