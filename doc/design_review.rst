@@ -17,8 +17,8 @@ made and which now stands in the sources, and the runs of the ECO: run 018
 run 021, the release 1.3 sign-off, and run 020, the sign-off run before it,
 whose top missed its cell area and power goals. Rows DR-27 to DR-30 name
 run 022, the one ``make signoff`` that signs off release 1.3 and release
-1.4 together. Rows DR-31 to DR-35 name the testbench of release 1.5, and
-run 023 for its layout.
+1.4 together. Rows DR-31 to DR-35 name the testbench of release 1.5 and
+run 023, its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,9 @@ run 023 for its layout.
        have no reset, so a write-back whose row 1 is issued issues row 0
        too, and the context is left as fetched or wholly advanced. While
        one band's beat 0 is held, no other band's write-back is granted.
-     - testbench cases in the reset tests (``reset_core``)
+     - ``reset_core`` (twelve 120 ns core resets falling 152 to 203 cycles
+       after the mark, across every band's write-back beats, each context
+       read whole)
    * - DR-32
      - serious
      - ``rst_core_n`` between the two row writes of a dump left taps 0 to
@@ -381,7 +383,8 @@ run 023 for its layout.
        dump whose row 0 is issued issues row 1 too. A dump still in the
        landing register is dropped whole, and the channel keeps its
        previous dump.
-     - testbench cases in the reset tests (``reset_core``)
+     - ``reset_core`` (the same twelve resets, the eight dump words of each
+       channel read from one pass)
    * - DR-33
      - serious
      - The core and sample resets, asserted asynchronously, cleared memory
@@ -395,9 +398,11 @@ run 023 for its layout.
        so every flip-flop of those domains clears just after a clock edge.
        The clocks must run while the reset is low. ``hresetn`` keeps its
        asynchronous assertion.
-     - testbench cases in the reset tests (``reset_core``, ``reset_smp``)
-       and a bench check that memory controls and gate enables change only
-       at their clock's edges; run 023 (the layout)
+     - ``make check-reset-edges`` (``reset_core``, ``reset_smp``,
+       ``reset_bus`` and ``series_done`` with the testbench's check that
+       memory enables, write strobes, buffer write addresses and
+       ``region_en`` change only within 1 ns of their clock's rising edge;
+       resets fall mid-cycle); the crossings and timing checks of run 023
    * - DR-34
      - moderate
      - An ``FE_UPDATE`` write in the first cycle after ``hresetn`` was
@@ -405,7 +410,9 @@ run 023 for its layout.
        ``hclk`` view of the sample reset.
      - The ``hclk`` view of the sample reset is cleared by the sample reset
        alone, so a bus reset leaves it as it was and the write is launched.
-     - testbench cases in the reset tests (``reset_bus``)
+     - ``reset_bus`` (an ``FE_UPDATE`` write in the first address phase after
+       a 200 ns bus reset, its pending bit and the new settings in the
+       dumps)
    * - DR-35
      - moderate
      - An ``FE_UPDATE`` write while the sample domain was in reset was
@@ -414,4 +421,5 @@ run 023 for its layout.
      - The write answers the two-cycle ERROR response and has no effect
        while the bus side sees the sample domain in reset. The interface
        document gives the edges in "Resets".
-     - testbench cases in the reset tests (``reset_smp``)
+     - ``reset_smp`` (``FE_FREQ`` and ``FE_UPDATE`` written 340 ns into a
+       sample reset, and an update after the release)

@@ -129,8 +129,11 @@ metastable), and leaves it in the same way after the pin rises. Every
 flip-flop of the domain thus clears just after a clock edge, and no memory
 enable, write strobe, sample buffer write address or regional gate enable
 changes inside the setup and hold window of a macro or of the gate's
-latch. The clock must run while the reset is low. ``hresetn`` is asserted
-asynchronously and released through a two-stage synchronizer. A reset must
+latch. The clock must run while the reset is low. At power-up these two
+domains hold arbitrary values until that 2nd edge, and may write to their
+memories, whose contents are undefined after power-up in any case.
+``hresetn`` is asserted asynchronously and released through a two-stage
+synchronizer. A reset must
 be held low for at least 100 ns (four cycles of the slowest clock,
 ``clk_smp``), so that every other domain sees it. A reset clears only the
 flip-flops of its own domain. The other domains see it through
