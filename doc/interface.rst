@@ -178,14 +178,15 @@ finishing any access in progress.
        of those dumps is taken. A series that had fetched no context raises
        none. The first frame after the release is half 0, frame number 0,
        and is complete at the next mark, which starts passes again. The bus
-       side sees the sample domain in reset from just after the 2nd
-       ``clk_smp`` edge after the pin falls (the 3rd where the first stage
-       goes metastable), and an ``FE_UPDATE`` write then answers ERROR.
-       After the pin rises, ``FE_UPDATE`` writes whose address phase is at
-       the 3rd ``hclk`` edge after the sample domain's release (the 2nd or
-       3rd ``clk_smp`` edge after the pin rises) or later are served, up to
-       one ``hclk`` edge later where the bus side's synchronizer goes
-       metastable. Earlier ones answer ERROR.
+       side sees the sample reset through a two-stage ``hclk`` synchronizer.
+       An ``FE_UPDATE`` write answers ERROR if its address phase is at the
+       3rd ``hclk`` edge after the sample domain enters reset (the 2nd or 3rd
+       ``clk_smp`` edge after the pin falls) or later, up to the 2nd
+       ``hclk`` edge after the domain leaves reset (the 2nd or 3rd
+       ``clk_smp`` edge after the pin rises). From the 3rd edge on it is
+       served. Each count is one ``hclk`` edge later where the synchronizer
+       goes metastable. An update launched before the refusal starts is lost
+       with the reset, as one written just before the pin falls is.
    * - ``hresetn``
      - The AHB slave, the ``hclk`` registers (status, interrupt enable,
        front-end staging, update state) return to reset, and ``irq`` falls.

@@ -102,12 +102,13 @@ module bb_regs (
     end
   end
 
-  // sample domain reset seen from hclk, cleared by that reset alone so that a
-  // bus reset does not hide a running sample domain
+  // Sample domain reset seen from hclk. The synchronizer has no reset, so that
+  // a bus reset leaves a running sample domain in view, and its output
+  // changes only at hclk edges.
   bb_sync #(.STAGES(2)) u_smp_sync (
     .clk(clk),
-    .rst_n(smp_rst_n),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(smp_rst_n),
     .q(smp_up)
   );
 
