@@ -530,7 +530,11 @@ ports and checks every dump and written-back context against the reference
 model, exactly. Each run has a watchdog and ends with ``BENCH PASS``. The
 partitions are tested where they stand. Internal rules that the ports
 cannot show (the fall of ``region_en``, write-backs never overtaken by a
-fetch, dumps taken within 100 cycles) are assertions in the RTL.
+fetch, dumps taken within 100 cycles) are assertions in the RTL. A monitor
+bound to the memory macros and the partitions fails a run in which a
+memory enable, write strobe, buffer write address or ``region_en`` changes
+more than 1 ns after its clock's rising edge; sign-off's build of the
+testbench leaves it out (``make check-reset-edges``).
 
 .. list-table::
    :header-rows: 1
@@ -564,14 +568,23 @@ fetch, dumps taken within 100 cycles) are assertions in the RTL.
        memory code, and the nine-stage sequence at one chip a sample and at
        17 chips a word
    * - ``reset_core``
-     - core reset alone during a series on half 1 with the toggles at 1
+     - core reset alone during a series on half 1 with the toggles at 1,
+       falling 4 ns after a ``clk_core`` edge; then twelve 120 ns core resets
+       falling 152 to 203 cycles after a mark, across every band's
+       write-back beats and dump rows of one-pass series: each context is
+       as fetched or wholly advanced, and the eight dump words of a channel
+       come from one pass
    * - ``reset_smp``
-     - sample reset alone mid-series, then releases at three phases of
-       ``clk_smp`` with one stream into all bands, whose dumps must agree
+     - sample reset alone mid-series, falling mid-period, then releases at
+       three phases of ``clk_smp`` with one stream into all bands, whose
+       dumps must agree; ``FE_FREQ`` and ``FE_UPDATE`` written 340 ns into a
+       sample reset (OKAY, then ERROR) and an update once the bus side sees
+       the release
    * - ``reset_bus``
      - bus reset alone during a waiting code memory write, which still lands
        with its data; ``FRAME`` reads 0 after the reset; first access at the
-       third ``hclk`` edge
+       third ``hclk`` edge; an ``FE_UPDATE`` write in the first address phase
+       after a third bus reset is launched and applies at the next mark
    * - ``settings``
      - front-end settings rewritten every 2 to 4 us across frame marks;
        each frame matches exactly one written setting
@@ -775,12 +788,13 @@ Functional ECOs
 ~~~~~~~~~~~~~~~
 
 The functional ECO stage of release 1.2 (``scripts/eco.mk``, the ECO
-scripts in ``scripts/`` and ``flow/scripts/eco_scafell_bb.tcl``) stays for a
-later ECO on new base layers. It creates cells and legalizes them, so it
-cannot make a metal-only change: a one-gate fix made with it adds a cell
-and breaks a frozen table that keeps the base layers. Mapping a patch onto
-the nearest unused spare of each type, with no cell created, is planned
-with the first metal-only change.
+scripts in ``scripts/`` and ``flow/scripts/eco_scafell_bb.tcl``) serves an
+ECO on new base layers. It creates cells and legalizes them, so it cannot
+make a metal-only change: a one-gate fix made with it adds a cell and
+breaks a frozen table that keeps the base layers. Release 1.4's stage maps
+a patch onto spare cells instead. Neither stage is part of the build from
+release 1.5 on; both run at the commits that built their releases
+(README, "Releases").
 
 Release 1.4
 -----------
@@ -807,12 +821,11 @@ core or sample reset leaves it alone.
 RTL, reference model and testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As in release 1.2, release 1.3's RTL, reference model and testbench stay in
-the repository as they are, so that the build still gives release 1.3's
-routed top. The change is the patch ``eco/irq_status.patch``, which ``make
-eco-source`` applies to a copy of ``rtl/``, ``model/``, ``tb/`` and the
-design file in ``build/eco/src``, with the copy's design file in
-``build/eco/design.json``. Every gate that the RTL part changes must be
+The change is the patch ``eco/irq_status.patch`` on release 1.3's sources,
+which ``make eco-source`` at release 1.4's commit applies to a copy of
+``rtl/``, ``model/``, ``tb/`` and the design file in ``build/eco/src``,
+with the copy's design file in ``build/eco/design.json``. From release 1.5
+on, the sources hold it. Every gate that the RTL part changes must be
 built from spare cells, so it is limited to three lines:
 
 .. list-table::
@@ -870,9 +883,7 @@ sign-off allows.
        their enables
 
 The ECO's sign-off configuration names the patched design file, so its
-bench, coverage and mutants run on the copy. CI applies the patch and runs
-the lock, design and bench checks of that configuration. Its coverage and
-mutants run in ``make signoff``.
+bench, coverage and mutants run on the copy, at release 1.4's commit.
 
 Layout
 ~~~~~~
@@ -914,3 +925,45 @@ by the mapping. Release 1.4 has its own sign-off configuration,
 ``[frozen]`` table on release 1.3's routed top and goals of no cell added,
 removed, moved or resized, release 1.3's cell area, at most 400 rerouted
 nets and the full-load power of release 1.0.
+
+Release 1.5
+-----------
+
+Release 1.5 builds both levels from source with the function of release 1.4
+and mends the handling of the core and sample resets (interface document,
+sections "Resets", "hclk registers" and "Releases"). The ``ID`` revision
+field reads 4. The spare clusters, the revision tie pairs and the
+floorplans of both levels are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``bb_reset_sync``
+     - ``SYNC_ASSERT``: the pin is sampled by the two stages on assertion as
+       well as release; set for ``rst_core_n`` and ``rst_smp_n`` in the top
+       and in each partition, so every flip-flop of those domains clears
+       just after a clock edge
+   * - ``bb_sequencer``
+     - a write-back's beat 0 is held and written as row 0 in the cycle after
+       beat 1's row 1, and no other band's write-back is granted in between;
+       the table command, that second row and the dump memory's command and
+       second row have no reset, so a two-row write whose first row was
+       issued issues its second row across a reset
+   * - ``bb_regs``
+     - the ``hclk`` view of the sample reset is a two-stage synchronizer with
+       no reset of its own, so a bus reset leaves it alone; ``ID_REVISION``
+       = 4
+   * - ``bb_ahb_slave``
+     - an ``FE_UPDATE`` write answers ERROR while that view shows the sample
+       domain in reset
+   * - ``bb_sequencer``, ``bb_pass_engine``, ``bb_ahb_bridge``
+     - their assertions wait until the core domain's reset has acted, since
+       the domain runs from its power-up state for two clock edges
+
+The testbench covers each case in the reset runs (design review rows DR-31
+to DR-35). Its check that memory enables, write strobes, buffer write
+addresses and ``region_en`` change only at their clock's edges reaches
+into the design, which sign-off's build of the bench refuses, so it is
+built only by ``make check-reset-edges``, which ``make checks`` and CI run.
