@@ -319,3 +319,23 @@ the figure.
      - 0
      - 28,515 (454,482 um2) / 25,635 (456,449 um2), 49 spares used at the top
      - 022-release-1.4-signoff.rst
+   * - 023
+     - bb_band
+     - sign-off, ``SIGNOFF PASS``
+     - +1.152
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 24,458
+     - 023-release-1.5-signoff.rst
+   * - 023
+     - scafell_bb
+     - sign-off, goals of cell area and power missed
+     - +0.830
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 25,983
+     - 023-release-1.5-signoff.rst

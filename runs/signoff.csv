@@ -2,43 +2,43 @@ name,figure,value
 bb_band,bench_bus_occupancy_pct,47
 bb_band,bench_full_end_ns,656672
 bb_band,bench_full_start_ns,604678
-bb_band,bench_idle_end_ns,1.0014e+06
-bb_band,bench_idle_start_ns,976398
+bb_band,bench_idle_end_ns,1.00152e+06
+bb_band,bench_idle_start_ns,976518
 bb_band,bench_passes_per_frame,173
 bb_band,bench_turnaround_cycles,8
-bb_band,cell_area_um2,454482
+bb_band,cell_area_um2,455188
 bb_band,core_area_um2,1.37598e+06
 bb_band,die_area_um2,1.41445e+06
-bb_band,excepted_endpoints,153
+bb_band,excepted_endpoints,149
 bb_band,exceptions,14
-bb_band,hold_slack_ns,0.040665
+bb_band,hold_slack_ns,0.028763
 bb_band,max_delays_ns,21.175
 bb_band,period_ns,8.503
-bb_band,power_mw,37.1661
-bb_band,setup_slack_ns,1.17993
-bb_band,synth_cells,24036
-bb_band,timed_endpoints,15244
-bb_band,wire_length_um,1.23942e+06
+bb_band,power_mw,37.1672
+bb_band,setup_slack_ns,1.15225
+bb_band,synth_cells,24458
+bb_band,timed_endpoints,15242
+bb_band,wire_length_um,1.2251e+06
 scafell_bb,bench_bus_occupancy_pct,47
 scafell_bb,bench_full_end_ns,656672
 scafell_bb,bench_full_start_ns,604678
-scafell_bb,bench_idle_end_ns,1.0014e+06
-scafell_bb,bench_idle_start_ns,976398
+scafell_bb,bench_idle_end_ns,1.00152e+06
+scafell_bb,bench_idle_start_ns,976518
 scafell_bb,bench_passes_per_frame,173
 scafell_bb,bench_turnaround_cycles,8
-scafell_bb,cell_area_um2,456449
+scafell_bb,cell_area_um2,464325
 scafell_bb,core_area_um2,9.25872e+06
 scafell_bb,die_area_um2,9.36579e+06
-scafell_bb,excepted_endpoints,1502
+scafell_bb,excepted_endpoints,1498
 scafell_bb,exceptions,22
-scafell_bb,hold_slack_ns,0.076622
+scafell_bb,hold_slack_ns,0.064367
 scafell_bb,max_delays_ns,52.94
 scafell_bb,period_ns,8.503
-scafell_bb,power_mw,175.737
-scafell_bb,setup_slack_ns,0.957682
-scafell_bb,synth_cells,17646
-scafell_bb,timed_endpoints,20409
-scafell_bb,wire_length_um,3.89931e+06
+scafell_bb,power_mw,176.43
+scafell_bb,setup_slack_ns,0.829631
+scafell_bb,synth_cells,18037
+scafell_bb,timed_endpoints,20534
+scafell_bb,wire_length_um,3.87773e+06
 scafell_bb_eco,bench_bus_occupancy_pct,47
 scafell_bb_eco,bench_full_end_ns,656672
 scafell_bb_eco,bench_full_start_ns,604678
