@@ -339,3 +339,23 @@ the figure.
      - 0
      - 25,983
      - 023-release-1.5-signoff.rst
+   * - 024
+     - both
+     - run 023's layout again from a clean checkout of ``99d9c4f``, both goals of the top on the pending list: ``SIGNOFF PASS bb_band``, ``SIGNOFF OPEN scafell_bb`` (cell area 464,325 um2, power 176.43 mW), ``make checks`` pass; trial layouts of the top around it
+     - +1.152 / +0.830 (sign-off)
+     - 0
+     - +0.029 / +0.064 (sign-off)
+     - 0
+     - 0
+     - 28,923 (455,188 um2) / 25,983 (464,325 um2)
+     - 024-release-1.5-goals.rst
+   * - 025
+     - both
+     - release 1.5 with the clock trees aimed at 120 ps, a clean checkout of ``e43d707``: ``SIGNOFF PASS bb_band``, ``SIGNOFF OPEN scafell_bb`` on its cell area goal (464,408 um2; power 175.37 mW met), ``make checks`` pass
+     - +1.152 / +0.999 (sign-off)
+     - 0
+     - +0.029 / +0.037 (sign-off)
+     - 0
+     - 0
+     - 28,923 (455,188 um2) / 26,275 (464,408 um2)
+     - 024-release-1.5-goals.rst
