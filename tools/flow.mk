@@ -12,8 +12,13 @@ SYNTH_SCRIPT := $(CURDIR)/tools/synth.tcl
 # $(call synthesize,TOP,OUT_DIR): reads SYNTH_* from the environment
 synthesize = $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
+# slew aim of the top's clock trees at their registers, in the router's own
+# option, which the top's configuration appends to the tree builder's
+TREE_SLEW_ARGS := -max_slew 0.12
+
 # stock flow on the router, seeds fixed
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) PNR_SEED=1
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) PNR_SEED=1 \
+  TREE_SLEW_ARGS="$(TREE_SLEW_ARGS)"
 
 # $(call run_router,SCRIPT,LOG)
 ROUTER = $(PNR_EXE) -exit -threads 4 -no_init
