@@ -63,12 +63,12 @@ export PRE_CTS_TCL = $(SCRIPTS)/clock_trunk_scafell_bb.tcl
 # the tap of the top's own clk_core tree is delayed by a chain sized after the
 # tree is built, against the partitions' clock windows that come with their views
 export BAND_ABSTRACT
-# the trees aim at 120 ps at their registers, where sign-off allows 150 ps at
-# typical: aimed at the libraries' 84 ps, the clk_core tree's leaves came out
-# as sg13g2_inv_8, whose input capacitance, six times that of a buf_4, made
-# the levels above them switch twice the charge
+# the trees aim at 120 ps at their registers (TREE_SLEW_ARGS), where sign-off
+# allows 150 ps at typical: aimed at the libraries' 84 ps, the clk_core tree's
+# leaves came out as sg13g2_inv_8, whose input capacitance, six times that of
+# a buf_4, made the levels above them switch twice the charge
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 160 -max_skew 0.15 -max_slew 0.12 -clk_nets {clk_core_top clk_smp_mux hclk_mux}
+  -distance_between_buffers 160 -max_skew 0.15 $(TREE_SLEW_ARGS) -clk_nets {clk_core_top clk_smp_mux hclk_mux}
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(SCRIPTS)/cts_scafell_bb.tcl
