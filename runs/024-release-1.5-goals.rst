@@ -199,7 +199,7 @@ means the trial was not measured.
      - 551 um2 less at synthesis; the tree came out 17 levels deep, its
        sinks 0.19 ns behind the partitions' with the clock tap at one
        stage, and the layout took 1,740 hold buffers
-   * - clock trees aimed at 120 ps (``-max_slew 0.12``)
+   * - clock trees aimed at 120 ps at their registers
      - ``99d9c4f``
      - 464,408
      - 175.37
@@ -236,8 +236,9 @@ means the trial was not measured.
      - 463,989
      -
      - repair buffers 40,907 um2
-   * - the clk_core tree built in a call of its own
-       (``clk-core-tree-own-call.patch``), with the second row's channel
+   * - the clk_core tree built at 120 ps by a call of the tree builder of
+       its own, ahead of the other trees at the libraries' aim, with the
+       second row's channel
      - ``99d9c4f``
      - 469,344
      -
