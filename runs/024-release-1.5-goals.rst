@@ -264,7 +264,9 @@ The runs
 Run 024 was ``make signoff`` of a clean checkout of ``99d9c4f`` (run 023's
 layout, with both goals on the pending list), from 16:22:48 to 17:14:48
 UTC. Run 025 was ``make signoff`` of a clean checkout of ``e43d707``, from
-17:35:22 to 18:28:35 UTC, with exit 0.
+17:35:22 to 18:28:35 UTC, with exit 0. A build of the top at ``8f9a89f``,
+where the slew aim is passed from the tools' make include, gave run 025's
+DEF byte for byte.
 
 Run 024 ended ``SIGNOFF PASS bb_band: 29 passed`` and ``SIGNOFF OPEN
 scafell_bb``, 29 passed, open on both goals (464,320 um2 and 176.43 mW),
