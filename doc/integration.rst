@@ -5,14 +5,15 @@ Scafell-BB is delivered as one hard block, ``scafell_bb``, of
 4,328 x 2,164 um. It contains its own clock trees, its supply grid up to
 TopMetal2 and the four ``bb_band`` partitions. These notes list what the
 chip around it must provide and what the chip's own checks must cover. All
-measured figures are from the routed layouts of run 021 (the release 1.3
-sign-off run), with sign-off's parasitics, unless another run is named.
-Release 1.3 builds both levels from source.
+measured figures are from the routed layouts of run 025, the sign-off run
+of release 1.5's layout, with sign-off's parasitics, unless another run is
+named. Release 1.5 builds both levels from source with release 1.4's
+function.
 
 Clocks
 ------
 
-.. list-table:: Clock pins, run 021
+.. list-table:: Clock pins, run 025
    :header-rows: 1
 
    * - pin
@@ -25,40 +26,37 @@ Clocks
      - south edge, x = 64.8
      - Metal2
      - 117.6 MHz (8.503 ns)
-     - 3.175 / 1.293
-     - 3.407 / 1.421
+     - 3.045 / 1.269
+     - 3.301 / 1.397
    * - ``clk_smp``
      - west edge, y = 62.6
      - Metal3
      - 40.92 MHz (24.437 ns)
-     - 3.017 / 1.283
-     - 3.296 / 1.446
+     - 3.363 / 1.434
+     - 3.634 / 1.639
    * - ``hclk``
      - north edge, x = 1,491.4
      - Metal2
      - 50 MHz (20 ns)
-     - 1.494 / 0.593
-     - 1.597 / 0.637
+     - 1.062 / 0.497
+     - 1.143 / 0.534
    * - ``test_clk``
      - south edge, x = 1,500.0
      - Metal2
      - 25 MHz (40 ns), scan only
-     - 2.973 / 1.193
-     - 3.275 / 1.330
+     - 2.798 / 1.159
+     - 3.107 / 1.419
 
 The mean register arrival is the mean over the clock's registers of the
 arrival midway between early and late, without the SRAM clock pins and
 clock gates. The constraints count every port budget from a register at
 that arrival, so it is the delay that the chip must give the clock of the
 logic on the other side of a port. The ADC's launch clock must therefore
-reach the ADC 3.017 ns (slow) and 1.283 ns (fast) after ``clk_smp`` reaches
-this block's pin, and the bus master's clock 1.494 ns and 0.593 ns after
-``hclk``. The ``clk_smp`` figures are 0.42 ns (slow) and 0.20 ns (fast)
-later than release 1.2's (2.594 and 1.086 ns, run 019), because the
-``clk_smp`` tree now also reaches the top's spare flip-flops (see
-Constraints below). The budgets themselves (``adc_data`` valid 1.0 to 11.0
-ns after ``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are
-given in "Scafell-BB interface", section "Top ports". No functional data port is
+reach the ADC 3.363 ns (slow) and 1.434 ns (fast) after ``clk_smp`` reaches
+this block's pin, and the bus master's clock 1.062 ns and 0.497 ns after
+``hclk``. The budgets themselves (``adc_data`` valid 1.0 to 11.0 ns after
+``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are given in
+"Scafell-BB interface", section "Top ports". No functional data port is
 timed on ``clk_core``, so ``clk_core`` needs no balance with the chip. The
 ``test_clk`` figures are those of shift mode and are the reference of the
 tester's timing (see Test below).
@@ -70,12 +68,11 @@ on it. The constraints allow a setup uncertainty of 0.256 ns on
 chip delivers must stay within these.
 
 Inside the block, ``clk_core`` runs on a hand-placed trunk from its pin to
-the four partition ports. The trunk reaches the ports at 1.773 to 1.798 ns
-at the slow corner and 0.726 to 0.738 ns at the fast one, which is a match
-of 25 ps and 12 ps against the 150 ps allowed. Every domain meets its
-insertion target (5.1, 4.6 and 2.7 ns) and the skew limit of 0.6 ns at both
-corners. The figures of each partition are given in "Clock trunk plan",
-section "Measured arrivals".
+the four partition ports. The trunk reaches the four ports within 24 ps of
+each other at the slow corner and 11 ps at the fast one, against the
+150 ps allowed. Every domain meets its insertion target (5.1, 4.6 and
+2.7 ns) and the skew limit of 0.6 ns at both corners. The figures of each
+partition are given in "Clock trunk plan", section "Measured arrivals".
 
 Resets
 ------
@@ -136,11 +133,11 @@ Test
 The block has full scan with muxed scan flops in 20 chains, four in each
 partition and four in the top, and no chain crosses a functional clock
 domain. In scan mode every clock mux selects ``test_clk``, so every chain
-shifts on ``test_clk`` at 25 MHz. The longest chain has 1,499 flops, so a
-full load takes 1,499 cycles (60.0 us). The spare flip-flops are in the
+shifts on ``test_clk`` at 25 MHz. The longest chain has 1,520 flops, so a
+full load takes 1,520 cycles (60.8 us). The spare flip-flops are in the
 chains of their clocks.
 
-.. list-table:: Scan chains, lengths from the routed netlists (run 021)
+.. list-table:: Scan chains, lengths from the routed netlists (run 025)
    :header-rows: 1
 
    * - ports
@@ -150,15 +147,15 @@ chains of their clocks.
    * - ``scan_in[4p]`` to ``scan_in[4p+2]``
      - partition p (``u_band<p>``)
      - ``clk_core``
-     - 1,062
+     - 1,061, 1,061 and 1,062
    * - ``scan_in[4p+3]``
      - partition p (``u_band<p>``)
      - ``clk_smp``
-     - 320
+     - 322
    * - ``scan_in[16]``, ``scan_in[17]``
      - top
      - ``clk_core``
-     - 1,499 and 1,499
+     - 1,520 and 1,520
    * - ``scan_in[18]``
      - top
      - ``clk_smp``
@@ -170,9 +167,9 @@ chains of their clocks.
 
 Each chain ends on the ``scan_out`` bit of the same number. The lengths
 were traced in the netlists and confirmed by a shift simulation of every
-chain (``make check-scan-scafell_bb``, run 021). Against release 1.2 (run
-019) each partition's chains hold its 36 spare flip-flops (30 on
-``clk_core``, 6 on ``clk_smp``), and the top's ``clk_smp`` chain its 60.
+chain (``make check-scan-scafell_bb``, run 025). Each partition's chains
+hold its 36 spare flip-flops (28 on ``clk_core``, 8 on ``clk_smp``), and
+the top's ``clk_smp`` chain its 60.
 
 .. list-table:: Scan states
    :header-rows: 1
@@ -214,10 +211,10 @@ of 75.6 um that run across the whole width of the block and reach its west
 and east edges, with two 2.5 um straps along the south edge. ``VDD`` has 86
 pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to 1.32
 V. At full load (the ``workload`` run, typical corner) sign-off puts the
-block at 175.74 mW, about 146 mA a rail (run 021, against 173.64 mW in
-release 1.2, run 019), within the release's goal of 175.985 mW.
+block at 175.37 mW, about 146 mA a rail (run 025), within the release's
+goal of 175.985 mW.
 
-.. list-table:: Static IR drop at full load, run 021
+.. list-table:: Static IR drop at full load, run 025
    :header-rows: 1
 
    * - level
@@ -227,19 +224,20 @@ release 1.2, run 019), within the release's goal of 175.985 mW.
      - limit
    * - partition
      - its TopMetal1 pins
-     - 0.090% (1.07 mV)
-     - 0.074% (0.88 mV)
+     - 0.092% (1.11 mV)
+     - 0.066% (0.79 mV)
      - 2%
    * - top
      - its TopMetal2 pins
-     - 0.100% (1.19 mV)
-     - 0.103% (1.24 mV)
+     - 0.085% (1.02 mV)
+     - 0.133% (1.59 mV)
      - 1%
 
 The drops of the two levels add, so a cell in a partition sees at most
-0.19% (2.3 mV) below the block's pins. The block is allowed 3% a rail below
-its pins and uses 0.19% of it. The decap cells (see Fill and density below)
-are not part of this static figure. The rest of each rail's budget, from
+0.18% (2.13 mV) on ``VDD`` and 0.20% (2.39 mV) on ``VSS`` below the block's
+pins. The block is allowed 3% a rail below its pins and uses 0.20% of it.
+The decap cells (see Fill and density below) are not part of this static
+figure. The rest of each rail's budget, from
 the chip's supply pads to these pins, is left to the chip's grid, which
 must be checked at the chip level with the block's full-load current.
 
@@ -249,10 +247,10 @@ Fill and density
 The block is delivered without metal fill. It contains filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and decap cells
 (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the kit's density rules
-were not run at either level. Each partition holds about 307 pF of decap
-(10,156 cells) and the top's column about 469 pF (15,040 cells). In release
-1.3 the flow inserts the decap cells at both levels before detailed routing
-and the filler cells after it, as described in "Scafell-BB floorplan",
+were not run at either level. Each partition holds about 303 pF of decap
+(10,059 cells) and the top's column about 407 pF (13,132 cells). The flow
+inserts the decap cells at both levels before detailed routing and the
+filler cells after it, as described in "Scafell-BB floorplan",
 section "Routing". The chip's fill and its density check must therefore
 cover the block's area as well. The block's LEF blocks every layer over its
 whole area, so the fill must be added to the merged GDS, with the block's
@@ -266,7 +264,7 @@ levels. The partition LEF carries no antenna values, so each partition has
 an ``sg13g2_antennanp`` diode beside the first gate behind each input and
 beside the driver of each output (567 diodes,
 ``flow/scripts/edge_antennas.tcl``), and the top has one beside every gate
-that a partition output drives (1,471 diodes,
+that a partition output drives (1,468 diodes,
 ``flow/scripts/band_antennas.tcl``). The block's own pins have no diode.
 Its LEF gives the gate area of every input pin (all but the unread
 ``htrans[0]``), the diffusion area of every output pin and the metal areas
@@ -322,8 +320,8 @@ alone, and the ``ID`` register's revision field is built so that such a
 change can set it. A metal-only change may rewire spare cells, their tie
 nets and the revision bit nets, and may not add, remove, move or resize a
 cell. A change that needs more than the spares offer is a change of the
-base layers, made by the functional ECO flow (``make eco``), which creates
-and legalizes cells.
+base layers, made like release 1.2's functional ECO (``make eco`` at the
+commit that the release table names), which creates and legalizes cells.
 
 Spare clusters
 ~~~~~~~~~~~~~~
@@ -362,7 +360,7 @@ spares are ``u_band<p>.spare_...``, four copies of the partition's set.
      - 3 and 1
      - the cluster's own inputs only, at most 8 loads each
 
-.. list-table:: Spares of each level (run 021)
+.. list-table:: Spares of each level (run 025)
    :header-rows: 1
 
    * - level
@@ -373,13 +371,13 @@ spares are ``u_band<p>.spare_...``, four copies of the partition's set.
    * - ``bb_band``, in each partition
      - 18
      - 306 cells, 4,768 um2
-     - 30 on ``clk_core`` (behind the regional gate), 6 on ``clk_smp``
-     - 234.4 um (bound 250 um)
+     - 28 on ``clk_core`` (behind the regional gate), 8 on ``clk_smp``
+     - 233.0 um (bound 250 um)
    * - ``scafell_bb``, the top's column
      - 30
      - 510 cells, 7,947 um2
      - 60 on ``clk_smp``
-     - 287.7 um (bound 300 um)
+     - 292.5 um (bound 300 um)
 
 The block holds 102 clusters in all (4 x 18 + 30). ``make check-spares``
 lists them with their contents, ties and chains, and fails on a missing or
@@ -398,97 +396,39 @@ one, another clock leaf; ``Q`` may drive new loads besides the chain. A
 spare ``sg13g2_buf_4`` can drive a new leaf for a spare flip-flop whose
 clock must change.
 
-Release 1.4: used spares and the stock left
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Used spares and the stock left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``IRQ_STATUS`` and moves ``ID[7:4]`` to 3 in the metal
-layers alone, on release 1.3's routed top (run 022). It uses 49 of the top's
-330 combinational spares in 7 of its 30 clusters and none of the spare
-flip-flops, and it leaves no cell of the old logic without loads, so no
-cell was freed. The partitions are those of release 1.3. A used spare
-whose function leaves an input unused keeps that input on its own
-cluster's ``tielo`` (8 inputs, at most 29 um from their tie). The change
-left ``spare_22_tielo_2`` and the revision field's ``u_tielo_0`` without
-loads. ``make metal-map`` writes the list of used spares to
-``build/eco/metal/map/used_spares.txt`` and the mapping of each gate, with
-its cluster and its distance from the read multiplexer, to
-``mapping.txt`` beside it.
+The metal-only change was release 1.4's, made on release 1.3's routed top,
+and the release table names the commit at which it runs (README,
+"Releases"). Release 1.5 is built from source at both levels and uses no
+spare, so every cluster of both levels holds its full set. ``make
+check-spares`` finds every spare tie on its own cluster's inputs only and
+every cluster's contents complete.
 
-.. list-table:: Spares of the top after release 1.4 (run 022)
+.. list-table:: Spares left, run 025
    :header-rows: 1
 
    * - cluster
      - used (``spare_<cluster>_...``)
      - combinational spares left
-   * - 19
-     - 7: ``a21oi_1_0``, ``buf_4_0``, ``inv_2_1``, ``mux2_1_0``,
-       ``nand2_1_0``, ``nand2_1_1``, ``nor2_1_1``
-     - 4: ``inv_2``, ``nor2_1``, ``o21ai_1``, ``xor2_1``
-   * - 21
-     - 3: ``mux2_1_0``, ``nand2_1_0``, ``nand2_1_1``
-     - 8: ``a21oi_1``, ``buf_4``, 2 ``inv_2``, 2 ``nor2_1``, ``o21ai_1``,
-       ``xor2_1``
-   * - 22
-     - all 11
+   * - the top's 30
      - none
-   * - 25
-     - all 11
+     - all 11 of each, 330 in all
+   * - the 18 of each partition
      - none
-   * - 26
-     - 5: ``a21oi_1_0``, ``inv_2_0``, ``mux2_1_0``, ``nand2_1_0``,
-       ``nor2_1_0``
-     - 6: ``buf_4``, ``inv_2``, ``nand2_1``, ``nor2_1``, ``o21ai_1``,
-       ``xor2_1``
-   * - 28
-     - 2: ``nand2_1_0``, ``nand2_1_1``
-     - 9: ``a21oi_1``, ``buf_4``, 2 ``inv_2``, ``mux2_1``, 2 ``nor2_1``,
-       ``o21ai_1``, ``xor2_1``
-   * - 29
-     - 10: all but ``buf_4_0``
-     - 1: ``buf_4``
-   * - the other 23
-     - none
-     - all 11 of each
-
-Clusters 22 and 25, the two nearest the read multiplexer and the bus
-slave's address decode, are used up, and 29 keeps only its ``buf_4``. A
-next change near the bus slave takes clusters 21, 26 and 28 and those
-farther out.
-
-A metal-only revision of release 1.3 remakes these masks, and no other
-(``make check-masks``, run 022):
-
-.. list-table:: Masks that release 1.4 changes
-   :header-rows: 1
-
-   * - mask
-     - GDS layer
-   * - Metal1
-     - 8/0
-   * - Via1
-     - 19/0
-   * - Metal2
-     - 10/0
-   * - Via2
-     - 29/0
-   * - Metal3
-     - 30/0
-   * - Via3
-     - 49/0
-   * - Metal4
-     - 50/0
+     - all 11 of each, 198 in each partition
 
 Revision field
 ~~~~~~~~~~~~~~
 
-``ID[7:4]`` reads 2 in release 1.3, 3 in release 1.4 and 4 in release 1.5.
-Each bit comes from its own pair of tie cells in the top,
-``u_regs.u_revision.u_tiehi_<n>`` and ``u_regs.u_revision.u_tielo_<n>`` for
-bit 4 + n, which stand side by side in one row near the bus slave's read
-multiplexer: eight abutting cells from (2,204.64, 1,799.28) um over
-15.36 um, in bit order, ``tiehi`` first. The bit's net
-``u_regs.u_revision.revision[<n>]`` joins the cell of the release's value
-(in release 1.3, bit 5 on its ``tiehi`` and bits 4, 6 and 7 on their
+``ID[7:4]`` reads 4 in release 1.5. Each bit comes from its own pair of
+tie cells in the top, ``u_regs.u_revision.u_tiehi_<n>`` and
+``u_regs.u_revision.u_tielo_<n>`` for bit 4 + n, which stand side by side
+in one row near the bus slave's read multiplexer: eight abutting cells from
+(2,247.36, 1,814.40) um over 15.36 um, in bit order, ``tiehi`` first. The
+bit's net ``u_regs.u_revision.revision[<n>]`` joins the cell of the
+release's value (bit 6 on its ``tiehi`` and bits 4, 5 and 7 on their
 ``tielo``) and has one load, the read multiplexer. The other cell of each
 pair is open. No other load shares these cells, and they and the bit nets
 are ``dont_touch`` in the layout database.
@@ -507,7 +447,9 @@ Hand-off files
 ``make views`` builds the package of both levels into ``build/handoff``,
 one folder for the partition (``bb_band``) and one for the top
 (``scafell_bb``). Every file is written from the routed layouts of release
-1.3, which run 021 built from source at both levels and signed off.
+1.5, which run 025 built from source at both levels and took through
+sign-off. The partition passes, and the top passes every check but its own
+cell area goal.
 ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
 ``<corner>`` for ``slow`` (1.08 V, 125 °C), ``typ`` (1.20 V, 25 °C) or
 ``fast`` (1.32 V, −40 °C).
@@ -547,35 +489,23 @@ The top's netlist holds the four partitions as instances of ``bb_band``.
 A flat analysis reads ``bb_band.v`` beside it, and an analysis at the top
 reads the partition's timing models.
 
+The GDS files and the netlists of both levels contain the spare clusters,
+18 in each partition and 30 in the top, and those of the top also the four
+tie pairs of the revision field (see Spare cells and the revision field).
+
 Release 1.4
 ~~~~~~~~~~~
 
-``make metal`` builds the package of release 1.4 into
-``build/handoff_metal``, with the same folders and file names as
-``build/handoff``. The top's files are written from release 1.4's routed
-top (run 022) and the partition's are copied from release 1.3's package,
-since the partition is unchanged. Against release 1.3, the top's GDS
-differs in the seven masks listed under Spare cells and the revision
-field, its netlists in the 49 used spares' connections and the revision
-pair, and its SPEF in the 115 nets that the change routed and in the
-nets beside their wires. Its LEF holds
-the lines of release 1.3 in another order, and its Liberty and constraints follow the new
-timing: the ``hclk`` mean register arrival, the reference of the ``hclk``
-port delays, moves from 1.494 to 1.497 ns at the slow corner (see
-``doc/trunk.rst``).
+The metal-only change was release 1.4's, made on release 1.3's routed top,
+and the release table names the commit at which it and its package are
+built (README, "Releases").
 
 Release 1.3
 ~~~~~~~~~~~
 
-``make views`` builds the package of release 1.3 from source at both
-levels, so every file of both levels is new against release 1.2. The
-function is that of release 1.2. The GDS files and the netlists of both
-levels now contain the spare clusters, 18 in each partition and 30 in the
-top, and those of the top also contain the four tie pairs of the revision
-field (see Spare cells and the revision field). The spare flip-flops add
-registers to the constraints of both levels. The top's 60 spare flip-flops
-are on ``clk_smp``, which makes its tree deeper and its mean arrival later
-(see Constraints below).
+The package of release 1.3 was built by ``make views`` from source at both
+levels, with the function of release 1.2, at the commit that the release
+table names (README, "Releases").
 
 Release 1.2
 ~~~~~~~~~~~
@@ -610,8 +540,8 @@ set as sign-off sets it:
 
 The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF at
 the slow corner, 1 pF at the typical one and 0.88 pF at the fast one. On
-the layouts of runs 009, 015, 017, 019, 020 and 021 the files agree with
-sign-off's own, line for line apart from the date.
+the layouts of run 025 the files of both levels agree with sign-off's own,
+line for line apart from the date.
 
 Constraints
 ~~~~~~~~~~~
@@ -629,7 +559,7 @@ early one for min delays, of inputs and outputs alike, so a max input
 delay is the budget plus the late mean arrival, and a min output delay is
 the budget less the early one.
 
-.. list-table:: Registers and mean clock arrivals in the constraints, run 021
+.. list-table:: Registers and mean clock arrivals in the constraints, run 025
    :header-rows: 1
 
    * - level and mode
@@ -639,49 +569,46 @@ the budget less the early one.
      - mean arrival, fast
    * - ``bb_band`` func
      - ``clk_core``
-     - 3,186
-     - 1.427 ns
-     - 0.620 ns
+     - 3,184
+     - 1.422 ns
+     - 0.613 ns
    * - ``bb_band`` func
      - ``clk_smp``
-     - 320
-     - 0.990 ns
-     - 0.468 ns
+     - 322
+     - 0.948 ns
+     - 0.491 ns
    * - ``bb_band`` shift
      - ``test_clk``
      - 3,506
-     - 1.387 ns
-     - 0.606 ns
+     - 1.378 ns
+     - 0.602 ns
    * - ``scafell_bb`` func
      - ``clk_core``
-     - 2,998
-     - 3.175 ns
-     - 1.293 ns
+     - 3,040
+     - 3.045 ns
+     - 1.269 ns
    * - ``scafell_bb`` func
      - ``clk_smp``
      - 185
-     - 3.017 ns
-     - 1.283 ns
+     - 3.363 ns
+     - 1.434 ns
    * - ``scafell_bb`` func
      - ``hclk``
      - 1,043
-     - 1.494 ns
-     - 0.593 ns
+     - 1.062 ns
+     - 0.497 ns
    * - ``scafell_bb`` shift
      - ``test_clk``
-     - 4,226
-     - 2.973 ns
-     - 1.193 ns
+     - 4,268
+     - 2.798 ns
+     - 1.159 ns
 
-The figures are those of the files of release 1.3. Against release 1.2
-(run 019) the partition's files count 30 more ``clk_core``, 6 more
-``clk_smp`` and 36 more ``test_clk`` registers, and the top's 60 more
-``clk_smp`` and ``test_clk`` registers, which are the spare flip-flops. The
-top's mean ``clk_smp`` arrival was 2.594 ns (slow) and 1.086 ns (fast) in
-release 1.2. The macros, the clock gates and the clock dividers are no
-registers in this sense. Two settings
-of the timer are not part of SDC and must be set to read the files as
-sign-off does: recovery and removal checks and gated clock checks are both
+The figures are those of the files of release 1.5. The registers include
+the spare flip-flops, 28 on ``clk_core`` and 8 on ``clk_smp`` in the
+partition and 60 on ``clk_smp`` in the top. The macros, the clock gates and
+the clock dividers are no registers in this sense. Two settings of the
+timer are not part of SDC and must be set to read the files as sign-off
+does: recovery and removal checks and gated clock checks are both
 enabled.
 
 Estimates
