@@ -270,6 +270,12 @@ builder is given a sink cluster size of 8, a distance of 160 um between
 buffers (at least 40 rows) and a skew bound of 150 ps. Without the bound it
 spends skew on data paths, which the port budgets do not allow for.
 
+The top's trees aim at a slew of 120 ps at their registers, where sign-off
+allows 150 ps at the typical corner. At the libraries' own aim of 84 ps the
+``clk_core`` tree's leaves came out as ``sg13g2_inv_8``, whose input
+capacitance doubled the charge that the levels above them switch, and the
+top missed its power goal. The partitions' trees keep the libraries' aim.
+
 In the partition ``u_region_gate`` is placed beside the ``clk_core`` pin
 after global placement, so that the gated tree starts at the port and every
 engine register hangs on one balanced tree behind the gate. Only the two
