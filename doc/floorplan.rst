@@ -441,12 +441,14 @@ the top to TopMetal1. The tracks are the cell grid pitches of 0.48 um and
 and 15% above. These adjustments are set just before global routing, so that
 placement does not read them.
 
-The partition LEF carries no antenna values, so nets that cross a partition
-edge are protected by ``sg13g2_antennanp`` diodes placed before global
-routing. The partition puts one beside the first gate behind each input and
-beside the driver of each output (567 diodes). The top puts one beside every
-gate that a partition output drives (1,465 diodes). Further antenna faults
-are repaired after global and after detailed routing.
+The partition puts an ``sg13g2_antennanp`` diode beside the first gate
+behind each input and beside the driver of each output before global
+routing (567 diodes), since the chip that receives it sees only its LEF.
+The top is routed with the LEF written from the routed partition, which
+gives every pin its gate, diffusion and connected metal areas, so the nets
+that cross a partition edge need no diodes placed ahead of routing: the
+antenna repair after global and after detailed routing judges them like
+any other net (37 diodes at the top in run 026).
 
 Decap cells are placed after global routing and before detailed routing, so
 that the router sees their Metal1. The amount is ten times the capacitance
@@ -703,100 +705,65 @@ column width is set by the wiring past the memory stack, not by the cells.
 The figures of the top are those of the placed flow variant, which reads
 the placed partition views.
 
-.. list-table:: Cells by class after routing, ``make cell-classes``, cells (um2)
+.. list-table:: Cells by class after routing, release 1.5 (run 026), ``make cell-classes``, cells (um2)
    :header-rows: 1
 
    * - class
-     - ``bb_band``, run 021
-     - ``bb_band``, run 017
-     - ``scafell_bb``, run 021
-     - ``scafell_bb``, run 017
+     - ``bb_band``
+     - ``scafell_bb``
    * - synthesis logic
-     - 22,520 (403,267)
-     - 22,508 (403,152)
-     - 16,163 (373,623)
-     - 15,933 (369,120)
+     - 22,926 (403,816)
+     - 16,357 (377,506)
    * - repair buffers
-     - 2,657 (18,033)
-     - 2,632 (17,975)
-     - 4,946 (35,727)
-     - 5,160 (38,563)
+     - 2,694 (18,556)
+     - 5,052 (37,166)
    * - hold buffers
-     - 462 (5,661)
-     - 471 (5,764)
-     - 778 (9,966)
-     - 813 (10,716)
+     - 450 (5,392)
+     - 961 (11,619)
    * - clock tree
-     - 671 (9,772)
-     - 753 (9,473)
-     - 1,013 (14,987)
-     - 871 (12,630)
+     - 654 (9,683)
+     - 926 (12,811)
    * - clock trunk and tap
      - 0
-     - 0
-     - 22 (441)
-     - 23 (483)
+     - 21 (432)
    * - antenna diodes
      - 567 (3,086)
-     - 567 (3,086)
-     - 1,478 (8,045)
-     - 1,477 (8,040)
+     - 37 (201)
    * - tie cells
-     - 598 (4,340)
-     - 583 (4,231)
-     - 579 (4,202)
-     - 560 (4,064)
+     - 594 (4,311)
+     - 590 (4,282)
    * - scan and port buffers
      - 565 (4,122)
-     - 565 (4,124)
-     - 146 (1,510)
-     - 146 (1,486)
+     - 144 (1,582)
    * - gates rebuilt by the placer's repair
-     - 169 (1,432)
-     - 173 (1,473)
-     - 0
-     - 111 (1,119)
+     - 167 (1,452)
+     - 55 (515)
    * - spare logic
      - 198 (1,960)
-     - 
      - 330 (3,266)
-     - 
    * - spare flip-flops
      - 36 (2,286)
-     - 
      - 60 (3,810)
-     - 
    * - spare ties
      - 72 (523)
-     - 
      - 120 (871)
-     - 
    * - placed cells
-     - 28,515 (454,482)
-     - 28,252 (449,280)
-     - 25,635 (456,449)
-     - 25,094 (446,221)
+     - 28,923 (455,188)
+     - 24,653 (454,063)
    * - placed cells without spares
-     - 28,209 (449,714)
-     - 28,252 (449,280)
-     - 25,125 (448,502)
-     - 25,094 (446,221)
+     - 28,617 (450,419)
+     - 24,143 (446,116)
 
-Release 1.3 (run 021) adds the spare clusters to both levels and builds
-release 1.2's function from source. Without its spares the partition has
-449,714 um2, 434 um2 more than in release 1.1. Most of it is the clock
-tree (299 um2), which now also reaches the spare flip-flops, and the
-tie-reach step's ties (109 um2). The top without its spares has 448,502
-um2, 2,759 um2 less than release 1.2's 451,261 um2, within the 452,200
-um2 of release 1.3's goal; with them it has 456,449 um2 against 460,200
-um2. In run 020 the top's spare flip-flops were on ``hclk``, which cost
-589 hold buffers (10,048 um2) and 2,326 um2 of clock tree against the
-first complete layout with them on the clock of their nearest register
-(run 020, trial 6) and took the top to 467,732 um2 (459,785 um2 without
-spares). On ``clk_smp`` the top has 778 hold buffers (9,966 um2) against
-1,370 in run 020 and 813 in release 1.1 (see "Clock trees"). Release 1.1
-had recovered 6,670 um2 in each partition and 16,061 um2 at the top against
-release 1.0 (run 016).
+The partition has 455,188 um2 against its goal of 456,000 um2, and
+450,419 um2 without its spares, 419 um2 over release 1.2's 450,000 um2;
+the registers of release 1.5's reset mends take that. The top has
+454,063 um2 against its goal of 460,200 um2, and 446,116 um2 without its
+spares against release 1.2's 452,200 um2. Its 37 antenna diodes are those
+that the router's repair placed (see "Routing"). Most of the top's hold
+buffers, 620 cells of 8,820 um2, are on the inputs of the three memories,
+whose hold time at the fast corner is 0.33 to 0.38 ns; the other 341 vary
+from one layout to the next with the shape of the clock trees.
+
 Repair buffers are mostly fanout repair against the library's limit of 8
 and stay as the design needs them.
 

@@ -260,12 +260,14 @@ Antenna protection
 ------------------
 
 Every net inside the block passes the antenna check of sign-off at both
-levels. The partition LEF carries no antenna values, so each partition has
-an ``sg13g2_antennanp`` diode beside the first gate behind each input and
-beside the driver of each output (567 diodes,
-``flow/scripts/edge_antennas.tcl``), and the top has one beside every gate
-that a partition output drives (1,468 diodes,
-``flow/scripts/band_antennas.tcl``). The block's own pins have no diode.
+levels. Each partition has an ``sg13g2_antennanp`` diode beside the first
+gate behind each input and beside the driver of each output (567 diodes,
+``flow/scripts/edge_antennas.tcl``). The top is routed with the LEF of the
+routed partition, which gives each partition pin its gate, diffusion and
+connected metal areas, and the router's antenna repair after global and
+after detailed routing protects the nets that cross a partition edge where
+the rule would break (37 diodes at the top, run 026). The block's own pins
+have no diode.
 Its LEF gives the gate area of every input pin (all but the unread
 ``htrans[0]``), the diffusion area of every output pin and the metal areas
 already connected to each pin, so the chip's antenna check must count its
