@@ -359,3 +359,13 @@ the figure.
      - 0
      - 28,923 (455,188 um2) / 26,275 (464,408 um2)
      - 024-release-1.5-goals.rst
+   * - 026
+     - both
+     - release 1.5 without blanket diodes at the top's partition outputs, a clean checkout of ``e5d08fb``: ``SIGNOFF PASS bb_band``, ``SIGNOFF PASS scafell_bb`` (cell area 454,063 um2, power 175.35 mW), ``make checks`` pass
+     - +1.152 / +0.744 (sign-off)
+     - 0
+     - +0.029 / +0.052 (sign-off)
+     - 0
+     - 0
+     - 28,923 (455,188 um2) / 24,653 (454,063 um2)
+     - 026-release-1.5-antennas.rst

@@ -26,19 +26,19 @@ scafell_bb,bench_idle_end_ns,1.00152e+06
 scafell_bb,bench_idle_start_ns,976518
 scafell_bb,bench_passes_per_frame,173
 scafell_bb,bench_turnaround_cycles,8
-scafell_bb,cell_area_um2,464408
+scafell_bb,cell_area_um2,454063
 scafell_bb,core_area_um2,9.25872e+06
 scafell_bb,die_area_um2,9.36579e+06
 scafell_bb,excepted_endpoints,1498
 scafell_bb,exceptions,22
-scafell_bb,hold_slack_ns,0.037054
+scafell_bb,hold_slack_ns,0.052409
 scafell_bb,max_delays_ns,52.94
 scafell_bb,period_ns,8.503
-scafell_bb,power_mw,175.367
-scafell_bb,setup_slack_ns,0.998923
+scafell_bb,power_mw,175.351
+scafell_bb,setup_slack_ns,0.74396
 scafell_bb,synth_cells,18037
 scafell_bb,timed_endpoints,20534
-scafell_bb,wire_length_um,3.873e+06
+scafell_bb,wire_length_um,3.86855e+06
 scafell_bb_eco,bench_bus_occupancy_pct,47
 scafell_bb_eco,bench_full_end_ns,656672
 scafell_bb_eco,bench_full_start_ns,604678
