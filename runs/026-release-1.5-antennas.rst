@@ -66,12 +66,12 @@ three memories in run 026, against 622 (8,834 um2) in run 025.
 Antennas beyond sign-off's check
 --------------------------------
 
-Sign-off checks antennas on the top with the partitions as black boxes,
-and the kit's antenna deck credits a diode at every layer once any metal
-joins it to the gate. The merged GDS of each run was therefore also read
-with a stricter copy of that deck, made at run time in the build folder,
-which credits a diode only at the layers up to which it is already joined
-to the gate. It found no fault in any of its 31 rules on run 025's GDS
+Sign-off's antenna check sees a partition only by the antenna values of
+its LEF, the values that the router's repair used. The merged GDS of each
+run was therefore also read with a stricter copy of the kit's antenna
+deck, made at run time outside the project, which credits a diode only at
+the layers up to which it is already joined to the gate. The deck as
+shipped credits it at every layer once any metal joins it. It found no fault in any of its 31 rules on run 025's GDS
 (41 minutes) or on run 026's (38 minutes, 3.2 GB). On a small layout of
 one ``sg13g2_inv_1`` whose input is joined by a Via1 to a 1 mm Metal2 wire,
 it reported the cumulative ratio rule at Metal2 and each layer above, so it
@@ -83,7 +83,8 @@ The run
 
 Run 026 was ``make signoff`` of a clean checkout of ``e5d08fb``, with an
 empty build folder, from 21:58:50 to 23:40:31 UTC, and ended with exit 0.
-The top's DEF is byte for byte that of the trial layout above::
+The top's DEF is byte for byte that of the trial layout above, and of
+the first start's build at ``d41b76c`` (below)::
 
   SIGNOFF PASS bb_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   PASS  goals        5 of 5 items passed, 0 s
@@ -147,7 +148,7 @@ What is weak
 ------------
 
 The flat shift-mode hold slack of +0.009 ns on ``hresetn`` leaves little
-room for a chip that drives the pin later than the constraints assume.
+room for a chip that drives the pin earlier than the constraints assume.
 The top's antenna protection across partition edges now depends on the
 router's check and on the antenna values in the partition's LEF. The
 stricter deck found no fault, but it runs only by hand.
