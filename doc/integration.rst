@@ -5,7 +5,7 @@ Scafell-BB is delivered as one hard block, ``scafell_bb``, of
 4,328 x 2,164 um. It contains its own clock trees, its supply grid up to
 TopMetal2 and the four ``bb_band`` partitions. These notes list what the
 chip around it must provide and what the chip's own checks must cover. All
-measured figures are from the routed layouts of run 025, the sign-off run
+measured figures are from the routed layouts of run 026, the sign-off run
 of release 1.5's layout, with sign-off's parasitics, unless another run is
 named. Release 1.5 builds both levels from source with release 1.4's
 function.
@@ -13,7 +13,7 @@ function.
 Clocks
 ------
 
-.. list-table:: Clock pins, run 025
+.. list-table:: Clock pins, run 026
    :header-rows: 1
 
    * - pin
@@ -26,33 +26,33 @@ Clocks
      - south edge, x = 64.8
      - Metal2
      - 117.6 MHz (8.503 ns)
-     - 3.045 / 1.269
-     - 3.301 / 1.397
+     - 3.040 / 1.248
+     - 3.300 / 1.368
    * - ``clk_smp``
      - west edge, y = 62.6
      - Metal3
      - 40.92 MHz (24.437 ns)
-     - 3.363 / 1.434
-     - 3.634 / 1.639
+     - 3.178 / 1.343
+     - 3.425 / 1.542
    * - ``hclk``
      - north edge, x = 1,491.4
      - Metal2
      - 50 MHz (20 ns)
      - 1.062 / 0.497
-     - 1.143 / 0.534
+     - 1.140 / 0.533
    * - ``test_clk``
      - south edge, x = 1,500.0
      - Metal2
      - 25 MHz (40 ns), scan only
-     - 2.798 / 1.159
-     - 3.107 / 1.419
+     - 2.790 / 1.143
+     - 3.084 / 1.412
 
 The mean register arrival is the mean over the clock's registers of the
 arrival midway between early and late, without the SRAM clock pins and
 clock gates. The constraints count every port budget from a register at
 that arrival, so it is the delay that the chip must give the clock of the
 logic on the other side of a port. The ADC's launch clock must therefore
-reach the ADC 3.363 ns (slow) and 1.434 ns (fast) after ``clk_smp`` reaches
+reach the ADC 3.178 ns (slow) and 1.343 ns (fast) after ``clk_smp`` reaches
 this block's pin, and the bus master's clock 1.062 ns and 0.497 ns after
 ``hclk``. The budgets themselves (``adc_data`` valid 1.0 to 11.0 ns after
 ``clk_smp``, AHB inputs 9 ns and outputs 10 ns of ``hclk``) are given in
@@ -68,8 +68,8 @@ on it. The constraints allow a setup uncertainty of 0.256 ns on
 chip delivers must stay within these.
 
 Inside the block, ``clk_core`` runs on a hand-placed trunk from its pin to
-the four partition ports. The trunk reaches the four ports within 24 ps of
-each other at the slow corner and 11 ps at the fast one, against the
+the four partition ports. The trunk reaches the four ports within 19 ps of
+each other at the slow corner and 9 ps at the fast one, against the
 150 ps allowed. Every domain meets its insertion target (5.1, 4.6 and
 2.7 ns) and the skew limit of 0.6 ns at both corners. The figures of each
 partition are given in "Clock trunk plan", section "Measured arrivals".
@@ -137,7 +137,7 @@ shifts on ``test_clk`` at 25 MHz. The longest chain has 1,520 flops, so a
 full load takes 1,520 cycles (60.8 us). The spare flip-flops are in the
 chains of their clocks.
 
-.. list-table:: Scan chains, lengths from the routed netlists (run 025)
+.. list-table:: Scan chains, lengths from the routed netlists (run 026)
    :header-rows: 1
 
    * - ports
@@ -167,7 +167,7 @@ chains of their clocks.
 
 Each chain ends on the ``scan_out`` bit of the same number. The lengths
 were traced in the netlists and confirmed by a shift simulation of every
-chain (``make check-scan-scafell_bb``, run 025). Each partition's chains
+chain (``make check-scan-scafell_bb``, run 026). Each partition's chains
 hold its 36 spare flip-flops (28 on ``clk_core``, 8 on ``clk_smp``), and
 the top's ``clk_smp`` chain its 60.
 
@@ -211,10 +211,10 @@ of 75.6 um that run across the whole width of the block and reach its west
 and east edges, with two 2.5 um straps along the south edge. ``VDD`` has 86
 pin shapes and ``VSS`` 88. The supply is 1.2 V, timed from 1.08 V to 1.32
 V. At full load (the ``workload`` run, typical corner) sign-off puts the
-block at 175.37 mW, about 146 mA a rail (run 025), within the release's
+block at 175.35 mW, about 146 mA a rail (run 026), within the release's
 goal of 175.985 mW.
 
-.. list-table:: Static IR drop at full load, run 025
+.. list-table:: Static IR drop at full load, run 026
    :header-rows: 1
 
    * - level
@@ -230,11 +230,11 @@ goal of 175.985 mW.
    * - top
      - its TopMetal2 pins
      - 0.085% (1.02 mV)
-     - 0.133% (1.59 mV)
+     - 0.132% (1.59 mV)
      - 1%
 
 The drops of the two levels add, so a cell in a partition sees at most
-0.18% (2.13 mV) on ``VDD`` and 0.20% (2.39 mV) on ``VSS`` below the block's
+0.18% (2.13 mV) on ``VDD`` and 0.20% (2.38 mV) on ``VSS`` below the block's
 pins. The block is allowed 3% a rail below its pins and uses 0.20% of it.
 The decap cells (see Fill and density below) are not part of this static
 figure. The rest of each rail's budget, from
@@ -248,7 +248,7 @@ The block is delivered without metal fill. It contains filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and decap cells
 (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the kit's density rules
 were not run at either level. Each partition holds about 303 pF of decap
-(10,059 cells) and the top's column about 407 pF (13,132 cells). The flow
+(10,059 cells) and the top's column about 407 pF (13,133 cells). The flow
 inserts the decap cells at both levels before detailed routing and the
 filler cells after it, as described in "Scafell-BB floorplan",
 section "Routing". The chip's fill and its density check must therefore
@@ -362,7 +362,7 @@ spares are ``u_band<p>.spare_...``, four copies of the partition's set.
      - 3 and 1
      - the cluster's own inputs only, at most 8 loads each
 
-.. list-table:: Spares of each level (run 025)
+.. list-table:: Spares of each level (run 026)
    :header-rows: 1
 
    * - level
@@ -408,7 +408,7 @@ spare, so every cluster of both levels holds its full set. ``make
 check-spares`` finds every spare tie on its own cluster's inputs only and
 every cluster's contents complete.
 
-.. list-table:: Spares left, run 025
+.. list-table:: Spares left, run 026
    :header-rows: 1
 
    * - cluster
@@ -449,9 +449,9 @@ Hand-off files
 ``make views`` builds the package of both levels into ``build/handoff``,
 one folder for the partition (``bb_band``) and one for the top
 (``scafell_bb``). Every file is written from the routed layouts of release
-1.5, which run 025 built from source at both levels and took through
-sign-off. The partition passes, and the top passes every check but its own
-cell area goal.
+1.5, which run 026 built from source at both levels and signed off. Both
+levels pass every check of sign-off, and the top meets its cell area and
+power goals.
 ``<level>`` below stands for ``bb_band`` or ``scafell_bb``, and
 ``<corner>`` for ``slow`` (1.08 V, 125 °C), ``typ`` (1.20 V, 25 °C) or
 ``fast`` (1.32 V, −40 °C).
@@ -542,7 +542,7 @@ set as sign-off sets it:
 
 The corners differ only in their capacitance unit (``*C_UNIT``): 1.12 pF at
 the slow corner, 1 pF at the typical one and 0.88 pF at the fast one. On
-the layouts of run 025 the files of both levels agree with sign-off's own,
+the layouts of run 026 the files of both levels agree with sign-off's own,
 line for line apart from the date.
 
 Constraints
@@ -561,7 +561,7 @@ early one for min delays, of inputs and outputs alike, so a max input
 delay is the budget plus the late mean arrival, and a min output delay is
 the budget less the early one.
 
-.. list-table:: Registers and mean clock arrivals in the constraints, run 025
+.. list-table:: Registers and mean clock arrivals in the constraints, run 026
    :header-rows: 1
 
    * - level and mode
@@ -587,13 +587,13 @@ the budget less the early one.
    * - ``scafell_bb`` func
      - ``clk_core``
      - 3,040
-     - 3.045 ns
-     - 1.269 ns
+     - 3.040 ns
+     - 1.248 ns
    * - ``scafell_bb`` func
      - ``clk_smp``
      - 185
-     - 3.363 ns
-     - 1.434 ns
+     - 3.178 ns
+     - 1.343 ns
    * - ``scafell_bb`` func
      - ``hclk``
      - 1,043
@@ -602,8 +602,8 @@ the budget less the early one.
    * - ``scafell_bb`` shift
      - ``test_clk``
      - 4,268
-     - 2.798 ns
-     - 1.159 ns
+     - 2.790 ns
+     - 1.143 ns
 
 The figures are those of the files of release 1.5. The registers include
 the spare flip-flops, 28 on ``clk_core`` and 8 on ``clk_smp`` in the

@@ -56,7 +56,7 @@ which the tree builder bounds to 150 ps of skew. The regional clock gate
 drives the gated tree of the engine. Global placement puts the gate beside
 the port, but the tree builder moves it towards the engine's registers, to
 (758.88, 559.44) um in the partition's own coordinates in the routed
-partition of run 025.
+partition of run 026.
 
 The top's own ``clk_core`` registers and memories hang on a tap beside the
 branch point, whose tree the tree builder makes. The partitions' sinks lie
@@ -109,18 +109,18 @@ nearest register, 40 of them sat on ``clk_core`` far from any ``clk_core``
 register and took that tree beyond the design's 0.25 ns and 50 ps, and on
 ``hclk`` their spread cost enough hold buffers to take the top over its
 cell area and power goals (*Run 020: release 1.3*, sections "Trial
-layouts" and "Cause of the two misses"). The ``clk_smp`` tree reaches the
-top's spares at 3.424 to 3.634 ns at the slow corner, and they are the
-earliest and the latest of its 1,481 sinks. The partitions' ``clk_smp``
-sinks lie at 3.440 to 3.581 ns. Neither figure has a bound against the
-partitions, and the port budgets of ``clk_smp`` count from its mean
-arrival (see the integration notes, section "Constraints").
+layouts" and "Cause of the two misses"). In run 026 the ``clk_smp`` tree
+reaches the top's spares at 3.235 to 3.425 ns at the slow corner, and they
+are the earliest and the latest of its 1,481 sinks. The partitions'
+``clk_smp`` sinks lie at 3.250 to 3.381 ns. Neither figure has a bound
+against the partitions, and the port budgets of ``clk_smp`` count from its
+mean arrival (see the integration notes, section "Constraints").
 
 Measured arrivals
 -----------------
 
 Every figure below comes from ``make check-clocks`` on the routed layouts
-of run 025 (release 1.5), with sign-off's parasitics of each corner and
+of run 026 (release 1.5), with sign-off's parasitics of each corner and
 the functional constraints. An arrival is the late arrival of the rising
 edge with the constraints' derates (5% on cells and nets). Sinks are
 register clock pins and SRAM clock pins (``A_CLK`` and ``B_CLK``), so the 15
@@ -130,7 +130,7 @@ the fast corner 1.32 V and -40 C. Spreads and differences are taken before
 the arrivals are rounded, so they can differ by 1 ps from the rounded
 figures.
 
-.. list-table:: clk_core at the partition ports and regional gates, run 025
+.. list-table:: clk_core at the partition ports and regional gates, run 026
    :header-rows: 1
 
    * - partition
@@ -141,41 +141,41 @@ figures.
      - gate, fast (ns)
    * - ``u_band0``
      - southwest
-     - 1.772
-     - 2.112
-     - 0.745
-     - 0.911
+     - 1.746
+     - 2.086
+     - 0.716
+     - 0.882
    * - ``u_band1``
      - northwest
-     - 1.769
-     - 2.108
-     - 0.743
-     - 0.909
+     - 1.744
+     - 2.083
+     - 0.712
+     - 0.877
    * - ``u_band2``
      - southeast
-     - 1.747
-     - 2.087
-     - 0.734
-     - 0.899
+     - 1.727
+     - 2.066
+     - 0.707
+     - 0.873
    * - ``u_band3``
      - northeast
-     - 1.749
-     - 2.088
-     - 0.734
-     - 0.900
+     - 1.738
+     - 2.077
+     - 0.712
+     - 0.878
    * - spread
      - 
-     - 24 ps
-     - 25 ps
-     - 11 ps
-     - 12 ps
+     - 19 ps
+     - 20 ps
+     - 9 ps
+     - 9 ps
 
 The trunk must deliver ``clk_core`` to the four ports within 150 ps of each
-other at either corner. It does so with 24 ps at the slow corner and 11 ps
-at the fast one. Every regional gate sees the clock 0.339 to 0.341 ns after
-its port at the slow corner and 0.166 to 0.167 ns after it at the fast one.
+other at either corner. It does so with 19 ps at the slow corner and 9 ps
+at the fast one. Every regional gate sees the clock 0.339 to 0.340 ns after
+its port at the slow corner and 0.166 ns after it at the fast one.
 
-.. list-table:: Insertion and skew of each domain, run 025
+.. list-table:: Insertion and skew of each domain, run 026
    :header-rows: 1
 
    * - clock
@@ -188,44 +188,44 @@ its port at the slow corner and 0.166 to 0.167 ns after it at the fast one.
    * - ``clk_core``
      - 15,791
      - slow
-     - 3.301
+     - 3.300
      - 5.1
-     - 0.211
+     - 0.222
      - 0.6, 0.25 by design
    * - ``clk_core``
      - 15,791
      - fast
-     - 1.397
+     - 1.368
      - 5.1
-     - 0.112
+     - 0.107
      - 0.6, 0.25 by design
    * - ``clk_smp``
      - 1,481
      - slow
-     - 3.634
+     - 3.425
      - 4.6
-     - 0.209
+     - 0.190
      - 0.6
    * - ``clk_smp``
      - 1,481
      - fast
-     - 1.639
+     - 1.542
      - 4.6
-     - 0.213
+     - 0.208
      - 0.6
    * - ``hclk``
      - 1,043
      - slow
-     - 1.143
+     - 1.140
      - 2.7
-     - 0.044
+     - 0.041
      - 0.6
    * - ``hclk``
      - 1,043
      - fast
-     - 0.534
+     - 0.533
      - 2.7
-     - 0.025
+     - 0.022
      - 0.6
 
 Insertion is the latest sink arrival, counted from the clock pin of the
@@ -235,7 +235,7 @@ earliest and the latest ``clk_smp`` sinks, so they set its skew. At the
 fast corner the earliest ``clk_smp`` sink is a spare flip-flop of the top
 and the latest a register of ``u_band1``.
 
-.. list-table:: Sink arrivals by part, flat from the top pins, run 025
+.. list-table:: Sink arrivals by part, flat from the top pins, run 026
    :header-rows: 1
 
    * - part
@@ -247,43 +247,43 @@ and the latest a register of ``u_band1``.
      - ``clk_smp``, fast (ns)
    * - top
      - 3,043
-     - 3.090 to 3.301
-     - 1.284 to 1.367
+     - 3.078 to 3.300
+     - 1.261 to 1.347
      - 185
-     - 3.424 to 3.634
-     - 1.427 to 1.539
+     - 3.235 to 3.425
+     - 1.334 to 1.441
    * - ``u_band0``
      - 3,187
-     - 3.140 to 3.266
-     - 1.336 to 1.397
+     - 3.114 to 3.240
+     - 1.307 to 1.368
      - 324
-     - 3.440 to 3.486
-     - 1.570 to 1.608
+     - 3.250 to 3.295
+     - 1.477 to 1.515
    * - ``u_band1``
      - 3,187
-     - 3.136 to 3.261
-     - 1.333 to 1.394
+     - 3.111 to 3.237
+     - 1.302 to 1.363
      - 324
-     - 3.536 to 3.581
-     - 1.601 to 1.639
+     - 3.336 to 3.381
+     - 1.504 to 1.542
    * - ``u_band2``
      - 3,187
-     - 3.115 to 3.240
-     - 1.324 to 1.385
+     - 3.094 to 3.220
+     - 1.298 to 1.358
      - 324
-     - 3.471 to 3.516
-     - 1.566 to 1.604
+     - 3.289 to 3.335
+     - 1.475 to 1.513
    * - ``u_band3``
      - 3,187
-     - 3.116 to 3.242
-     - 1.325 to 1.385
+     - 3.105 to 3.231
+     - 1.302 to 1.363
      - 324
-     - 3.497 to 3.542
-     - 1.569 to 1.608
+     - 3.312 to 3.358
+     - 1.478 to 1.516
 
-The middle of the top's own ``clk_core`` sinks lies 5 ps after the middle
-of the partitions' at the slow corner (3.196 against 3.190 ns) and 34 ps
-before it at the fast corner (1.326 against 1.360 ns), within the design's
+The middle of the top's own ``clk_core`` sinks lies 22 ps after the middle
+of the partitions' at the slow corner (3.189 against 3.167 ns) and 29 ps
+before it at the fast corner (1.304 against 1.333 ns), within the design's
 50 ps. The top's 185 ``clk_smp`` sinks are its 125 registers and the 60
 spare flip-flops, and all 1,043 ``hclk`` sinks are in the top. The
 partition timed alone from its own ports gives a ``clk_core`` insertion of
@@ -308,11 +308,11 @@ With ``scan_mode`` at 1 the clock muxes ``u_mux_core``, ``u_mux_smp`` and
 ``u_mux_hclk`` pass ``test_clk`` into the trees of the three functional
 clocks, so the test clock reaches every register through the tree of its
 own domain. The figures below are late arrivals of ``test_clk`` in shift
-mode on the layouts of run 025, from ``make report-shift-clocks``, which
+mode on the layouts of run 026, from ``make report-shift-clocks``, which
 finds the tree of each sink by tracing its clock pin back through buffers,
 inverters and latch gates to a partition clock port or a top clock mux.
 
-.. list-table:: test_clk in shift mode by part and tree, run 025
+.. list-table:: test_clk in shift mode by part and tree, run 026
    :header-rows: 1
 
    * - part
@@ -325,61 +325,61 @@ inverters and latch gates to a partition clock port or a top clock mux.
    * - top
      - ``clk_core``
      - 3,043
-     - 2.857 to 3.068
-     - 0.211
-     - 1.195 to 1.278
-     - 0.083
+     - 2.844 to 3.066
+     - 0.222
+     - 1.172 to 1.258
+     - 0.086
    * - top
      - ``clk_smp``
      - 185
-     - 2.903 to 3.112
-     - 0.210
-     - 1.209 to 1.321
-     - 0.113
+     - 2.896 to 3.087
+     - 0.191
+     - 1.205 to 1.312
+     - 0.107
    * - top
      - ``hclk``
      - 1,043
-     - 2.846 to 2.890
-     - 0.044
-     - 1.119 to 1.144
-     - 0.025
+     - 2.827 to 2.868
+     - 0.041
+     - 1.115 to 1.137
+     - 0.022
    * - each partition
      - ``clk_core``
      - 3,187
-     - 2.882 to 3.033
+     - 2.861 to 3.007
      - 0.126
-     - 1.235 to 1.308
+     - 1.208 to 1.279
      - 0.061
    * - each partition
      - ``clk_smp``
      - 324
-     - 2.919 to 3.061
+     - 2.912 to 3.044
      - 0.046
-     - 1.348 to 1.421
+     - 1.345 to 1.413
      - 0.038
    * - a partition, both trees
      - 
      - 3,511
      - 
-     - 0.126 to 0.158
+     - 0.126 to 0.166
      - 
-     - 0.143 to 0.177
+     - 0.168 to 0.200
    * - all
      - all
      - 18,315
-     - 2.846 to 3.112
-     - 0.266
-     - 1.119 to 1.421
-     - 0.302
+     - 2.827 to 3.087
+     - 0.259
+     - 1.115 to 1.413
+     - 0.298
 
 The rows of each partition give the earliest and latest sink of the four
 partitions and the skew within one. Each tree keeps its functional skew in
-shift mode. The spread over all sinks (0.266 ns slow, 0.302 ns fast) is
+shift mode. The spread over all sinks (0.259 ns slow, 0.298 ns fast) is
 the offset between the trees. The top's ``hclk`` tree starts first at both
 corners. The top's ``clk_smp`` tree, whose first and last sinks are its
 spare flip-flops, ends last at the slow corner, and the partitions'
 ``clk_smp`` trees end last at the fast one. Inside a partition the
-``clk_smp`` sinks start 0.012 to 0.112 ns after the ``clk_core`` sinks,
+``clk_smp`` sinks start 0.031 to 0.120 ns after the ``clk_core`` sinks,
 which lie behind the regional gate, at the slow corner.
 
 The design reads the 0.6 ns skew target per functional clock domain. The
@@ -392,7 +392,7 @@ balances the top's ``clk_core`` and ``clk_smp`` sinks to the partitions'
 scan chain inside one functional domain (Test). ``make check-clocks``
 therefore holds each functional tree to 0.6 ns and reports ``test_clk``
 without a target. At 25 MHz the offset costs nothing in setup (flat
-shift-mode setup +18.086 ns). Hold is covered by timing every shift-mode
+shift-mode setup +18.202 ns). Hold is covered by timing every shift-mode
 path at both corners, in sign-off and flat.
 
 No scan path crosses from one tree to another: every scan input is fed
@@ -402,7 +402,7 @@ latch is needed. The paths that see the offset between the trees are
 functional paths between domains and the tester's port paths, which the
 library's flops time in shift mode as in capture.
 
-.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 025, flat
+.. list-table:: Worst shift-mode hold slack by kind of path, fast corner, run 026, flat
    :header-rows: 1
 
    * - paths
@@ -410,19 +410,19 @@ library's flops time in shift mode as in capture.
      - worst (ns)
    * - data, ``hresetn`` to a partition's ``clk_smp`` tree
      - 4
-     - +0.026
+     - +0.007
    * - data within a partition's ``clk_smp`` tree
-     - 1,418
+     - 1,417
      - +0.029
-   * - data, ``hclk`` tree to ``clk_core`` tree at the top
-     - 76
-     - +0.037
    * - data within a partition's ``clk_core`` tree
      - 12,208
      - +0.052
+   * - data, ``hclk`` tree to ``clk_core`` tree at the top
+     - 76
+     - +0.052
    * - data within the top's ``clk_core`` tree
-     - 2,627
-     - +0.074
+     - 2,563
+     - +0.057
    * - scan shift within a partition's ``clk_core`` tree
      - 12,724
      - +0.105
@@ -431,21 +431,21 @@ library's flops time in shift mode as in capture.
      - +0.113
    * - scan shift within the top's ``clk_smp`` tree
      - 184
-     - +0.126
+     - +0.128
    * - data, the top's ``hclk`` tree to a partition's ``clk_smp`` tree
-     - 94
-     - +0.143
-   * - data, ``clk_smp`` tree to ``clk_core`` tree at the top
-     - 18
-     - +0.158
+     - 95
+     - +0.140
+   * - scan shift within the top's ``hclk`` tree
+     - 1,042
+     - +0.159
 
 These are the ten kinds of path with the least hold slack. The scan shift
 within the top's ``clk_smp`` tree runs through the top's spare flip-flops
-and keeps +0.126 ns. ``make report-shift-clocks`` times on the open timer
+and keeps +0.128 ns. ``make report-shift-clocks`` times on the open timer
 and ``make check-flat`` on the router's, which finds no shift-mode path
-below +0.029 ns.
+below +0.009 ns.
 
-.. list-table:: Worst shift-mode hold slack, run 025
+.. list-table:: Worst shift-mode hold slack, run 026
    :header-rows: 1
 
    * - timing
@@ -453,13 +453,13 @@ below +0.029 ns.
      - fast (ns)
    * - flat, ``make check-flat``
      - +0.168
-     - +0.029
+     - +0.009
    * - ``bb_band`` sign-off
      - +0.168
      - +0.029
    * - ``scafell_bb`` sign-off
      - +0.184
-     - +0.037
+     - +0.052
 
 Gate-enable checks
 ------------------
@@ -470,10 +470,10 @@ the cycle after the grant. The check is timed flat across both levels by
 ``make check-gate-enable`` at both corners and in both modes. The launch
 arrival is the clock at the register and the capture arrival the clock at
 the gate, both of the setup check (hold uses the late capture arrival).
-The enable is launched 1.28 to 1.38 ns after the gate's clock at the slow
+The enable is launched 1.29 to 1.40 ns after the gate's clock at the slow
 corner, which the setup check pays and the hold check gains.
 
-.. list-table:: Regional gate enable timing, run 025
+.. list-table:: Regional gate enable timing, run 026
    :header-rows: 1
 
    * - partition
@@ -486,118 +486,118 @@ corner, which the setup check pays and the hold check gains.
    * - ``u_band0``
      - slow
      - func
-     - 3.189
-     - 1.911
-     - +4.558
-     - +2.906
-   * - ``u_band0``
-     - slow
-     - shift
-     - 2.952
-     - 1.697
-     - +35.111
-     - +2.906
-   * - ``u_band0``
-     - fast
-     - func
-     - 1.342
-     - 0.824
-     - +6.892
-     - +1.029
-   * - ``u_band0``
-     - fast
-     - shift
-     - 1.252
-     - 0.743
-     - +37.445
-     - +1.029
-   * - ``u_band1``
-     - slow
-     - func
-     - 3.285
-     - 1.907
-     - +5.641
-     - +2.061
-   * - ``u_band1``
-     - slow
-     - shift
-     - 3.048
-     - 1.693
-     - +36.194
-     - +2.061
-   * - ``u_band1``
-     - fast
-     - func
-     - 1.360
-     - 0.822
-     - +7.268
-     - +0.733
-   * - ``u_band1``
-     - fast
-     - shift
-     - 1.270
-     - 0.741
-     - +37.821
-     - +0.733
-   * - ``u_band2``
-     - slow
-     - func
-     - 3.195
+     - 3.180
      - 1.888
-     - +3.131
-     - +4.210
-   * - ``u_band2``
+     - +4.556
+     - +2.910
+   * - ``u_band0``
      - slow
      - shift
-     - 2.959
+     - 2.944
      - 1.674
-     - +33.684
-     - +4.210
+     - +35.109
+     - +2.910
+   * - ``u_band0``
+     - fast
+     - func
+     - 1.318
+     - 0.798
+     - +6.894
+     - +1.027
+   * - ``u_band0``
+     - fast
+     - shift
+     - 1.228
+     - 0.717
+     - +37.447
+     - +1.027
+   * - ``u_band1``
+     - slow
+     - func
+     - 3.282
+     - 1.885
+     - +5.412
+     - +2.233
+   * - ``u_band1``
+     - slow
+     - shift
+     - 3.045
+     - 1.671
+     - +35.964
+     - +2.233
+   * - ``u_band1``
+     - fast
+     - func
+     - 1.338
+     - 0.794
+     - +7.200
+     - +0.785
+   * - ``u_band1``
+     - fast
+     - shift
+     - 1.248
+     - 0.713
+     - +37.753
+     - +0.785
+   * - ``u_band2``
+     - slow
+     - func
+     - 3.185
+     - 1.869
+     - +3.184
+     - +4.148
+   * - ``u_band2``
+     - slow
+     - shift
+     - 2.949
+     - 1.656
+     - +33.738
+     - +4.148
    * - ``u_band2``
      - fast
      - func
-     - 1.349
-     - 0.814
-     - +6.443
-     - +1.445
+     - 1.325
+     - 0.790
+     - +6.462
+     - +1.423
    * - ``u_band2``
      - fast
      - shift
-     - 1.259
-     - 0.732
-     - +36.996
-     - +1.445
+     - 1.235
+     - 0.708
+     - +37.015
+     - +1.423
    * - ``u_band3``
      - slow
      - func
-     - 3.195
-     - 1.889
-     - +4.802
-     - +2.731
+     - 3.184
+     - 1.879
+     - +4.933
+     - +2.624
    * - ``u_band3``
      - slow
      - shift
-     - 2.959
-     - 1.675
-     - +35.355
-     - +2.731
+     - 2.948
+     - 1.666
+     - +35.487
+     - +2.624
    * - ``u_band3``
      - fast
      - func
-     - 1.348
-     - 0.814
-     - +6.960
-     - +0.984
+     - 1.324
+     - 0.794
+     - +7.003
+     - +0.951
    * - ``u_band3``
      - fast
      - shift
-     - 1.258
-     - 0.733
-     - +37.513
-     - +0.984
+     - 1.234
+     - 0.713
+     - +37.556
+     - +0.951
 
-The worst setup slack is +3.131 ns (``u_band2``, slow, functional) and the
-worst hold slack +0.733 ns (``u_band1``, fast). In shift mode ``test_clk``
+The worst setup slack is +3.184 ns (``u_band2``, slow, functional) and the
+worst hold slack +0.785 ns (``u_band1``, fast). In shift mode ``test_clk``
 enters the same trees at the clock muxes, so hold equals that of the
 functional mode.
 
@@ -606,10 +606,10 @@ Idle power
 
 With the sequencer idle (``CTRL.enable`` cleared after the last series) and
 the front ends still running, the standard cells draw 19.85 mW against
-166.33 mW at full load, which is 11.9% against a limit of 18% (``make
-check-idle-power``, run 025). Of the idle figure, 5.12 mW is clock power.
+166.32 mW at full load, which is 11.9% against a limit of 18% (``make
+check-idle-power``, run 026). Of the idle figure, 5.12 mW is clock power.
 
-.. list-table:: Idle power measurement, run 025
+.. list-table:: Idle power measurement, run 026
    :header-rows: 1
 
    * - item
@@ -632,7 +632,7 @@ check-idle-power``, run 025). Of the idle figure, 5.12 mW is clock power.
      - the 204 spare flip-flops, at the mean full-load rate of the annotated
        registers
    * - full load, sequential, combinational and clock
-     - 80.54, 59.43 and 26.36 mW
+     - 80.54, 59.42 and 26.35 mW
    * - idle, sequential, combinational and clock
      - 12.00, 2.73 and 5.12 mW
    * - idle with the spare flip-flops at zero
