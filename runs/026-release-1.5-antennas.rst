@@ -130,6 +130,18 @@ Every check of ``make checks`` passed. The mutant survivors of the top are
      - 11.9%
      - 11.9%
 
+The clock trees have the same cells as in run 025, but two things moved
+their arrivals. The ``clk_smp`` sinks arrive about 0.19 ns earlier at the
+slow corner (3.235 to 3.425 ns at the top against 3.424 to 3.634 ns). The
+1.5 mm wire from the ``clk_smp`` pin to the test clock multiplexer takes
+the same route in both layouts, mostly on Metal5, but with other wires
+beside it it has 0.176 pF in place of 0.275 pF at the slow corner (the
+flow's extraction), so the multiplexer's delay falls from 0.553 to
+0.406 ns. The setup repair at global routing also sized the first stage of
+the top's ``clk_core`` tap chain from ``sg13g2_buf_2`` to ``sg13g2_buf_4``,
+and the middle of the top's ``clk_core`` sinks now lies 22 ps after the
+partitions' at the slow corner, against 5 ps.
+
 The top's worst setup path now runs from ``u_seq.fetch_left[18]`` to
 ``u_seq.fetch_turn[0]`` (+0.744 ns). The worst flat hold slack,
 +0.009 ns, is the shift-mode path at the fast corner from ``hresetn`` to
@@ -149,6 +161,9 @@ What is weak
 
 The flat shift-mode hold slack of +0.009 ns on ``hresetn`` leaves little
 room for a chip that drives the pin earlier than the constraints assume.
+The wire from the ``clk_smp`` pin to the multiplexer has no shielding or
+extra spacing, so the ``clk_smp`` arrivals move with the wires routed
+beside it, by 0.19 ns between runs 025 and 026.
 The top's antenna protection across partition edges now depends on the
 router's check and on the antenna values in the partition's LEF. The
 stricter deck found no fault, but it runs only by hand.
